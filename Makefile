@@ -25,8 +25,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) KSCH_ENTRIES=$(ENTRIES) DONT_USE_CELLS='$(DONT_USE)'
 
 
-.PHONY: all synth floorplan global-place place picture flow-ci check-floorplan early clean FORCE
-.PHONY: test model function ci
+.PHONY: all synth floorplan global-place place cts grt route final picture flow-ci check-floorplan early clean FORCE
+.PHONY: test model function ci scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases feeds targets signoff
 
 all: place
 
@@ -43,12 +43,21 @@ KEY_INPUTS_floorplan = $(STAMPS)/synth.key flow/outline.tcl flow/pins.tcl \
                        flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 KEY_INPUTS_gp        = $(STAMPS)/floorplan.key flow/scan_stitch.tcl
 KEY_INPUTS_place     = $(STAMPS)/gp.key flow/placed.tcl flow/ir.tcl flow/timing.tcl
+KEY_INPUTS_cts       = $(STAMPS)/place.key flow/config_route.mk flow/clock.tcl flow/clock_post.tcl \
+                       flow/forward.tcl
+KEY_INPUTS_grt       = $(STAMPS)/cts.key
+KEY_INPUTS_route     = $(STAMPS)/grt.key
+KEY_INPUTS_final     = $(STAMPS)/route.key
 
 KEY_SETTINGS = ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.key
 $(STAMPS)/gp.key: $(STAMPS)/floorplan.key
 $(STAMPS)/place.key: $(STAMPS)/gp.key
+$(STAMPS)/cts.key: $(STAMPS)/place.key
+$(STAMPS)/grt.key: $(STAMPS)/cts.key
+$(STAMPS)/route.key: $(STAMPS)/grt.key
+$(STAMPS)/final.key: $(STAMPS)/route.key
 
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(STAMPS)
@@ -84,6 +93,34 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/gp.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# From the tree on, both corners are loaded, so that hold is repaired at FF.
+ORFS_CORNERS = $(ORFS) CORNERS='slow fast'
+
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
+	rm -f $@
+	$(ORFS_CORNERS) do-cts
+	touch $@
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.key $(STAMPS)/cts.done
+	rm -f $@
+	$(ORFS_CORNERS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
+	rm -f $@
+	$(ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+	rm -f $@
+	$(ORFS_CORNERS) do-finish do-gds
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
@@ -117,6 +154,66 @@ early: $(STAMPS)/gp.done
 	signoff run signoff/ksch.toml --early $(RESULTS)/3_3_place_gp.odb
 
 # ----------------------------------------------------------------------------
+# Scan shift and reset checks
+# ----------------------------------------------------------------------------
+
+SCAN_ODB  ?= $(RESULTS)/3_place.odb
+SCAN_ARGS  = --odb $(SCAN_ODB) --report $(REPORTS)/scan_chains.txt
+
+scan-shift: $(STAMPS)/place.done
+	scripts/scan_shift.sh $(SCAN_ARGS) --out build/scan_shift
+
+# Each bad input must fail on chain 7 alone.
+scan-shift-cases: $(STAMPS)/place.done
+	for case in scan_enable_low scan_link_skip; do \
+	    scripts/scan_shift.sh $(SCAN_ARGS) --edit tests/cases/$$case.tcl --out build/$$case \
+	        > build/$$case.log 2>&1 && { echo "$$case passed"; exit 1; }; \
+	    grep -qE '^chain +7 .* FAIL$$' build/$$case.log || exit 1; \
+	    test $$(grep -cE '^chain +[0-9]+ .* PASS$$' build/$$case.log) -eq 19 || exit 1; \
+	done
+
+reset-xcheck:
+	scripts/reset_xcheck.sh --out build/reset_xcheck
+
+reset-xcheck-cases:
+	mkdir -p build
+	scripts/reset_xcheck.sh --patch tests/cases/xcheck_no_ack_reset.patch --out build/xcheck_no_ack_reset \
+	    > build/xcheck_no_ack_reset.log 2>&1 && exit 1; \
+	grep -q 'cfg_ack is X or Z' build/xcheck_no_ack_reset.log
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+# Clock skew and insertion, read-lane spread and hold, write-lane window,
+# SLVT share and utilization, at SS and FF. Without a SPEF the figures are
+# placement estimates: make targets TARGETS_ODB=... TARGETS_SPEF=
+TARGETS_ODB  ?= $(RESULTS)/6_final.odb
+TARGETS_SPEF ?= $(RESULTS)/6_final.spef
+
+targets:
+	scripts/targets.sh --odb $(TARGETS_ODB) --floorplan $(RESULTS)/2_floorplan.odb \
+	    $(if $(TARGETS_SPEF),--spef $(TARGETS_SPEF)) --out build/targets
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The feed points of the chip grid follow the core outline and the M9
+# straps, so they are written again from the floorplan.
+feeds: $(STAMPS)/floorplan.done
+	$(ORFS) run RUN_SCRIPT=scripts/feeds.tcl RUN_LOG_NAME_STEM=feeds \
+	    KSCH_FEEDS_ODB=$(RESULTS)/2_floorplan.odb KSCH_FEEDS_TOML=$(CURDIR)/signoff/ksch_feeds.toml
+
+signoff: final
+	signoff run signoff/ksch.toml -D variant=$(FLOW_VARIANT) --out build/signoff/full; \
+	    status=$$?; \
+	    $(MAKE) --no-print-directory scan-shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	    $(MAKE) --no-print-directory reset-xcheck || status=1; \
+	    $(MAKE) --no-print-directory targets || status=1; \
+	    exit $$status
+
+# ----------------------------------------------------------------------------
 # Bench, reference model and mutants
 # ----------------------------------------------------------------------------
 
@@ -127,9 +224,9 @@ model:
 	model/murphi/run.sh
 
 function:
-	signoff run signoff/ksch.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/ksch.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-ci: function flow-ci early
+ci: function reset-xcheck reset-xcheck-cases flow-ci early
 
 # ----------------------------------------------------------------------------
 # Cleaning

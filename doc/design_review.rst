@@ -51,8 +51,9 @@ DR-10 high     Uncredited derates and uncertainty exceed     Gate on the launch 
                                                              12 ps ahead
 DR-11 medium   Read-lane hold padding sized short at the     Lane tree capped near 80 ps, inputs padded    Hold reports of rx inputs at SS and FF,
                wrong corner                                  where needed, SS treated as hold corner       *planned* for the first full pass
-DR-12 high     Static IR drop near 3% against 2.5%           Wide M8 and M9 straps, halved pitch over      Grid analysis at placement; signoff ir,
-                                                             macros, feed pitch stated for the chip        *planned* for the first full pass
+DR-12 high     Static IR drop near 3% against 2.5%           Mesh from M5 to M9, each layer handing on     Grid analysis at placement (run 004b: 3.51%
+                                                             within half its pitch, M8 at 10.8 um over     and 2.97% at activity 0.1); signoff ir,
+                                                             the macros, feed pitch stated for the chip    *planned* for the first full pass
 DR-13 medium   Port and scheduler bands start near 66%       Channels of the macro band take staging       Floorplan check in CI, by band
                                                              logic, band limits moved
 DR-14 medium   Stock tree settings give 480 ps of            Clock wires estimated on M5, BUFx12 trunk,    Clock report at SS and FF,

@@ -121,25 +121,29 @@ The south edge has no pins. Signals are routed on M2 to M7, and no signal pin li
 =============
 
 The grid runs from the M1 rails to M9, whose straps are the block's supply pins. It is built by
-``flow/pdn.tcl`` with the layers below.
+``flow/pdn.tcl`` with the layers below. Every layer from M5 up hands its current to the next one
+within half its own pitch, so that no thin strap carries current far.
 
 ======== ======================= ===================== =============================================
 Layer    Width and spacing (um)  Pitch (um)            Connection
 ======== ======================= ===================== =============================================
 M1, M2   0.018 rails             0.54                  M1 to M2, M2 to M5
-M5       0.12, 0.072             5.4                   to M6, and to M8 through stacked vias
-M6       0.288, 0.096            5.4                   to M5
-M8       1.6, 1.6                30.0                  to M9
-M9       1.6, 1.6                30.0, and one pair    block pins
-                                 over every macro
+M5       0.12, 0.072             5.4                   to M6
+M6       0.288, 0.096            5.4                   to M7
+M7       0.544, 0.288            10.8                  to M8
+M8       1.6, 1.6                10.8                  to M9
+M9       1.6, 1.6                21.6                  block pins
 ======== ======================= ===================== =============================================
 
-The vias from M5 to M8 take a cut pitch of 0.078 um and those from M8 to M9 0.114 um, since the
+The vias from M6 to M7 take a cut pitch of 0.078 um and those from M8 to M9 0.114 um, since the
 default via arrays above M6 break the deck's cut spacing. The register files' M4 supply pins meet
-the M5 straps. Each register file carries its own M9 supply pair, so over the macro columns (14.86
-um apart) the M9 strap pitch is about half the 30 um of the logic bands. M8 and M9 take the
-extraction rules' resistance (8.4e-3 and 8.9e-3) with ``set_layer_rc``, because the platform gives
-them none and the grid analysis stops without it.
+the M5 straps. Over the macro columns the M8 mesh has a third of the 30 um pitch of the first
+grid, which takes the place of the halved M9 pitch that the plan asked for there, and the M9 mesh
+is uniform. The core straps run up to the macro edges. With a halo of 1.08 um around the macros
+the row ends in the channels between them, 4.3 um wide, had no M5 strap to reach, and the grid
+check failed on VSS (runs/004_grid_and_timing.rst). M7 straps take about 15% of the M7 tracks. M8 and M9 take the extraction rules'
+resistance (8.4e-3 and 8.9e-3) with ``set_layer_rc``, because the platform gives them none and
+the grid analysis stops without it.
 
 6.1 Feed pitch
 --------------
@@ -150,24 +154,21 @@ feed every 50 um gives about 3.0% on average and 3.9% over the macros. For a uni
 the drop goes with the square of the feed pitch. The limit of 2.5% is shared with the chip grid
 above the block, so the block keeps about 2.0%, and over the macros this needs a pitch of
 50 x (2.0 / 3.9) ^ 0.5 = 36 um. The integration notes therefore ask for a feed every 35 um on each
-rail, each feed a pad of 16 um over the block's M9 straps, the supply pair offset by half a pitch.
+rail, each feed a pad of 16 um over the block's M9 straps. The feeds of each rail are centered on
+the core height, those of VSS half a pitch from those of VDD. ``make feeds``
+(``scripts/feeds.tcl``) writes these feed points from the floorplan into
+``signoff/ksch_feeds.toml``, as points 2 um apart along the strap under each pad, for sign-off's
+drop analysis.
 
 6.2 Drop estimate at placement
 ------------------------------
 
-``flow/ir.tcl`` runs OpenROAD's grid analysis after detailed placement. Each feed is the strap
-segment under its pad (a square of 16 um at 35 um steps along every M9 strap), each register file
-draws 3 mW (128x64) or 2 mW (64x64), and logic power is the timer's estimate at an input activity
-of 0.1, with tie cells and the register files' own pins held still. The results stand in
-``ir_placed.txt`` of the base run.
-
-This grid misses the limit by far. On the base run's placement the analysis gives a worst drop of
-several hundred millivolts on VDD, and fed over every M9 strap at once still about 186 mV on
-average, so the fault lies below the mesh and not in the feeds. A 0.12 um M5 strap has about 3.9
-ohm per um, and with a mesh at 30 um the cell current runs up to 15 um along M5 to reach it. A mesh
-of 10.8 um on M8 and M9, which carry no signals, was tried and left the cells of the west column
-without a supply connection in the analysis. The grid must be redesigned and the drop measured
-again before the first full pass.
+``flow/ir.tcl`` runs OpenROAD's grid analysis after detailed placement with the same feeds. Each
+register file draws 3 mW (128x64) or 2 mW (64x64), and logic power is the timer's estimate at SS
+and an input activity of 0.1, with tie cells and the register files' own pins held still. This
+activity overstates the workload's, so the estimate serves to compare grids, and the limit is
+judged by sign-off at the workload's activity. The results stand in ``ir_placed.txt`` of each run
+and in runs/004_grid_and_timing.rst.
 
 7. Scan
 =======
@@ -185,7 +186,9 @@ In the base run the core chains hold 725 or 726 flops and the lane chains 182 ea
 8. Clock trees
 ==============
 
-The trees are built in the clock stage, which follows placement. The plan is as follows.
+The trees are built in the clock stage, which follows placement, by ``flow/clock.tcl`` before
+the tree builder and ``flow/clock_post.tcl`` and ``flow/forward.tcl`` after it. The tree is built
+as follows.
 
 - ``core_clk`` is rooted at the north pin at the centre of the block. Its wires are estimated on M5
   (``set_wire_rc -clock -layer M5``) with a BUFx12 trunk, because stock settings gave up to 480 ps
@@ -201,6 +204,21 @@ The trees are built in the clock stage, which follows placement. The plan is as 
   once the uncertainty is counted. If the credit of the shared tree does not show in the timing
   report, each lane's launch registers go on an early branch kept within about 250 ps of the
   ``core_clk`` pin, listed as registers clocked apart for pin timing.
+
+After the tree the constraints are read again, so that the port budgets count from the built
+tree, and the forwarded clocks are aimed. Each gate is hung on the leaf that clocks most of its
+lane's launch registers and placed at their centroid, and BUFx2 delay cells are added after it
+until the median write-lane pin has 13 ps of setup slack at SS, which puts the clock 12 ps ahead
+of that pin's data. The fast view is not used for this, because with both corners loaded the
+timer gives a generated clock slow delays at the fast corner. For the same reason the nets from
+the launch registers to the write-lane pins are kept out of timing repair, whose hold repair
+would otherwise fill them with buffers against a clock that is too late at FF. Sign-off times
+these pins one corner at a time.
+
+The tree builder balances the branches below the clock gates against the ungated ones with
+chains of delay buffers, so a register file joined to the nearest leaf could land at the end of
+such a chain (close to 800 ps in one trial). Nets inside those chains therefore take no register
+file.
 
 9. Constraints
 ==============

@@ -119,7 +119,8 @@ last beat of its response, the request register included.
 
 Write data enters a two-register skid buffer (main and spare) with a registered ``pk_wd_ready``,
 which falls when the spare fills. A port therefore takes one beat a cycle, and at most two beats
-ahead of their write request. The response ready pin is the load enable of the response register,
+ahead of their write request. Responses leave from a pin register with a skid register behind
+it. The response ready pin only moves beats from the skid register to the pin register and out,
 as in any register slice, and is the only input with logic behind it.
 
 3.2 Order queue and lists
@@ -147,9 +148,11 @@ The head of the order queue is answered first. A write answers with one beat onc
 is set, after its second data word has left on the write lanes (design review DR-9). A read asks
 the read-out (section 7.3) for beats 0 to 3 in order, and may ask for the beats of the next read
 once every beat of the head read has been asked for, so a port streams one beat a cycle. A beat
-arrives in the response register two cycles after its grant. The port asks while the client took
-the previous beat. A beat that arrives without room, or out of order after such a miss, is
-dropped, and the port asks again from the first beat not yet loaded. A line leaves the RDB when
+arrives in the response registers two cycles after its grant, in the pin register when it is free
+or leaving, else in the skid register. The port asks while the skid register is empty and the
+client took the previous beat. Room for an arriving beat is an empty skid register, so the
+decision rests on registers alone. A beat that arrives without room, or out of order after such
+a miss, is dropped, and the port asks again from the first beat not yet loaded. A line leaves the RDB when
 its beat 3 has been loaded, and its landing slots are released then.
 
 4. Buffer entries and hazard match
@@ -163,7 +166,10 @@ takes one port with a request. A request is taken only while a buffer entry is f
 in the match stage, and a write only while a WDB line is free after the one in the match stage
 (design review DR-8). The port pushes the request into its order queue as it is taken. In the
 match stage the request is written into the first free entry, a write takes the first free WDB
-line, and the port pushes that line into its write list.
+line, and the port pushes that line into its write list. The first free line and whether one or
+two lines are free are computed from the next state of the free list and registered, and the
+open-row lookup for the new entry decodes the command of the same cycle for its bank alone, so
+that neither path runs through the state of all lines or all banks.
 
 4.2 Hazard match
 ----------------
@@ -360,7 +366,9 @@ not the sequencer.
 Each lane counts the words it has captured, 8 bits, and writes word ``n`` to row ``n mod 128`` of
 its RDB group, so line ``m`` of its sequence lands in slot ``m mod 64``. The word phase is the low
 bit of the count. A read takes, at issue, the next slot of each lane, and only when both are free
-(design review DR-6). The entry records both sequence numbers, the read list of its port takes the
+(design review DR-6). Whether the next slots and the slots after them are free is registered, and
+the RD of the command stage only selects between the two, so the issue loop reads a multiplexer
+and not the slot state. The entry records both sequence numbers, the read list of its port takes the
 lane-0 number, and the return macro stores the lane-1 number at the lane-0 slot.
 
 An entry has landed on a lane when that lane's synchronized count is past both its words, and a

@@ -51,3 +51,10 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = flow/placed.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and views
+# ----------------------------------------------------------------------------
+
+# Kept apart, so that a change there reruns only the stages from the tree on.
+include flow/config_route.mk

@@ -54,9 +54,8 @@ foreach line [split [exec cat $::env(REPORTS_DIR)/power_placed.txt] "\n"] {
 # Feed points
 # ----------------------------------------------------------------------------
 
-# The chip grid lands on the block's M9 straps every 35 um along each rail,
-# the supply pair offset by half that pitch. Each feed is the strap segment
-# under a 16 um pad.
+# The chip grid lands on the block's M9 straps every 35 um along each rail.
+# Each feed is the strap segment under a 16 um pad.
 set feed_pitch 35.0
 set pad_size   16.0
 set supply     $::env(VOLTAGE)
@@ -93,7 +92,11 @@ set ir_report [open $::env(REPORTS_DIR)/ir_placed.txt w]
 puts $ir_report [format "macro power    %8.2f mW" [expr {1000 * $macro_total}]]
 puts $ir_report [format "logic power    %8.2f mW" [expr {1000 * $logic_total}]]
 
-foreach {net_name offset} [list VDD [expr {$feed_pitch / 4}] VSS [expr {3 * $feed_pitch / 4}]] {
+# The feeds are centered on the core height, those of VSS half a pitch away
+# from those of VDD.
+set core_height [expr {double([$core dy]) / $dbu}]
+set margin      [expr {fmod($core_height, $feed_pitch) / 2}]
+foreach {net_name offset} [list VDD [expr {$margin + $feed_pitch / 2}] VSS $margin] {
     set feed_file    $::env(OBJECTS_DIR)/feeds_$net_name.csv
     set voltage_file $::env(OBJECTS_DIR)/voltage_$net_name.csv
     set feeds [write_feeds $net_name $offset $feed_file]

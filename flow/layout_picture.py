@@ -23,15 +23,20 @@ view.load_layout(globals()["def"], options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 
-# grid and upper routing layers hide the cells
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    upper = any(("M%d" % index) in properties.source or ("V%d" % index) in properties.source for index in range(3, 10))
-    if upper or "VIA" in properties.source.upper():
-        properties.visible = False
-        view.set_layer_properties(layer, properties)
-    layer.next()
+# Only the outlines and the lower layers are drawn, since the grid and the
+# upper routing layers hide the cells and macros.
+layout = view.cellview(0).layout()
+colors = {"OUTLINE": 0x000000, "M1": 0x3060c0, "M2": 0x30a060, "M3": 0xc08030, "M4": 0xa03030}
+view.clear_layers()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.name in colors and info.datatype == 0:
+        properties = pya.LayerPropertiesNode()
+        properties.source = "%d/%d@1" % (info.layer, info.datatype)
+        properties.fill_color = colors[info.name]
+        properties.frame_color = colors[info.name]
+        properties.dither_pattern = 1 if info.name == "OUTLINE" else 5
+        view.insert_layer(view.end_layers(), properties)
 
 view.zoom_fit()
 view.save_image(png, 900, 1260)

@@ -25,33 +25,37 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps
+# Every layer from M5 up carries current on to the next one within half its
+# own pitch, so no thin strap runs far: M5 to M6 every 5.4 um, M6 to M7 every
+# 10.8 um, M7 to M8 every 10.8 um and M8 to M9 every 21.6 um.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.0
 
 # mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 30.0 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 6.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays above M6 break the cut spacing rules of the deck, so
-# the stacks from M5 and the M8 to M9 vias take a wider cut pitch. The M5
-# straps reach the mesh on M8, which runs across them.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# those connections take a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
 # Register files
 # ----------------------------------------------------------------------------
 
-# Each register file gets a supply pair of its own on M9, which halves the
-# strap pitch over the macro columns where the current is densest. Its M4
-# supply pins meet the core M5 straps.
+# The register files' M4 supply pins meet the core M5 straps. Over the
+# macro columns the M8 mesh at 10.8 um already has a third of the pitch
+# that the first grid had there, so the M9 mesh stays uniform.
+# The core straps run up to the macro edges. With a halo, row ends in the
+# channels beside the macros were left without a strap to reach
+# (runs/004_grid_and_timing.rst).
 define_pdn_grid -name register_files -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
-    -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid register_files -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0 \
-    -number_of_straps 1
+    -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid register_files -layers {M4 M5}
-add_pdn_connect -grid register_files -layers {M8 M9} -cut_pitch 0.114

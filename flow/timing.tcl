@@ -40,6 +40,15 @@ foreach path $paths {
     dict set groups $key [list [expr {min($worst, $slack)}] [incr count]]
 }
 
+# The write-lane pins are timed against their forwarded clocks, which need
+# the tree, so the worst slack is also given without them.
+set inner_worst 0.0
+foreach path $paths {
+    if {[regexp {^tx[01]_} [get_full_name [get_property $path endpoint]]]} continue
+    set inner_worst [expr {min($inner_worst, [get_property $path slack])}]
+}
+puts $summary [format "worst setup slack, write-lane pins aside  %8.1f ps" $inner_worst]
+
 puts $summary "\nfailing endpoints by unit, worst first"
 puts $summary [format "%-32s %10s %10s" "from -> to" "worst_ps" endpoints]
 set ranked {}

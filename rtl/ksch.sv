@@ -276,8 +276,8 @@ module ksch #(
     logic [5:0]   read_issue;
     logic         slot_ok;
     logic         read_block;
-    logic [6:0]   landed_lines0;
-    logic [6:0]   landed_lines1;
+    logic [6:0]   landed_next0;
+    logic [6:0]   landed_next1;
     logic         replay_start;
     logic         replay_lane;
     logic         replay_busy;
@@ -715,8 +715,8 @@ module ksch #(
         .lookup_key          (lookup_key),
         .assign_sequence0    (assign_sequence0),
         .assign_sequence1    (assign_sequence1),
-        .landed_lines0       (landed_lines0),
-        .landed_lines1       (landed_lines1),
+        .landed_next0        (landed_next0),
+        .landed_next1        (landed_next1),
         .replay_start        (replay_start),
         .replay_lane         (replay_lane),
         .replay_busy         (replay_busy),
@@ -944,8 +944,8 @@ module ksch #(
         .read_issue          (read_issue),
         .slot_ok             (slot_ok),
         .read_block          (read_block),
-        .landed_lines0       (landed_lines0),
-        .landed_lines1       (landed_lines1),
+        .landed_next0        (landed_next0),
+        .landed_next1        (landed_next1),
         .lane_in_reset       (lane_in_reset),
         .replay_start        (replay_start),
         .replay_lane         (replay_lane),

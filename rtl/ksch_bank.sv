@@ -285,9 +285,29 @@ module ksch_bank (
     // A PRE goes to the chip ID whose row is open, not the requester's.
     assign command_open_cid = bank_key_q[command_bank][21:18];
 
-    // lookup for allocation
-    assign lookup_open = bank_open_d[lookup_bank];
-    assign lookup_key  = bank_key_d[lookup_bank];
+    // Lookup for allocation. The new entry must see this cycle's command, so
+    // the command is decoded again here for the looked-up bank alone, which
+    // keeps the lookup off the next-state logic of all 32 banks.
+    logic       lookup_on_bank;
+    logic [3:0] lookup_cid;
+
+    assign lookup_on_bank = command_bank == lookup_bank;
+    assign lookup_cid     = bank_key_q[lookup_bank][21:18];
+
+    always_comb begin
+        lookup_open = bank_open_q[lookup_bank];
+        lookup_key  = bank_key_q[lookup_bank];
+        if (is_activate && lookup_on_bank) begin
+            lookup_open = 1'b1;
+            lookup_key  = command_key;
+        end
+        if (is_precharge && lookup_on_bank) begin
+            lookup_open = 1'b0;
+        end
+        if (is_precharge_all && lookup_cid == command_cid) begin
+            lookup_open = 1'b0;
+        end
+    end
 
     // bank and timer registers
     always_ff @(posedge clock) begin

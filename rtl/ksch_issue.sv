@@ -150,6 +150,11 @@ module ksch_issue #(
     logic [ENTRIES-1:0] port_blocked;
     logic [ENTRIES-1:0] column_wanted;
     logic [ENTRIES-1:0] oldest_column;
+    logic [ENTRIES-1:0] column_wanted_q;
+    logic [ENTRIES-1:0] held_read;
+    logic [ENTRIES-1:0] held_write;
+    logic [ENTRIES-1:0] held_read_q;
+    logic [ENTRIES-1:0] held_write_q;
 
     logic               turn_block_q;
     logic               turn_block_write_q;
@@ -245,21 +250,38 @@ module ksch_issue #(
     // The oldest entry that wants a column command is stuck when only the
     // read-write turnaround holds it. After turn_limit such cycles the other
     // direction stops until a column command of its own direction issues.
+    // Which entries want a column command and which are held by turnaround
+    // alone are registered first, and the oldest of them is found in the
+    // next cycle, which keeps the age compare out of the command's cycle.
     assign column_wanted = common_ready & entry_row_hit;
 
     always_comb begin
-        stuck_read  = 1'b0;
-        stuck_write = 1'b0;
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            oldest_column[entry] = column_wanted[entry] && !(|(column_wanted & older_row[entry]));
-            if (oldest_column[entry]) begin
-                if (entry_write[entry]) begin
-                    stuck_write = write_timing[entry] && !write_turn_ok;
-                end else begin
-                    stuck_read = read_timing[entry] && read_other[entry] && !read_turn[entry];
-                end
-            end
+            held_read[entry]  = column_wanted[entry] && !entry_write[entry]
+                             && read_timing[entry] && read_other[entry] && !read_turn[entry];
+            held_write[entry] = column_wanted[entry] && entry_write[entry]
+                             && write_timing[entry] && !write_turn_ok;
         end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            column_wanted_q <= '0;
+            held_read_q     <= '0;
+            held_write_q    <= '0;
+        end else begin
+            column_wanted_q <= column_wanted;
+            held_read_q     <= held_read;
+            held_write_q    <= held_write;
+        end
+    end
+
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            oldest_column[entry] = column_wanted_q[entry] && !(|(column_wanted_q & older_row[entry]));
+        end
+        stuck_read  = |(oldest_column & held_read_q);
+        stuck_write = |(oldest_column & held_write_q);
     end
 
     // The block ends when a column command of the stuck direction issues,
@@ -270,8 +292,8 @@ module ksch_issue #(
     assign block_reads            = turn_block_q && turn_block_write_q;
     assign block_writes           = turn_block_q && !turn_block_write_q;
 
-    // The stuck flags are registered, which delays the count and the end of
-    // a block by a cycle.
+    // The stuck flags are registered, which delays the count by two cycles
+    // and the end of a block by one.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             stuck_read_q             <= 1'b0;

@@ -331,6 +331,11 @@ module ksch_port (
     logic         rsp_last_q;
     logic [7:0]   rsp_tag_q;
     logic [159:0] rsp_data_q;
+    logic         skid_valid_q;
+    logic         skid_write_q;
+    logic         skid_last_q;
+    logic [7:0]   skid_tag_q;
+    logic [159:0] skid_data_q;
     logic         rsp_ready_seen_q;
     logic [3:0]   request_line_q;
     logic [1:0]   request_beat_q;
@@ -346,17 +351,30 @@ module ksch_port (
     logic         beat_miss;
     logic         beat_grant;
     logic         write_response;
+    logic         response_push;
+    logic         push_write;
+    logic         push_last;
+    logic [7:0]   push_tag;
+    logic [159:0] push_data;
     logic         response_leaves;
 
-    // The response ready pin enables the response register directly, as in
-    // any register slice. Every other input pin lands in a register first.
-    assign room            = !rsp_valid_q || rsp_ready;
+    // Two response registers, the pin register and a skid register behind
+    // it. Whether a beat is taken depends on the skid register alone, so the
+    // ready pin only moves beats between the two and out to the pins.
+    assign room            = !skid_valid_q;
     assign response_leaves = rsp_valid_q && rsp_ready;
     assign beat_accept     = flight_valid_q && flight_line_q == read_head_q && flight_beat_q == accept_beat_q && room;
     assign beat_miss       = flight_valid_q && !beat_accept;
     assign write_response  = head_is_write && order_done_q[order_head_q] && !flight_valid_q && room;
     assign read_list_pop   = beat_accept && flight_beat_q == 2'd3;
     assign order_pop       = write_response || read_list_pop;
+
+    // response beat
+    assign response_push = beat_accept || write_response;
+    assign push_write    = !beat_accept;
+    assign push_last     = !beat_accept || flight_beat_q == 2'd3;
+    assign push_tag      = order_tag_q[order_head_q];
+    assign push_data     = !beat_accept ? 160'd0 : flight_beat_q[0] ? read_data1 : read_data0;
 
     // The beats of the line after the head may be asked for once every beat
     // of the head line has been, when that line is the next response.
@@ -367,11 +385,13 @@ module ksch_port (
                            || (next_line && read_count_q >= 5'd2 && order_count_q >= 5'd2
                                && !order_write_q[order_head_q + 4'd1]));
 
-    // A beat is asked for while the client took the last cycle's beat, on the
-    // guess that it keeps taking them. A beat that finds no room is dropped,
-    // and every beat from it on is asked for again.
+    // A beat is asked for while the skid register is free and the client
+    // took the last cycle's beat, on the guess that it keeps taking them. A
+    // beat that finds no room is dropped, and every beat from it on is asked
+    // for again.
     assign readout_want      = line_allowed
                             && !beat_miss
+                            && !skid_valid_q
                             && (!rsp_valid_q || rsp_ready_seen_q);
     assign readout_beat      = request_beat_q;
     assign readout_sequence0 = read_sequence_q[request_line_q];
@@ -383,11 +403,6 @@ module ksch_port (
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            rsp_valid_q      <= 1'b0;
-            rsp_write_q      <= 1'b0;
-            rsp_last_q       <= 1'b0;
-            rsp_tag_q        <= '0;
-            rsp_data_q       <= '0;
             rsp_ready_seen_q <= 1'b0;
             request_line_q   <= '0;
             request_beat_q   <= '0;
@@ -412,20 +427,46 @@ module ksch_port (
             end
 
             if (beat_accept) begin
-                rsp_valid_q   <= 1'b1;
-                rsp_write_q   <= 1'b0;
-                rsp_last_q    <= flight_beat_q == 2'd3;
-                rsp_tag_q     <= order_tag_q[order_head_q];
-                rsp_data_q    <= flight_beat_q[0] ? read_data1 : read_data0;
                 accept_beat_q <= accept_beat_q + 2'd1;
-            end else if (write_response) begin
-                rsp_valid_q <= 1'b1;
-                rsp_write_q <= 1'b1;
-                rsp_last_q  <= 1'b1;
-                rsp_tag_q   <= order_tag_q[order_head_q];
-                rsp_data_q  <= '0;
-            end else if (response_leaves) begin
-                rsp_valid_q <= 1'b0;
+            end
+        end
+    end
+
+    // pin and skid registers
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            rsp_valid_q  <= 1'b0;
+            rsp_write_q  <= 1'b0;
+            rsp_last_q   <= 1'b0;
+            rsp_tag_q    <= '0;
+            rsp_data_q   <= '0;
+            skid_valid_q <= 1'b0;
+            skid_write_q <= 1'b0;
+            skid_last_q  <= 1'b0;
+            skid_tag_q   <= '0;
+            skid_data_q  <= '0;
+        end else begin
+            if (!rsp_valid_q || response_leaves) begin
+                if (skid_valid_q) begin
+                    rsp_valid_q  <= 1'b1;
+                    rsp_write_q  <= skid_write_q;
+                    rsp_last_q   <= skid_last_q;
+                    rsp_tag_q    <= skid_tag_q;
+                    rsp_data_q   <= skid_data_q;
+                    skid_valid_q <= 1'b0;
+                end else begin
+                    rsp_valid_q <= response_push;
+                    rsp_write_q <= push_write;
+                    rsp_last_q  <= push_last;
+                    rsp_tag_q   <= push_tag;
+                    rsp_data_q  <= push_data;
+                end
+            end else if (response_push) begin
+                skid_valid_q <= 1'b1;
+                skid_write_q <= push_write;
+                skid_last_q  <= push_last;
+                skid_tag_q   <= push_tag;
+                skid_data_q  <= push_data;
             end
         end
     end

@@ -44,8 +44,8 @@ module ksch_queue #(
     // landing
     input  logic [6:0]          assign_sequence0,
     input  logic [6:0]          assign_sequence1,
-    input  logic [6:0]          landed_lines0,
-    input  logic [6:0]          landed_lines1,
+    input  logic [6:0]          landed_next0,
+    input  logic [6:0]          landed_next1,
 
     // replay after a lane reset
     input  logic                replay_start,
@@ -202,6 +202,10 @@ module ksch_queue #(
 
     logic [ENTRIES-1:0] landed0;
     logic [ENTRIES-1:0] landed1;
+    logic [ENTRIES-1:0] landed0_d;
+    logic [ENTRIES-1:0] landed1_d;
+    logic [ENTRIES-1:0] landed0_q;
+    logic [ENTRIES-1:0] landed1_q;
     logic [ENTRIES-1:0] freeing;
     logic [ENTRIES-1:0] keep;
     logic [ENTRIES-1:0] command_here;
@@ -229,16 +233,6 @@ module ksch_queue #(
 
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            logic [6:0] distance0;
-            logic [6:0] distance1;
-
-            // A lane has landed the line when its count of whole lines is
-            // past the entry's sequence number, counted modulo 128.
-            distance0      = landed_lines0 - sequence0_q[entry];
-            distance1      = landed_lines1 - sequence1_q[entry];
-            landed0[entry] = issued_q[entry] && distance0 != 7'd0 && distance0 <= 7'd64;
-            landed1[entry] = issued_q[entry] && distance1 != 7'd0 && distance1 <= 7'd64;
-
             command_here[entry] = command_entry == 6'(entry);
             freeing[entry]      = valid_q[entry]
                                && ((is_write && command_here[entry])
@@ -362,6 +356,41 @@ module ksch_queue #(
     // ------------------------------------------------------------------------
     // Entry registers
     // ------------------------------------------------------------------------
+
+    // A lane has landed the line when its count of whole lines is past the
+    // entry's sequence number, counted modulo 128. The issue loop reads
+    // this through the entry frees, so it is computed a cycle ahead from the
+    // next counts, the next issued flags and the next sequence numbers.
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            logic       issued_after;
+            logic [6:0] sequence0_after;
+            logic [6:0] sequence1_after;
+            logic [6:0] distance0;
+            logic [6:0] distance1;
+
+            issued_after    = issued_next[entry] && !(select_valid_q && new_slot == INDEX_WIDTH'(entry));
+            sequence0_after = (is_read && command_here[entry]) ? assign_sequence0 : sequence0_q[entry];
+            sequence1_after = (is_read && command_here[entry]) ? assign_sequence1 : sequence1_q[entry];
+            distance0       = landed_next0 - sequence0_after;
+            distance1       = landed_next1 - sequence1_after;
+            landed0_d[entry] = issued_after && distance0 != 7'd0 && distance0 <= 7'd64;
+            landed1_d[entry] = issued_after && distance1 != 7'd0 && distance1 <= 7'd64;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            landed0_q <= '0;
+            landed1_q <= '0;
+        end else begin
+            landed0_q <= landed0_d;
+            landed1_q <= landed1_d;
+        end
+    end
+
+    assign landed0 = landed0_q;
+    assign landed1 = landed1_q;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin

@@ -28,8 +28,8 @@ module ksch_rdata (
     output logic [5:0]   read_issue,
     output logic         slot_ok,
     output logic         read_block,
-    output logic [6:0]   landed_lines0,
-    output logic [6:0]   landed_lines1,
+    output logic [6:0]   landed_next0,
+    output logic [6:0]   landed_next1,
     output logic [1:0]   lane_in_reset,
 
     // replay
@@ -216,10 +216,13 @@ module ksch_rdata (
 
     assign words[0] = gray_to_binary(gray_core[0]);
     assign words[1] = gray_to_binary(gray_core[1]);
-    // The buffer frees entries from registered counts, a cycle after the
-    // read-out sees them, to keep the free out of the synchronizer's cycle.
+    // The buffer frees entries a cycle after the read-out sees a count. The
+    // queue registers its landed flags from the next counts given here, and
+    // a replay freezes the registered counts.
     logic [6:0] landed_lines0_q;
     logic [6:0] landed_lines1_q;
+    logic [6:0] landed_lines0;
+    logic [6:0] landed_lines1;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -233,6 +236,8 @@ module ksch_rdata (
 
     assign landed_lines0 = landed_lines0_q;
     assign landed_lines1 = landed_lines1_q;
+    assign landed_next0  = words[0][7:1];
+    assign landed_next1  = words[1][7:1];
     assign lane_in_reset = ~lane_reset_core_n;
 
     // ------------------------------------------------------------------------
@@ -313,8 +318,12 @@ module ksch_rdata (
     logic [63:0] busy0_clear;
     logic [63:0] busy1_clear;
     logic        read_issued;
-    logic [5:0]  check0;
-    logic [5:0]  check1;
+    logic [6:0]  next0_d;
+    logic [6:0]  next1_d;
+    logic [63:0] busy0_d;
+    logic [63:0] busy1_d;
+    logic        slot_next_free_q;
+    logic        slot_after_free_q;
     logic [6:0]  seq1_q       [6];
     logic [5:0]  seq1_valid_q;
     logic [6:0]  last_seq1_q  [6];
@@ -337,10 +346,10 @@ module ksch_rdata (
         end
     end
 
-    // both next slots free in the next cycle
-    assign check0  = next0_q[5:0] + 6'(read_issued);
-    assign check1  = next1_q[5:0] + 6'(read_issued);
-    assign slot_ok = !busy0_q[check0] && !busy1_q[check1];
+    // Both next slots free in the next cycle. The issue loop reads this, so
+    // it comes from registers that hold it for the next slot and the one
+    // after, and the issued read only picks between them.
+    assign slot_ok = read_issued ? slot_after_free_q : slot_next_free_q;
 
     // a line leaves the buffer after its beat 3
     always_comb begin
@@ -400,26 +409,41 @@ module ksch_rdata (
         end
     end
 
+    always_comb begin
+        busy0_d = (busy0_q & ~busy0_clear) | busy0_set;
+        busy1_d = (busy1_q & ~busy1_clear) | busy1_set;
+        next0_d = next0_q;
+        next1_d = next1_q;
+        if (replay_start) begin
+            if (replay_lane) begin
+                next1_d = landed_lines1;
+            end else begin
+                next0_d = landed_lines0;
+            end
+        end else if (read_issued) begin
+            next0_d = next0_q + 7'd1;
+            next1_d = next1_q + 7'd1;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            next0_q       <= '0;
-            next1_q       <= '0;
-            busy0_q       <= '0;
-            busy1_q       <= '0;
-            replay_lane_q <= 1'b0;
+            next0_q           <= '0;
+            next1_q           <= '0;
+            busy0_q           <= '0;
+            busy1_q           <= '0;
+            replay_lane_q     <= 1'b0;
+            slot_next_free_q  <= 1'b1;
+            slot_after_free_q <= 1'b1;
         end else begin
-            busy0_q <= (busy0_q & ~busy0_clear) | busy0_set;
-            busy1_q <= (busy1_q & ~busy1_clear) | busy1_set;
+            busy0_q           <= busy0_d;
+            busy1_q           <= busy1_d;
+            next0_q           <= next0_d;
+            next1_q           <= next1_d;
+            slot_next_free_q  <= !busy0_d[next0_d[5:0]] && !busy1_d[next1_d[5:0]];
+            slot_after_free_q <= !busy0_d[next0_d[5:0] + 6'd1] && !busy1_d[next1_d[5:0] + 6'd1];
             if (replay_start) begin
                 replay_lane_q <= replay_lane;
-                if (replay_lane) begin
-                    next1_q <= landed_lines1;
-                end else begin
-                    next0_q <= landed_lines0;
-                end
-            end else if (read_issued) begin
-                next0_q <= next0_q + 7'd1;
-                next1_q <= next1_q + 7'd1;
             end
         end
     end

@@ -135,19 +135,27 @@ module ksch_wdata (
     // ------------------------------------------------------------------------
 
     logic [63:0] free_q;
+    logic [63:0] free_d;
     logic [63:0] released;
+    logic [5:0]  first_free_d;
+    logic        free_one_q;
+    logic        free_two_q;
+    logic [5:0]  first_free_q;
 
+    // The queue's acceptance reads these, so they are computed from the next
+    // state of the free list and registered.
     always_comb begin
-        line_first_free = '0;
+        first_free_d = '0;
         for (int line = 63; line >= 0; line--) begin
-            if (free_q[line]) begin
-                line_first_free = 6'(line);
+            if (free_d[line]) begin
+                first_free_d = 6'(line);
             end
         end
     end
 
-    assign line_free_one = |free_q;
-    assign line_free_two = |(free_q & (free_q - 64'd1));
+    assign line_first_free = first_free_q;
+    assign line_free_one   = free_one_q;
+    assign line_free_two   = free_two_q;
 
     // ------------------------------------------------------------------------
     // WR schedule
@@ -239,11 +247,19 @@ module ksch_wdata (
         end
     end
 
+    assign free_d = (free_q | released) & ~(line_take ? (64'd1 << line_take_index) : 64'd0);
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            free_q <= '1;
+            free_q       <= '1;
+            free_one_q   <= 1'b1;
+            free_two_q   <= 1'b1;
+            first_free_q <= '0;
         end else begin
-            free_q <= (free_q | released) & ~(line_take ? (64'd1 << line_take_index) : 64'd0);
+            free_q       <= free_d;
+            free_one_q   <= |free_d;
+            free_two_q   <= |(free_d & (free_d - 64'd1));
+            first_free_q <= first_free_d;
         end
     end
 

@@ -2,14 +2,18 @@
 # ksch.toml : sign-off configuration of ksch
 # ============================================================================
 
-include  = "signoff/ksch.limits.toml"
+include  = ["signoff/ksch.limits.toml", "signoff/ksch_feeds.toml"]
 design   = "design.json"
 patience = 3
 
+# The flow variant whose results are judged: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/ksch/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ksch/base/6_final.odb"
-gds   = "build/flow/results/asap7/ksch/base/6_final.gds"
+synth = "build/flow/results/asap7/ksch/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/ksch/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/ksch/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

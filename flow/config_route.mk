@@ -1,0 +1,40 @@
+# ============================================================================
+# config_route.mk : ORFS settings from the clock tree to the views
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# From the tree on, the flow repairs setup at SS and hold at FF together.
+# The Makefile sets CORNERS for these stages only.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The stock reports of each stage take minutes at this size, and the project
+# writes its own.
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = flow/clock.tcl
+export POST_CTS_TCL           = flow/clock_post.tcl
+export KSCH_FLOW_SDC          = flow/ksch_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# No repair after global routing in the first full pass, to keep the run
+# short. The tree stage repairs setup and hold on placement parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -10,16 +10,17 @@ with 14 register-file macros.
 
 ![Placed layout](doc/ksch_placed.png)
 
-The picture shows the 32-entry design after detailed placement in run 003
-(runs/003_detailed_placement.rst), drawn by `make picture` (flow/layout_picture.py) from that
-run's DEF: the twelve 128x64 macros in the lane-0 half (north) and lane-1 half (south) of the macro band, and the two 64x64 macros in the scheduler band.
-The design is **not signed off**, and no run has yet gone past detailed placement.
+The picture shows the 32-entry design after detailed placement in run 004b
+(runs/004_grid_and_timing.rst), drawn by `make picture` (flow/layout_picture.py) from that run's
+DEF with the cells' M1 in blue: the twelve 128x64 macros in the lane-0 half (north) and lane-1 half
+(south) of the macro band, and the two 64x64 macros in the scheduler band.
+The design is **not signed off**.
 
 ## Targets and results
 
-Every figure names the run that produced it. The bench and mutant figures come from sign-off's
-function checks on the commit that carries this README, whose RTL is that of commit `6961a39`,
-from which the flow figures come.
+Every figure names the run that produced it. The bench, mutant and coverage figures come from
+sign-off's function checks on the RTL of the commit that carries this README, and so do the
+flow figures of run 004b (runs/004_grid_and_timing.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -28,11 +29,13 @@ from which the flow figures come.
 | Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1 |
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1 |
 | Read rate at the longest read latency (48 cycles) | 2.0 at most | 2.001, open | runs/001_sizing.rst |
-| Cells | about 50,000 (locked 100,000) | 102,151 at synthesis, open | run 003 |
-| Setup at 900 MHz, SS, placed | slack 0 (this stage: -55 ps) | -342 ps, open | run 003 (runs/003_detailed_placement.rst) |
-| Utilization at floorplan | 52% | 51.9% (core 153.6 x 215.5 um) | run 003 |
-| Static IR drop | 2.5% per rail | estimate 74.6% on VDD, 33.3% on VSS, open | run 003 |
-| Clock skew and insertion, lane clocks, write-lane window | Requirements, section 5 | not built yet | none |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 and 14 | sign-off `mutants` |
+| Cells | about 50,000 (locked 100,000) | 107,743 at synthesis, open | run 004b |
+| Setup at 900 MHz, SS, placed | slack 0 (this stage: -55 ps) | -203 ps, -142 ps with the write-lane pins aside, open | run 004b |
+| Utilization at floorplan | 52% | 51.9% (core 156.8 x 219.8 um) | run 004b |
+| Static IR drop | 2.5% per rail | estimate 3.51% on VDD, 2.97% on VSS at activity 0.1, open | run 004b |
+| Clock skew and insertion, lane clocks, write-lane window | Requirements, section 5 | first full pass running, not yet measured | none |
 | Sign-off in both modes | SIGNOFF PASS | not run past `--early` | none |
 
 ## What is closed and what is open
@@ -40,12 +43,31 @@ from which the flow figures come.
 Closed: the interface specification (doc/interface.rst), the micro-architecture specification
 (doc/spec.rst), the review record (doc/design_review.rst), two Murphi models of the ordering and
 issue rules (doc/protocol_models.rst), the reference model and the bench with twelve runs that all
-pass, the mutant score (26 of 30, and 14 of 20 in control logic, at the bars of 26 and 14), and the flow through global placement
-with its floorplan, scan, constraint and early sign-off checks, and detailed placement.
+pass, coverage and the mutant score at their bars, the flow through detailed placement with its
+floorplan, grid, scan, constraint and early sign-off checks, and the scripts of the clock tree,
+the forwarded clocks, routing and the views, which have not yet completed a run.
 
 Open, each listed in signoff/pending with its figure: setup timing at placement, the cell count
-against the plan, the read rate at the longest read latency, and the grid and its IR estimate.
-Clock trees, routing, GDS, extraction and the full sign-off have not been run.
+against the plan, the read rate at the longest read latency, and the IR estimate. Routing, GDS,
+extraction and the full sign-off have not completed.
+
+## Own checks
+
+These scripts cover what `signoff` does not measure. Each exits non-zero on a failure, a missing
+tool or file, an unparsed line or a time-out, and each has been seen to fail on the bad inputs in
+tests/cases/.
+
+| Command | Script | What it checks |
+|---|---|---|
+| `make scan-shift` | scripts/scan_shift.sh | Traces every chain from `scan_in[n]` to `scan_out[n]` in the gate netlist and shifts a pattern through all 20 in Icarus with the kit's cell models, `scan_en` high and the clocks at 100 MHz |
+| `make reset-xcheck` | scripts/reset_xcheck.sh | Four-state Icarus simulation of the RTL through each reset alone and all together: no control output unknown, and an access in the first cycle after each reset |
+| `make targets` | scripts/targets.sh | core_clk skew and insertion, each read lane's clock spread, insertion and hold, each write lane's pin skew and window margin, SLVT share and utilization, at SS and FF, from the SPEF of the final database |
+| `make check-floorplan` | scripts/check_floorplan.tcl | The placed design against the floorplan and scan targets |
+
+The scan shift passed on the placed and on the clock-tree database of the base run (20 chains,
+17 of 725 flops, one of 726 and two of 182), and the reset check passes on the RTL of this commit.
+`make targets` has run only on a clock-tree trial of the base run with placement parasitics,
+where 19 targets missed.
 
 ## Tools
 
@@ -57,10 +79,14 @@ and Verilator 5.046, Yosys 0.69 with `read_slang`, OpenROAD with OpenROAD-flow-s
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the reset check and its bad input, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make test` | The bench alone, every run, with Verilator (`tb/run_bench.sh`) |
 | `make model` | The Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitch, global and detailed placement |
-| `make check-floorplan` | The placed design against the floorplan and scan targets |
+| `make final` | The flow on from placement: clock trees and forwarded clocks, global and detailed routing, the final database and GDS |
+| `make feeds` | Writes the chip grid's feed points for sign-off's drop analysis (signoff/ksch_feeds.toml) |
+| `make signoff` | `make final`, then `signoff run` in full and the own checks above |
 
 `build/` is a scratch folder. A stage runs again when the content of its inputs changes.
+`FLOW_VARIANT` names a separate set of results, and `signoff run signoff/ksch.toml -D variant=NAME`
+judges that set.
