@@ -46,8 +46,8 @@ DR-8  high     Leading write data fills the WDB and no       A WDB line is taken
 DR-9  high     A core reset shorter than ``T_RFC`` makes     A quiet period of 1,152 cycles precedes the   ``test=core_reset`` (reset one cycle after a
                the first PREA illegal and loses a burst      first PREA; a write responds after its data   REF and after a WR)
                                                              has left
-DR-10 high     Uncredited derates and uncertainty exceed     Gate on the launch leaf, enabled by a         Per-lane report and pin checks at SS and FF,
-               the write-lane window by 18 ps                register, shared path credited, data aimed    *planned* for the first full pass
+DR-10 high     Uncredited derates and uncertainty exceed     Gate on the launch leaf, enabled by a         Per-lane report and pin checks at SS and FF;
+               the write-lane window by 18 ps                register, shared path credited, data aimed    run 005 estimate misses by up to 583 ps
                                                              12 ps ahead
 DR-11 medium   Read-lane hold padding sized short at the     Lane tree capped near 80 ps, inputs padded    Hold reports of rx inputs at SS and FF,
                wrong corner                                  where needed, SS treated as hold corner       *planned* for the first full pass
@@ -56,8 +56,8 @@ DR-12 high     Static IR drop near 3% against 2.5%           Mesh from M5 to M9,
                                                              the macros, feed pitch stated for the chip    *planned* for the first full pass
 DR-13 medium   Port and scheduler bands start near 66%       Channels of the macro band take staging       Floorplan check in CI, by band
                                                              logic, band limits moved
-DR-14 medium   Stock tree settings give 480 ps of            Clock wires estimated on M5, BUFx12 trunk,    Clock report at SS and FF,
-               insertion against 350 ps                      macros on the register tree                   *planned* for the first full pass
+DR-14 medium   Stock tree settings give 480 ps of            Clock wires estimated on M5, BUFx12 trunk,    Clock report at SS and FF; run 005 estimate
+               insertion against 350 ps                      macros on the register tree                   475 ps insertion, 129 ps skew at SS
 DR-15 high     The forwarding gate is 61 ps faster than      Delay cells after the gate, common output     Write-lane pin checks and per-lane report,
                the launch flops                              buffer cell, leaf spread counted              *planned* for the first full pass
 DR-16 high     Lanes out of phase push the return to 9.3     No register beside the macros; Gray-count     ``test=latency`` (offsets 0.5, 0.75, 0.95 in

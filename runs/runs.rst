@@ -11,8 +11,9 @@ Kolkwitzia-SCH runs
 
 Each row is one run of the flow. Slack is setup at SS with ideal clocks and placement parasitics,
 5% derates and 35 ps of uncertainty, up to detailed placement. A dash marks a figure that the run
-did not give. Runs 004a and 004b name their RTL by flow variant, whose sources are those of the
-commit that carries the record (004b) or that commit without two of its changes (004a).
+did not give. Run 004a ran the RTL of commit ``80354d6`` without its landed-flag and turnaround
+changes. Run 005 gives slack after the clock stage's repair, with propagated clocks and
+placement parasitics, and overflow after global routing.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -20,6 +21,7 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 001    d2cea11  synthesis           -         -          -      -        -     14,300        001_sizing.rst
 002    6961a39  global placement    -343      -136.2     -      0.194    -     17,597        002_first_placement.rst
 003    6961a39  detailed placement  -342      -121.1     -      0.192    -     17,628        003_detailed_placement.rst
-004a   rtl3     global placement    -223      -42.0      -      0.19     -     -             004_grid_and_timing.rst
-004b   rtl4     detailed placement  -203      -38.8      -      0.193    -     -             004_grid_and_timing.rst
+004a   80354d6  global placement    -223      -42.0      -      0.19     -     -             004_grid_and_timing.rst
+004b   80354d6  detailed placement  -203      -38.8      -      0.193    -     -             004_grid_and_timing.rst
+005    80354d6  global routing      -82.6     -          -830.9 0        -     -             005_first_full_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================

@@ -20,7 +20,7 @@ The design is **not signed off**.
 
 Every figure names the run that produced it. The bench, mutant and coverage figures come from
 sign-off's function checks on the RTL of the commit that carries this README, and so do the
-flow figures of run 004b (runs/004_grid_and_timing.rst).
+flow figures of runs 004b and 005 (runs/004_grid_and_timing.rst, runs/005_first_full_pass.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -35,21 +35,30 @@ flow figures of run 004b (runs/004_grid_and_timing.rst).
 | Setup at 900 MHz, SS, placed | slack 0 (this stage: -55 ps) | -203 ps, -142 ps with the write-lane pins aside, open | run 004b |
 | Utilization at floorplan | 52% | 51.9% (core 156.8 x 219.8 um) | run 004b |
 | Static IR drop | 2.5% per rail | estimate 3.51% on VDD, 2.97% on VSS at activity 0.1, open | run 004b |
-| Clock skew and insertion, lane clocks, write-lane window | Requirements, section 5 | first full pass running, not yet measured | none |
-| Sign-off in both modes | SIGNOFF PASS | not run past `--early` | none |
+| core_clk skew and insertion | 80 ps, 350 ps | 129.4 ps, 474.7 ps at SS, placement estimate after the clock stage, open | run 005 |
+| Read lanes: clock spread, insertion | 25 ps, 150 ps | 114.8 and 42.9 ps, 213.7 and 173.0 ps at SS, estimate, open | run 005 |
+| Write lanes: pins against tx_clk | -50 to +25 ps | 633 to 390 ps early at SS, estimate, open | run 005 |
+| SLVT share | 28% at most | 8.17% after the clock stage | run 005 |
+| Setup and hold after the clock stage | slack 0 | -82.6 ps and -830.9 ps (write-lane pins), placement parasitics, open | run 005 |
+| Global routing, M2 to M7 | no overflow | no overflow, 1,144,848 um | run 005 |
+| Sign-off in both modes | SIGNOFF PASS | not run past `--early`: detailed routing did not finish | run 005 |
 
 ## What is closed and what is open
 
 Closed: the interface specification (doc/interface.rst), the micro-architecture specification
 (doc/spec.rst), the review record (doc/design_review.rst), two Murphi models of the ordering and
 issue rules (doc/protocol_models.rst), the reference model and the bench with twelve runs that all
-pass, coverage and the mutant score at their bars, the flow through detailed placement with its
-floorplan, grid, scan, constraint and early sign-off checks, and the scripts of the clock tree,
-the forwarded clocks, routing and the views, which have not yet completed a run.
+pass, coverage and the mutant score at their bars, and the flow through detailed placement with its
+floorplan, grid, scan, constraint and early sign-off checks.
 
 Open, each listed in signoff/pending with its figure: setup timing at placement, the cell count
-against the plan, the read rate at the longest read latency, and the IR estimate. Routing, GDS,
-extraction and the full sign-off have not completed.
+against the plan, the read rate at the longest read latency, the IR estimate, the core and lane
+clock targets and the write-lane window. The first full pass (runs/005_first_full_pass.rst) has
+built the clock trees and routed globally without overflow, but detailed routing did not finish,
+so GDS, extraction, the per-lane report from extracted parasitics and the full sign-off have not
+run. Its clock-stage estimates show that the forwarded clocks must be aimed in a session with the
+slow corner alone, that the lane registers need to sit closer together, and that the read-lane
+register-file write pins need hold repair. The RTL is not frozen.
 
 ## Own checks
 
@@ -66,8 +75,8 @@ tests/cases/.
 
 The scan shift passed on the placed and on the clock-tree database of the base run (20 chains,
 17 of 725 flops, one of 726 and two of 182), and the reset check passes on the RTL of this commit.
-`make targets` has run only on a clock-tree trial of the base run with placement parasitics,
-where 19 targets missed.
+`make targets` has run only on clock-stage databases with placement parasitics: in run 005 16
+targets missed (runs/005_first_full_pass.rst).
 
 ## Tools
 
