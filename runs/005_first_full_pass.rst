@@ -10,9 +10,10 @@ Run 005: clock trees and global routing, first pass
 ======
 
 ``make final FLOW_VARIANT=rtl4 NUM_CORES=10`` on commit ``80354d6``, continuing from the placement
-of run 004b. The clock stage, its repair and global routing completed. Detailed routing was still
-in its first iteration (40% done, 9,815 violations open, 26 GB) when the session had to stop, so
-no routed database, GDS, extraction or sign-off verdict came from this run.
+of run 004b. The clock stage, its repair and global routing completed. Detailed routing finished
+its first iteration with 47,606 violations, 941,606 um of wire and 1,379,257 vias, and was in its
+second iteration (34 GB in use) when the session had to stop, so no routed database, GDS,
+extraction or sign-off verdict came from this run.
 
 2. Clock stage
 ==============

@@ -13,7 +13,8 @@ Each row is one run of the flow. Slack is setup at SS with ideal clocks and plac
 5% derates and 35 ps of uncertainty, up to detailed placement. A dash marks a figure that the run
 did not give. Run 004a ran the RTL of commit ``80354d6`` without its landed-flag and turnaround
 changes. Run 005 gives slack after the clock stage's repair, with propagated clocks and
-placement parasitics, and overflow after global routing.
+placement parasitics, overflow after global routing, and the router's violations after its
+first iteration of detailed routing, which did not finish.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -23,5 +24,5 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 003    6961a39  detailed placement  -342      -121.1     -      0.192    -     17,628        003_detailed_placement.rst
 004a   80354d6  global placement    -223      -42.0      -      0.19     -     -             004_grid_and_timing.rst
 004b   80354d6  detailed placement  -203      -38.8      -      0.193    -     -             004_grid_and_timing.rst
-005    80354d6  global routing      -82.6     -          -830.9 0        -     -             005_first_full_pass.rst
+005    80354d6  global routing      -82.6     -          -830.9 0        47606 -             005_first_full_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================

@@ -41,7 +41,7 @@ flow figures of runs 004b and 005 (runs/004_grid_and_timing.rst, runs/005_first_
 | SLVT share | 28% at most | 8.17% after the clock stage | run 005 |
 | Setup and hold after the clock stage | slack 0 | -82.6 ps and -830.9 ps (write-lane pins), placement parasitics, open | run 005 |
 | Global routing, M2 to M7 | no overflow | no overflow, 1,144,848 um | run 005 |
-| Sign-off in both modes | SIGNOFF PASS | not run past `--early`: detailed routing did not finish | run 005 |
+| Sign-off in both modes | SIGNOFF PASS | not run past `--early`: detailed routing stopped in its second iteration (47,606 violations after the first) | run 005 |
 
 ## What is closed and what is open
 
