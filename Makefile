@@ -25,8 +25,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) KSCH_ENTRIES=$(ENTRIES) DONT_USE_CELLS='$(DONT_USE)'
 
 
-.PHONY: all synth floorplan global-place place cts grt route final picture flow-ci check-floorplan early clean FORCE
-.PHONY: test model function ci scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases feeds targets signoff
+.PHONY: all synth floorplan global-place place cts grt route final picture picture-routed flow-ci check-floorplan early clean FORCE
+.PHONY: test model function ci scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases bench-cases feeds targets signoff
 
 all: place
 
@@ -44,10 +44,10 @@ KEY_INPUTS_floorplan = $(STAMPS)/synth.key flow/outline.tcl flow/pins.tcl \
 KEY_INPUTS_gp        = $(STAMPS)/floorplan.key flow/scan_stitch.tcl
 KEY_INPUTS_place     = $(STAMPS)/gp.key flow/placed.tcl flow/ir.tcl flow/timing.tcl
 KEY_INPUTS_cts       = $(STAMPS)/place.key flow/config_route.mk flow/clock.tcl flow/clock_post.tcl \
-                       flow/forward.tcl
+                       flow/forward.tcl flow/repair.tcl
 KEY_INPUTS_grt       = $(STAMPS)/cts.key
 KEY_INPUTS_route     = $(STAMPS)/grt.key
-KEY_INPUTS_final     = $(STAMPS)/route.key
+KEY_INPUTS_final     = $(STAMPS)/route.key flow/final_pre.tcl
 
 KEY_SETTINGS = ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
 
@@ -94,7 +94,10 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/gp.done
 	touch $@
 
 # From the tree on, both corners are loaded, so that hold is repaired at FF.
+# The tree itself and the forwarded clocks are built with the slow corner
+# alone, since with both loaded a generated clock's latency mixes them.
 ORFS_CORNERS = $(ORFS) CORNERS='slow fast'
+ORFS_SLOW    = $(ORFS) CORNERS=slow
 
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
@@ -102,8 +105,13 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
-	rm -f $@
-	$(ORFS_CORNERS) do-cts
+	rm -f $@ $(RESULTS)/4_2_repair.odb $(RESULTS)/4_2_repair.sdc
+	$(ORFS_SLOW) do-4_1_cts
+	$(ORFS_CORNERS) run RUN_SCRIPT=flow/repair.tcl RUN_LOG_NAME_STEM=4_2_repair
+	test -s $(RESULTS)/4_2_repair.odb
+	test -s $(RESULTS)/4_2_repair.sdc
+	cp $(RESULTS)/4_2_repair.odb $(RESULTS)/4_cts.odb
+	cp $(RESULTS)/4_2_repair.sdc $(RESULTS)/4_cts.sdc
 	touch $@
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.key $(STAMPS)/cts.done
@@ -118,7 +126,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
 
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 	rm -f $@
-	$(ORFS_CORNERS) do-finish do-gds
+	$(ORFS_CORNERS) PRE_FINAL_REPORT_TCL=flow/final_pre.tcl do-finish do-gds
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -131,6 +139,15 @@ picture: $(STAMPS)/place.done
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/layout_picture.py
 	test -s build/ksch_placed.png
 	cp build/ksch_placed.png doc/ksch_placed.png
+
+# The routed picture is drawn from the final DEF of the variant, which must
+# exist: make final builds it.
+picture-routed:
+	test -s $(RESULTS)/6_final.def
+	klayout -zz -rd def=$(RESULTS)/6_final.def -rd png=build/ksch_routed.png \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/layout_picture_routed.py
+	test -s build/ksch_routed.png
+	cp build/ksch_routed.png doc/ksch_routed.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -174,6 +191,17 @@ scan-shift-cases: $(STAMPS)/place.done
 
 reset-xcheck:
 	scripts/reset_xcheck.sh --out build/reset_xcheck
+
+# The bench's check of the ports' registered read-out copies, seen to fail on
+# an RTL copy whose registered condition ignores the advancing request line.
+bench-cases:
+	rm -rf build/port_copy_stale
+	mkdir -p build/port_copy_stale
+	cp -r rtl build/port_copy_stale/rtl
+	patch -d build/port_copy_stale -p1 < tests/cases/port_copy_stale.patch
+	RTL_SOURCES=build/port_copy_stale/rtl tb/run_bench.sh test=workload \
+	    > build/port_copy_stale.log 2>&1 && exit 1; \
+	grep -q 'registered read-out condition' build/port_copy_stale.log
 
 reset-xcheck-cases:
 	mkdir -p build
@@ -226,7 +254,7 @@ model:
 function:
 	signoff run signoff/ksch.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-ci: function reset-xcheck reset-xcheck-cases flow-ci early
+ci: function bench-cases reset-xcheck reset-xcheck-cases flow-ci early
 
 # ----------------------------------------------------------------------------
 # Cleaning

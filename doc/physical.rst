@@ -205,15 +205,20 @@ as follows.
   report, each lane's launch registers go on an early branch kept within about 250 ps of the
   ``core_clk`` pin, listed as registers clocked apart for pin timing.
 
-After the tree the constraints are read again, so that the port budgets count from the built
-tree, and the forwarded clocks are aimed. Each gate is hung on the leaf that clocks most of its
-lane's launch registers and placed at their centroid, and BUFx2 delay cells are added after it
+The clock stage runs in two sessions. The first holds the slow corner alone: it builds the tree,
+hangs the register files on it, reads the constraints again, so that the port budgets count from
+the built tree, and aims the forwarded clocks. Each gate is hung on the leaf that clocks most of
+its lane's launch registers and placed at their centroid, and BUFx2 delay cells are added after it
 until the median write-lane pin has 13 ps of setup slack at SS, which puts the clock 12 ps ahead
-of that pin's data. The fast view is not used for this, because with both corners loaded the
-timer gives a generated clock slow delays at the fast corner. For the same reason the nets from
-the launch registers to the write-lane pins are kept out of timing repair, whose hold repair
-would otherwise fill them with buffers against a clock that is too late at FF. Sign-off times
-these pins one corner at a time.
+of that pin's data. With both corners loaded the timer mixes the corners in a generated clock's
+latency, and in run 005 the pins read 400 to 640 ps off once judged one corner at a time; aimed
+with the slow corner alone they lie around their clocks (run 007).
+
+The second session (``flow/repair.tcl``) loads both corners and repairs setup at SS and hold at
+FF. In it the write-lane pins are false paths, since their forwarded clocks read wrong there, and
+the nets from the launch registers to these pins are kept out of repair, whose hold repair would
+otherwise fill them with buffers against a clock that is too late at FF. Sign-off times these
+pins one corner at a time.
 
 The tree builder balances the branches below the clock gates against the ungated ones with
 chains of delay buffers, so a register file joined to the nearest leaf could land at the end of

@@ -155,6 +155,13 @@ decision rests on registers alone. A beat that arrives without room, or out of o
 a miss, is dropped, and the port asks again from the first beat not yet loaded. A line leaves the RDB when
 its beat 3 has been loaded, and its landing slots are released then.
 
+For timing, the condition that the requested line may be read out (it is the head read with a
+beat left, or the next read once the head's beats have all been asked for) is held in a register
+computed from the next state of the order queue, the read list and the request line, and the
+lane-0 number of the requested line is held in a register of its own. The read-out request then
+leaves registers through one gate. Both registers equal the values the port's state gives in the
+same cycle, and the bench checks this in every cycle of every run.
+
 4. Buffer entries and hazard match
 ==================================
 
@@ -423,6 +430,11 @@ On the lane-0 group a beat 0 goes ahead of a beat 2, which goes ahead of a fetch
 so the beat 0 of a newly landed line that is next in its port's order waits at most for one other
 beat 0 (design review DR-3 and second review case 4). Within a priority the ports take turns. Two
 ports stream at once, one on each group.
+
+Each group keeps the ports after the one it served last as a registered mask. The choice within
+each priority is made at once as a one-hot vector (the lowest requesting port in the mask, else
+the lowest requesting port), the priority selects among them, and the one-hot choice selects the
+register file addresses directly.
 
 7.3 Read-out
 ------------

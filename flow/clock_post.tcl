@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_post.tcl : register files on the tree, budgets, repair after CTS
+# clock_post.tcl : register files on the tree, budgets, forwarded clocks
 # ============================================================================
 
 global register_file_clocks
@@ -103,11 +103,13 @@ foreach entry $register_file_clocks {
 puts "clock: $hung register file clock pins hung on the register tree"
 
 # ----------------------------------------------------------------------------
-# Budgets against the built tree, then repair
+# Budgets against the built tree and the forwarded clocks
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival of the registers, so the
-# constraints are read again now that the tree exists.
+# constraints are read again now that the tree exists. This session has the
+# slow corner alone, so the forwarded clocks are aimed on one corner's
+# delays. Repair follows in flow/repair.tcl with both corners.
 set ::clock_tree_built 1
 source $::env(KSCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -116,9 +118,10 @@ estimate_parasitics -placement
 source flow/forward.tcl
 estimate_parasitics -placement
 
-repair_timing_helper
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1

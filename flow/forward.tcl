@@ -7,9 +7,8 @@
 # tree up to that leaf. Delay buffers after the gate then bring the clock to
 # the pins 12 ps ahead of the median data pin, inside the window of -50 to
 # +25 ps that the output delays and uncertainty leave, which is a setup
-# slack of 13 ps at that pin. The setup view is used, since with both
-# corners loaded the fast view of a generated clock carries slow delays.
-
+# slack of 13 ps at that pin. The tree stage loads the slow corner alone,
+# since with both corners loaded a generated clock's latency mixes them.
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]

@@ -339,14 +339,31 @@ module ksch_port (
     logic         rsp_ready_seen_q;
     logic [3:0]   request_line_q;
     logic [1:0]   request_beat_q;
+    logic [6:0]   request_sequence_q;
+    logic [6:0]   head_sequence_next;
+    logic [6:0]   after_sequence_next;
+    logic [6:0]   request_sequence_next;
     logic [1:0]   accept_beat_q;
     logic         flight_valid_q;
     logic [3:0]   flight_line_q;
     logic [1:0]   flight_beat_q;
     logic         head_line;
     logic         next_line;
-    logic         line_allowed;
+    logic         line_allowed_now;
+    logic         line_allowed_q;
+    logic [15:0]  order_write_next;
+    logic [3:0]   order_head_next;
+    logic [4:0]   order_count_next;
+    logic [3:0]   read_head_next;
+    logic [4:0]   read_count_next;
+    logic         head_read_next;
+    logic         second_read_next;
+    logic         allowed_stay;
+    logic         allowed_advance;
+    logic [3:0]   stay_line;
+    logic [3:0]   advance_line;
     logic         room;
+    logic         flight_match;
     logic         beat_accept;
     logic         beat_miss;
     logic         beat_grant;
@@ -363,7 +380,8 @@ module ksch_port (
     // ready pin only moves beats between the two and out to the pins.
     assign room            = !skid_valid_q;
     assign response_leaves = rsp_valid_q && rsp_ready;
-    assign beat_accept     = flight_valid_q && flight_line_q == read_head_q && flight_beat_q == accept_beat_q && room;
+    assign flight_match    = flight_line_q == read_head_q && flight_beat_q == accept_beat_q;
+    assign beat_accept     = flight_valid_q && flight_match && room;
     assign beat_miss       = flight_valid_q && !beat_accept;
     assign write_response  = head_is_write && order_done_q[order_head_q] && !flight_valid_q && room;
     assign read_list_pop   = beat_accept && flight_beat_q == 2'd3;
@@ -380,41 +398,115 @@ module ksch_port (
     // of the head line has been, when that line is the next response.
     assign head_line = request_line_q == read_head_q;
     assign next_line = request_line_q == read_head_q + 4'd1;
-    assign line_allowed = head_is_read
-                       && ((head_line && read_count_q != 5'd0)
-                           || (next_line && read_count_q >= 5'd2 && order_count_q >= 5'd2
-                               && !order_write_q[order_head_q + 4'd1]));
+    assign line_allowed_now = head_is_read
+                           && ((head_line && read_count_q != 5'd0)
+                               || (next_line && read_count_q >= 5'd2 && order_count_q >= 5'd2
+                                   && !order_write_q[order_head_q + 4'd1]));
+
+    // The read-out condition for a request line, from the head read's
+    // position, the read count and whether the order after the head is a
+    // read. It is written once and applied to both candidate lines.
+    function automatic logic line_allowed_at(input logic [3:0] line, input logic head_read,
+                                             input logic [3:0] head, input logic [4:0] count,
+                                             input logic second_read);
+        return head_read
+            && ((line == head && count != 5'd0)
+                || (line == head + 4'd1 && count >= 5'd2 && second_read));
+    endfunction
+
+    // The same condition is registered from the next values of the order
+    // queue, the read list and the request line, so that the read-out
+    // request leaves a register. The grant, which arrives late, only selects
+    // between the next request line staying and advancing. An assertion below
+    // checks in every cycle that the register equals line_allowed_now.
+    always_comb begin
+        order_write_next = order_write_q;
+        if (request_take) begin
+            order_write_next[order_tail_q] = request_q[44];
+        end
+    end
+    assign order_head_next  = order_head_q + 4'(order_pop);
+    assign order_count_next = order_count_q + 5'(request_take) - 5'(order_pop);
+    assign read_head_next   = read_head_q + 4'(read_list_pop);
+    assign read_count_next  = read_count_q + 5'(read_issue) - 5'(read_drop && !read_issue) - 5'(read_list_pop);
+    assign head_read_next   = order_count_next != 5'd0 && !order_write_next[order_head_next];
+    assign second_read_next = order_count_next >= 5'd2 && !order_write_next[order_head_next + 4'd1];
+    assign stay_line        = beat_miss ? read_head_q : request_line_q;
+    assign advance_line     = request_line_q + 4'd1;
+    assign allowed_stay     = line_allowed_at(stay_line, head_read_next, read_head_next, read_count_next,
+                                              second_read_next);
+    assign allowed_advance  = line_allowed_at(advance_line, head_read_next, read_head_next, read_count_next,
+                                              second_read_next);
 
     // A beat is asked for while the skid register is free and the client
     // took the last cycle's beat, on the guess that it keeps taking them. A
     // beat that finds no room is dropped, and every beat from it on is asked
-    // for again.
-    assign readout_want      = line_allowed
-                            && !beat_miss
+    // for again. With the skid register free, a beat in flight is missed only
+    // when it is not the expected one, so the request is written without the
+    // room term of beat_miss and the skid flag enters at the last gate.
+    assign readout_want      = line_allowed_q
+                            && (!flight_valid_q || flight_match)
                             && !skid_valid_q
                             && (!rsp_valid_q || rsp_ready_seen_q);
     assign readout_beat      = request_beat_q;
-    assign readout_sequence0 = read_sequence_q[request_line_q];
+    assign readout_sequence0 = request_sequence_q;
     assign readout_rewind    = beat_miss;
     assign beat_grant        = readout_want && readout_grant;
+
+    // The sequence number of the requested line is kept in a register of its
+    // own, equal to read_sequence_q[request_line_q] in every cycle, so that the
+    // read-out arbitration does not wait for a 16-way select. Its next value
+    // is the list entry at the next request line, with the entry being
+    // written this cycle passed through.
+    assign head_sequence_next  = (read_issue && read_tail_q == read_head_q)
+                               ? read_issue_sequence0 : read_sequence_q[read_head_q];
+    assign after_sequence_next = (read_issue && read_tail_q == request_line_q + 4'd1)
+                               ? read_issue_sequence0 : read_sequence_q[request_line_q + 4'd1];
+    always_comb begin
+        request_sequence_next = request_sequence_q;
+        if (read_issue && read_tail_q == request_line_q) begin
+            request_sequence_next = read_issue_sequence0;
+        end
+        if (beat_miss) begin
+            request_sequence_next = head_sequence_next;
+        end else if (beat_grant && request_beat_q == 2'd3) begin
+            request_sequence_next = after_sequence_next;
+        end
+    end
+
+    // The registered copies equal what the port's state gives, in every
+    // cycle out of reset. Synthesis ignores the assertions.
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            assert (line_allowed_q == line_allowed_now)
+                else $error("port: registered read-out condition %0b, state gives %0b",
+                            line_allowed_q, line_allowed_now);
+            assert (request_sequence_q == read_sequence_q[request_line_q])
+                else $error("port: registered sequence number of the requested line is stale");
+        end
+    end
 
     assign line_done           = read_list_pop;
     assign line_done_sequence0 = read_sequence_q[read_head_q];
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            rsp_ready_seen_q <= 1'b0;
-            request_line_q   <= '0;
-            request_beat_q   <= '0;
-            accept_beat_q    <= '0;
-            flight_valid_q   <= 1'b0;
-            flight_line_q    <= '0;
-            flight_beat_q    <= '0;
+            rsp_ready_seen_q   <= 1'b0;
+            line_allowed_q     <= 1'b0;
+            request_line_q     <= '0;
+            request_beat_q     <= '0;
+            request_sequence_q <= '0;
+            accept_beat_q      <= '0;
+            flight_valid_q     <= 1'b0;
+            flight_line_q      <= '0;
+            flight_beat_q      <= '0;
         end else begin
-            rsp_ready_seen_q <= rsp_ready;
-            flight_valid_q   <= beat_grant;
-            flight_line_q    <= request_line_q;
-            flight_beat_q    <= request_beat_q;
+            rsp_ready_seen_q   <= rsp_ready;
+            line_allowed_q     <= (!beat_miss && beat_grant && request_beat_q == 2'd3) ? allowed_advance : allowed_stay;
+            flight_valid_q     <= beat_grant;
+            flight_line_q      <= request_line_q;
+            flight_beat_q      <= request_beat_q;
+            request_sequence_q <= request_sequence_next;
 
             if (beat_miss) begin
                 request_line_q <= read_head_q;

@@ -54,24 +54,50 @@ module ksch_rdata (
     localparam logic [2:0] OP_RD = 3'd2;
 
     // first requester after the last one served
-    function automatic logic [2:0] first_after(input logic [5:0] requests, input logic [2:0] last);
-        logic [2:0] choice;
-        logic       found;
+    // Round-robin choice as a one-hot vector: the lowest requester after the
+    // last one served, else the lowest requester. The ports after the last
+    // one served are kept as a registered mask, so the choice is two short
+    // priority chains and a select.
+    function automatic logic [5:0] lowest_one(input logic [5:0] requests);
+        logic [5:0] choice;
+        logic       seen;
         choice = '0;
-        found  = 1'b0;
+        seen   = 1'b0;
         for (int port = 0; port < 6; port++) begin
-            if (!found && requests[port] && 3'(port) > last) begin
-                choice = 3'(port);
-                found  = 1'b1;
-            end
-        end
-        for (int port = 0; port < 6; port++) begin
-            if (!found && requests[port]) begin
-                choice = 3'(port);
-                found  = 1'b1;
-            end
+            choice[port] = requests[port] && !seen;
+            seen         = seen || requests[port];
         end
         return choice;
+    endfunction
+
+    function automatic logic [5:0] first_after(input logic [5:0] requests, input logic [5:0] after);
+        logic [5:0] high;
+        high = requests & after;
+        return (|high) ? lowest_one(high) : lowest_one(requests);
+    endfunction
+
+    // the ports after a one-hot choice
+    function automatic logic [5:0] ports_after(input logic [5:0] choice);
+        logic [5:0] after;
+        logic       seen;
+        after = '0;
+        seen  = 1'b0;
+        for (int port = 0; port < 6; port++) begin
+            after[port] = seen;
+            seen        = seen || choice[port];
+        end
+        return after;
+    endfunction
+
+    function automatic logic [2:0] port_number(input logic [5:0] choice);
+        logic [2:0] number;
+        number = '0;
+        for (int port = 0; port < 6; port++) begin
+            if (choice[port]) begin
+                number = number | 3'(port);
+            end
+        end
+        return number;
     endfunction
 
     // replay states
@@ -463,13 +489,17 @@ module ksch_rdata (
     logic [5:0]  later_beat;
     logic [5:0]  fetch;
     logic [5:0]  lane1_candidate;
-    logic [2:0]  lane0_last_q;
-    logic [2:0]  lane1_last_q;
+    logic [5:0]  lane0_after_q;
+    logic [5:0]  lane1_after_q;
+    logic [5:0]  lane0_choice;
+    logic [5:0]  lane1_choice;
+    logic [5:0]  first_choice;
+    logic [5:0]  later_choice;
+    logic [5:0]  fetch_choice;
     logic        lane0_grant_any;
     logic        lane0_fetch;
     logic [2:0]  lane0_port;
     logic        lane1_grant_any;
-    logic [2:0]  lane1_port;
     logic [6:0]  lane0_row;
     logic [6:0]  lane1_row;
     logic        freeze;
@@ -510,29 +540,35 @@ module ksch_rdata (
     end
 
     // Lane 0: a beat 0 goes ahead of a beat 2, which goes ahead of a fetch of
-    // the lane-1 slot. Ports take turns within each.
+    // the lane-1 slot. Ports take turns within each. The choice of each class
+    // is made at once and the class selects among them; the register file
+    // addresses are selected by the one-hot choice.
+    assign first_choice = first_after(first_beat, lane0_after_q);
+    assign later_choice = first_after(later_beat, lane0_after_q);
+    assign fetch_choice = first_after(fetch, lane0_after_q);
+
     always_comb begin
         lane0_grant_any = 1'b0;
         lane0_fetch     = 1'b0;
-        lane0_port      = '0;
+        lane0_choice    = '0;
         lane1_grant_any = 1'b0;
-        lane1_port      = '0;
+        lane1_choice    = '0;
         readout_grant   = '0;
 
         if (|first_beat) begin
             lane0_grant_any = 1'b1;
-            lane0_port      = first_after(first_beat, lane0_last_q);
+            lane0_choice    = first_choice;
         end else if (|later_beat) begin
             lane0_grant_any = 1'b1;
-            lane0_port      = first_after(later_beat, lane0_last_q);
+            lane0_choice    = later_choice;
         end else if (|fetch) begin
             lane0_grant_any = 1'b1;
             lane0_fetch     = 1'b1;
-            lane0_port      = first_after(fetch, lane0_last_q);
+            lane0_choice    = fetch_choice;
         end
         if (|lane1_candidate) begin
             lane1_grant_any = 1'b1;
-            lane1_port      = first_after(lane1_candidate, lane1_last_q);
+            lane1_choice    = first_after(lane1_candidate, lane1_after_q);
         end
 
         if (freeze) begin
@@ -540,22 +576,34 @@ module ksch_rdata (
             lane1_grant_any = 1'b0;
         end
         if (lane0_grant_any && !lane0_fetch) begin
-            readout_grant[lane0_port] = 1'b1;
+            readout_grant = readout_grant | lane0_choice;
         end
         if (lane1_grant_any) begin
-            readout_grant[lane1_port] = 1'b1;
+            readout_grant = readout_grant | lane1_choice;
         end
     end
 
-    assign lane0_row = {readout_sequence0[lane0_port][5:0], lane0_fetch ? 1'b0 : readout_beat[lane0_port][1]};
-    assign lane1_row = {seq1_now[lane1_port][5:0], readout_beat[lane1_port][1]};
+    assign lane0_port = port_number(lane0_choice);
+
+    always_comb begin
+        lane0_row = '0;
+        lane1_row = '0;
+        for (int port = 0; port < 6; port++) begin
+            if (lane0_choice[port]) begin
+                lane0_row = lane0_row | {readout_sequence0[port][5:0], !lane0_fetch && readout_beat[port][1]};
+            end
+            if (lane1_choice[port]) begin
+                lane1_row = lane1_row | {seq1_now[port][5:0], readout_beat[port][1]};
+            end
+        end
+    end
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             lane0_read_q <= 1'b0;
             lane0_port_q <= '0;
-            lane0_last_q <= 3'd5;
-            lane1_last_q <= 3'd5;
+            lane0_after_q <= '0;
+            lane1_after_q <= '0;
             seq1_valid_q <= '0;
             for (int port = 0; port < 6; port++) begin
                 seq1_q[port]      <= '0;
@@ -565,10 +613,10 @@ module ksch_rdata (
             lane0_read_q <= lane0_grant_any;
             lane0_port_q <= lane0_port;
             if (lane0_grant_any) begin
-                lane0_last_q <= lane0_port;
+                lane0_after_q <= ports_after(lane0_choice);
             end
             if (lane1_grant_any) begin
-                lane1_last_q <= lane1_port;
+                lane1_after_q <= ports_after(lane1_choice);
             end
 
             // Lane-1 slot of the line each port reads, from the return
@@ -580,7 +628,7 @@ module ksch_rdata (
                     seq1_valid_q[port] <= 1'b1;
                     seq1_q[port]       <= return_sequence1;
                 end
-                if (lane1_grant_any && lane1_port == 3'(port) && readout_beat[port][1]) begin
+                if (lane1_grant_any && lane1_choice[port] && readout_beat[port][1]) begin
                     last_seq1_q[port] <= seq1_now[port];
                 end
             end
@@ -600,7 +648,7 @@ module ksch_rdata (
         .write_data    (next1_q),
         .read_clock    (clock),
         .read_enable   (lane0_grant_any),
-        .read_address  (readout_sequence0[lane0_port][5:0]),
+        .read_address  (lane0_row[6:1]),
         .read_data     (return_sequence1)
     );
 

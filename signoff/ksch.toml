@@ -42,6 +42,22 @@ name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
 # ----------------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------------
+
+# The register port is 32 bits wide and no register uses bits 16 to 31, which
+# read as zero and ignore writes (interface specification, register port).
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "register bits 16 to 31 are not used and read as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "register bits 16 to 31 are not used and ignore writes"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
@@ -62,11 +78,9 @@ from   = ["core_rst_n", "rx0_rst_n", "rx1_rst_n"]
 modes  = ["func"]
 reason = "asynchronous at the pins, each synchronized by a three-flop reset synchronizer in every domain it clears"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "rx0_rst_n", "rx1_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds the resets released while the chains shift"
+# Mode shift only shifts the chains and is not searched for crossings, so
+# the resets need no entry there; the tester holds them released while the
+# chains shift.
 
 [[crossing]]
 scheme = "synchroniser"

@@ -970,6 +970,8 @@ module ksch_tb;
         logic [33:0] line_y;
         int          returned;
         int          streamed;
+        int          drain_from;
+        longint      drain_start;
 
         program_timing();
         enable();
@@ -1009,7 +1011,26 @@ module ksch_tb;
         end
         wait_idle(3000, "DR-1 lagging write data");
 
-        // One port stops taking responses, then drains
+        // One port alone holds rsp_ready low while its 16 reads land, then drains. A port streams one
+        // beat a cycle, the next read's beats asked for right behind the head's (specification 3.3),
+        // so the 64 beats leave within 64 cycles once the read-out has refilled.
+        set_ready(3, READY_LOW);
+        row_stream(3, 1, 16, 0, 0, 44, 0);
+        wait_cycles(400);
+        drain_from = done_lines(3);
+        set_ready(3, READY_ALWAYS);
+        drain_start = cycle;
+        while (done_lines(3) - drain_from < 64 && cycle - drain_start < 1000) begin
+            @(posedge core_clk);
+        end
+        note($sformatf("64 held read beats of port 3 left in %0d cycles", cycle - drain_start));
+        if (cycle - drain_start > 64 + DRAIN_REFILL) begin
+            fail($sformatf("64 held read beats of port 3 took %0d cycles, more than %0d: the port does not stream",
+                           cycle - drain_start, 64 + DRAIN_REFILL));
+        end
+        wait_idle(2000, "one port draining alone");
+
+        // One port stops taking responses while others stream, then drains
         set_ready(3, READY_LOW);
         row_stream(3, 1, 16, 0, 0, 42, 0);
         row_stream(0, 3, 40, 0, 0, 42, 100);

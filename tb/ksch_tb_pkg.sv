@@ -39,6 +39,11 @@ package ksch_tb_pkg;
     // Outputs are low from the second core_clk edge after core_rst_n falls
     localparam int CORE_RESET_EDGES = 2;
 
+    // Cycles a port's read-out takes to refill after rsp_ready rises again: the pin and skid
+    // registers leave in two cycles, and a beat reaches the response registers two cycles after
+    // its request
+    localparam int DRAIN_REFILL = 4;
+
     // ------------------------------------------------------------------------
     // Port stimulus
     // ------------------------------------------------------------------------

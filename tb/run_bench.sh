@@ -88,7 +88,12 @@ for run in $runs; do
         verdict=FAIL
         failed=$((failed + 1))
     fi
-    printf "%-28s %-5s %6s s  %s\n" "$run" "$verdict" "$seconds" "$(grep -m 1 'BENCH FAIL' "$log")"
+    # the first BENCH FAIL line, else the first error, such as a failed assertion
+    reason=$(grep -m 1 'BENCH FAIL' "$log")
+    if [ -z "$reason" ] && [ $verdict = FAIL ]; then
+        reason=$(grep -m 1 '%Error' "$log")
+    fi
+    printf "%-28s %-5s %6s s  %s\n" "$run" "$verdict" "$seconds" "$reason"
 done
 echo "runs took $total s of simulation, $((finish - start)) s of wall time"
 if [ $faults -eq 1 ]; then

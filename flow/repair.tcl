@@ -1,0 +1,41 @@
+# ============================================================================
+# repair.tcl : setup and hold repair on the built tree, both corners loaded
+# ============================================================================
+
+# The tree stage runs with the slow corner alone, so that the forwarded
+# write-lane clocks are aimed on delays of one corner (flow/forward.tcl).
+# This step loads its database with both corners and repairs setup at SS and
+# hold at FF. Its database becomes the clock stage's result.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts.odb 4_cts.sdc
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+source $::env(KSCH_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# The write-lane pins are left out of this session's repair. With both
+# corners loaded a forwarded clock's latency mixes them, so the pins read
+# hundreds of ps off, and repair would spend itself on paths whose nets are
+# kept out of repair anyway (flow/forward.tcl). The forwarded clocks were
+# aimed with the slow corner alone, and sign-off times these pins one corner
+# at a time. This exception belongs to this session only.
+set_false_path -to [get_ports {tx0_* tx1_*}]
+estimate_parasitics -placement
+
+repair_timing_helper
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/4_2_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_2_repair.sdc
