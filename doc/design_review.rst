@@ -47,19 +47,24 @@ DR-9  high     A core reset shorter than ``T_RFC`` makes     A quiet period of 1
                the first PREA illegal and loses a burst      first PREA; a write responds after its data   REF and after a WR)
                                                              has left
 DR-10 high     Uncredited derates and uncertainty exceed     Gate on the launch leaf, enabled by a         Per-lane report and pin checks at SS and FF;
-               the write-lane window by 18 ps                register, shared path credited, data aimed    run 005 estimate misses by up to 583 ps
-                                                             12 ps ahead
-DR-11 medium   Read-lane hold padding sized short at the     Lane tree capped near 80 ps, inputs padded    Hold reports of rx inputs at SS and FF,
-               wrong corner                                  where needed, SS treated as hold corner       *planned* for the first full pass
-DR-12 high     Static IR drop near 3% against 2.5%           Mesh from M5 to M9, each layer handing on     Grid analysis at placement (run 004b: 3.51%
-                                                             within half its pitch, M8 at 10.8 um over     and 2.97% at activity 0.1); signoff ir,
-                                                             the macros, feed pitch stated for the chip    *planned* for the first full pass
+               the write-lane window by 18 ps                register, shared path credited, data aimed    run 006 (extracted) misses by up to 576 ps,
+                                                             12 ps ahead, aimed with the slow corner       clocks aimed with both corners; run 007
+                                                             alone                                         estimate -93.5 to +92.3 ps
+DR-11 medium   Read-lane hold padding sized short at the     Lane tree capped near 80 ps, inputs padded    Hold reports of rx inputs at SS and FF:
+               wrong corner                                  where needed, SS treated as hold corner       run 006 inputs 22.6 ps or more; RDB write
+                                                                                                           pins -55.9 ps at FF, open
+DR-12 high     Static IR drop near 3% against 2.5%           Mesh from M5 to M9, each layer handing on     Grid analysis at placement (run 007: 3.33%
+                                                             within half its pitch, M8 at 10.8 um over     and 2.78% at activity 0.1); signoff ir did
+                                                             the macros, feed pitch stated for the chip    not run in run 006 (workload fails on the
+                                                                                                           final netlist), open
 DR-13 medium   Port and scheduler bands start near 66%       Channels of the macro band take staging       Floorplan check in CI, by band
                                                              logic, band limits moved
-DR-14 medium   Stock tree settings give 480 ps of            Clock wires estimated on M5, BUFx12 trunk,    Clock report at SS and FF; run 005 estimate
-               insertion against 350 ps                      macros on the register tree                   475 ps insertion, 129 ps skew at SS
-DR-15 high     The forwarding gate is 61 ps faster than      Delay cells after the gate, common output     Write-lane pin checks and per-lane report,
-               the launch flops                              buffer cell, leaf spread counted              *planned* for the first full pass
+DR-14 medium   Stock tree settings give 480 ps of            Clock wires estimated on M5, BUFx12 trunk,    Clock report at SS and FF; run 006
+               insertion against 350 ps                      macros on the register tree                   extracted 437 ps insertion, 111 ps skew
+                                                                                                           at SS, open
+DR-15 high     The forwarding gate is 61 ps faster than      Delay cells after the gate, common output     Write-lane pin checks and per-lane report:
+               the launch flops                              buffer cell, leaf spread counted              run 006 pins 404 to 626 ps early at SS;
+                                                                                                           run 007 needs 2 and 4 delay cells, open
 DR-16 high     Lanes out of phase push the return to 9.3     No register beside the macros; Gray-count     ``test=latency`` (offsets 0.5, 0.75, 0.95 in
                cycles                                        paths bounded to about 300 ps                 both orders); placed timing
 DR-17 medium   Clock-gated loop registers cost 120 ps        Loop registers kept ungated with a hold       Placed timing of the issue loop

@@ -14,7 +14,13 @@ Each row is one run of the flow. Slack is setup at SS with ideal clocks and plac
 did not give. Run 004a ran the RTL of commit ``80354d6`` without its landed-flag and turnaround
 changes. Run 005 gives slack after the clock stage's repair, with propagated clocks and
 placement parasitics, overflow after global routing, and the router's violations after its
-first iteration of detailed routing, which did not finish.
+first iteration of detailed routing, which did not finish. Run 006 routes run 005's database (the
+flow of commit ``ea02ea4``) and gives sign-off's figures with extracted parasitics: setup at SS in
+the functional mode, hold the worst of SS, TT and FF apart from the write-lane pins, the router's
+final violations, and standard-cell area without fill, taps included. Runs 007a and 007b are the
+variants rtl5 and rtl6 at placement; run 007c is rtl6 after the clock stage of this commit, with
+setup at SS and hold at SS apart from the write-lane pins, read one corner a session on placement
+parasitics.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -25,4 +31,8 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 004a   80354d6  global placement    -223      -42.0      -      0.19     -     -             004_grid_and_timing.rst
 004b   80354d6  detailed placement  -203      -38.8      -      0.193    -     -             004_grid_and_timing.rst
 005    80354d6  global routing      -82.6     -          -830.9 0        47606 -             005_first_full_pass.rst
+006    80354d6  GDS, sign-off       -126.5    -10.42     -55.9  0        0     15,774        006_routed_pass.rst
+007a   43cf86c  detailed placement  -183.3    -40.4      -      -        -     -             007_readout_timing.rst
+007b   43cf86c  detailed placement  -180.8    -35.0      -      -        -     -             007_readout_timing.rst
+007c   43cf86c  global routing      -92.8     -          -44.7  0        -     -             007_readout_timing.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
