@@ -237,6 +237,17 @@ traces its source latency back through the gate's enable into the whole design a
 finish. The flow reads ``flow/ksch_flow.sdc``, which leaves ``scan_en`` free so that hold repair
 also covers the shift paths.
 
+The write-lane outputs carry the only multicycle paths inside one clock, ``set_multicycle_path 0
+-setup`` and ``-1 -hold`` to the ``tx0_*`` and ``tx1_*`` pins, which are timed against the
+forwarded clocks generated from ``core_clk``. Why they are right: a lane's launch registers and
+its forwarding gate take the same ``core_clk`` edge k, so the data of edge k and edge k of
+``tx_clk`` leave together, and the PHY captures each word with the forwarded edge that left with
+it (interface specification, section 2.3). Without the exceptions the timer would check setup
+against edge k+1 and hold against edge k, which allows data up to a period late. With them,
+setup and hold are both checked against edge k, and the output delays of -60 ps (max) and 60 ps
+(min) hold every pin within 60 ps of its own clock edge at the pins. The exceptions move the
+check to the edge that the PHY samples and relax no path.
+
 10. Timing at placement
 =======================
 

@@ -58,11 +58,13 @@ workload's activity instead.
 ===========
 
 ``signoff run signoff/ksch.toml -D variant=rtl4`` ran in the checkout of ``ea02ea4`` (so its lock
-check found no lock to compare and reported N/A), with ``patience = 3``. The checks below had
-finished after 40 minutes; the rest (``sdc``, ``constrained``, ``exceptions``, ``clocks``,
-``levels``, ``goals``, ``faults``, ``record``) waited on a timing audit of the ports that had
-worked through 378 of 3,015 ports in both the SS sessions 40 minutes later, and had not finished
-when this record was written, 70 minutes into the run, so it had given no verdict line.
+check found no lock to compare and reported N/A), with ``patience = 3``, and took 78 minutes, most
+of it in the timing audit behind ``sdc``, ``constrained``, ``exceptions`` and ``clocks``, which
+works through the 3,015 ports one by one in each mode. Its verdict::
+
+   SIGNOFF FAIL ksch (not signed off): 19 passed; failed: gatesim, structure, crossings, power,
+   ir, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults
 
 =========== ======= =====================================================================
 Check       Verdict Figures
@@ -90,6 +92,16 @@ drc         PASS    74 of 368 windows; markers in 16 rules that stock blocks bre
                     judged
 rtl         PASS    6 of 6
 routing     PASS    5 of 5
+exceptions  PASS    3 of 3; the write-lane multicycle paths need the project's proof
+                    (now in doc/physical.rst, section 9)
+clocks      FAIL    20 of 22: clock slew 108.4 ps against 60 ps at TT on 35 of 14,611 clock
+                    pins, lane-0 capture registers, in both modes
+constrained PASS    19 of 19
+sdc         PASS    24 of 24
+goals       PASS    4 of 4
+record      ERROR   runs/signoff.csv has no row for ksch
+levels      N/A     no hardened block
+faults      N/A     no project fault listed
 =========== ======= =====================================================================
 
 Slack with extracted parasitics and 5% OCV, from sign-off's summary:

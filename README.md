@@ -49,7 +49,7 @@ come from `make function` on the RTL of this commit.
 | Detailed routing, M2 to M7 | no violation | 0 violations, 938,636 um, antenna clean | run 006 |
 | DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 006, sign-off `drc`, `lvs` |
 | Scan shift through the 20 chains | pass | pass on the final netlist | run 006, `make scan-shift` |
-| Sign-off in both modes | SIGNOFF PASS | no verdict: the run had not finished when this record was written; 15 checks pass, 4 are not applicable, gatesim, electrical and slack fail, power and ir could not run, structure and crossings failed on configuration errors since mended, 8 checks unfinished | run 006 |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; gatesim, power, ir, slack, clocks, electrical and record fail; structure and crossings failed on configuration errors since mended | run 006 |
 
 ## What is closed and what is open
 
