@@ -460,4 +460,6 @@ per line.
 ``scan_en`` is low in functional mode. In shift mode the tester holds ``scan_en`` high and runs
 ``core_clk``, ``rx_clk0`` and ``rx_clk1`` at 100 MHz. The block has 20 chains, each within one clock
 domain (one chain on each read lane, the rest on ``core_clk``). The chains are inserted after
-synthesis, so in the RTL ``scan_out`` is tied low and ``scan_in`` is unused.
+synthesis, so in the RTL ``scan_out`` is tied low and ``scan_in`` is unused. In the netlist each
+chain ends in an AND gate with ``scan_en``, so ``scan_out`` stays low in functional mode, as in
+the RTL, and follows the chain while ``scan_en`` is high.

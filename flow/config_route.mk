@@ -34,6 +34,7 @@ export TNS_END_PERCENT        = 10
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 
 # No repair after global routing in the first full pass, to keep the run
 # short. The tree stage repairs setup and hold on placement parasitics.

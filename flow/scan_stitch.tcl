@@ -3,12 +3,14 @@
 # ============================================================================
 
 # Hooks run inside a procedure, so the values its procedures share are global.
-global block dbu port_buffer synchronizer_stages
+global block dbu port_buffer port_gate scan_enable synchronizer_stages
 
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
 set core_chains 18
 set port_buffer BUFx2_ASAP7_75t_R
+set port_gate   AND2x2_ASAP7_75t_R
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ----------------------------------------------------------------------------
 # Clock domain of each scan flop
@@ -177,21 +179,25 @@ dict for {chain flops} $chains {
         [[lindex $flops $index] findITerm SI] connect [output_net $previous]
     }
 
-    # scan output: the port's buffer, or one added in place of the tie cell
+    # scan output: an AND gate with scan_en in place of the RTL's tie, so
+    # that scan_out stays low in functional mode as the interface states.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set out_net  [$scan_out getNet]
     set driver   [driver_of $out_net]
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        [[$driver getInst] findITerm A] connect [output_net $last]
-    } else {
-        if {$driver ne ""} {
-            $driver disconnect
+    if {$driver ne ""} {
+        set old [$driver getInst]
+        $driver disconnect
+        if {[string match BUF* [[$old getMaster] getName]]} {
+            odb::dbInst_destroy $old
         }
-        set box    [$scan_out getBBox]
-        set buffer [port_buffer scan_out_buffer_$chain [$box xMin] [expr {[$box yMin] - 2 * $dbu}]]
-        [$buffer findITerm A] connect [output_net $last]
-        [$buffer findITerm Y] connect $out_net
     }
+    set box  [$scan_out getBBox]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $port_gate] scan_out_gate_$chain]
+    $gate setLocation [expr {int([$box xMin])}] [expr {int([$box yMin] - 2 * $dbu)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect [output_net $last]
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $out_net
 
     puts $report [format "chain %2d  %5d flops  first %s  last %s" $chain [llength $flops] \
         [$first getName] [$last getName]]

@@ -340,6 +340,10 @@ for {set chain 0} {$chain < 20} {incr chain} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|INV|HB)} $master]} {
             set next [[$inst findITerm A] getNet]
+        } elseif {[string match AND2* $master] && $length == 0
+                  && [source_of [$inst findITerm B]] eq {port scan_en}} {
+            # the gate that holds scan_out low in functional mode
+            set next [[$inst findITerm A] getNet]
         } elseif {[string match SDFH* $master]} {
             if {$last eq ""} {
                 set last [$inst getName]

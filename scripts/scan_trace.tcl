@@ -47,6 +47,7 @@ set ports(input)  {}
 set ports(output) {}
 set scan_flops    {}
 set instances     0
+set and_gates     {}
 set unparsed      0
 
 foreach statement [split $text ";"] {
@@ -117,6 +118,12 @@ foreach statement [split $text ";"] {
                 set driver($pin_net($cell,Y)) [list $cell Y]
             }
         }
+        {^AND2} {
+            lappend and_gates $cell
+            if {[info exists pin_net($cell,Y)]} {
+                set driver($pin_net($cell,Y)) [list $cell Y]
+            }
+        }
         {^ICG} {
             if {[info exists pin_net($cell,GCLK)]} {
                 set driver($pin_net($cell,GCLK)) [list $cell GCLK]
@@ -126,6 +133,37 @@ foreach statement [split $text ";"] {
 }
 if {$unparsed > 0} {
     fault "$unparsed netlist statements not parsed"
+}
+
+# Back from a net through buffers to the port that drives it, or "".
+proc buffered_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net in $::ports(input)} {
+            return $net
+        }
+        if {![info exists ::driver($net)]} {
+            return ""
+        }
+        set cell [lindex $::driver($net) 0]
+        if {![regexp {^(BUF|HB)} $::type($cell)] || ![info exists ::pin_net($cell,A)]} {
+            return ""
+        }
+        set net $::pin_net($cell,A)
+    }
+    return ""
+}
+
+# The stitch ends each chain in an AND gate with scan_en, which passes the
+# shift path while scan_en is high: the gate's other input then acts as a
+# buffer. A gate without scan_en on one input is no part of a chain.
+foreach cell $and_gates {
+    foreach {enable data} {B A A B} {
+        if {[info exists pin_net($cell,$enable)] && [info exists pin_net($cell,$data)]
+            && [buffered_port $pin_net($cell,$enable)] eq "scan_en"} {
+            lappend buffer_loads($pin_net($cell,$data)) [list $cell 0]
+            break
+        }
+    }
 }
 if {![llength $scan_flops]} {
     fault "the netlist holds no scan flip-flop"
