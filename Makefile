@@ -44,7 +44,7 @@ KEY_INPUTS_floorplan = $(STAMPS)/synth.key flow/outline.tcl flow/pins.tcl \
 KEY_INPUTS_gp        = $(STAMPS)/floorplan.key flow/scan_stitch.tcl
 KEY_INPUTS_place     = $(STAMPS)/gp.key flow/placed.tcl flow/ir.tcl flow/timing.tcl
 KEY_INPUTS_cts       = $(STAMPS)/place.key flow/config_route.mk flow/clock.tcl flow/clock_post.tcl \
-                       flow/forward.tcl flow/repair.tcl
+                       flow/forward.tcl flow/repair.tcl flow/hold_fix.tcl
 KEY_INPUTS_grt       = $(STAMPS)/cts.key flow/grt_layers.tcl
 KEY_INPUTS_route     = $(STAMPS)/grt.key
 KEY_INPUTS_final     = $(STAMPS)/route.key flow/final_pre.tcl

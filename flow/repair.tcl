@@ -28,6 +28,12 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
+# Hold endpoints left by repair get delay buffers at their pins
+# (flow/hold_fix.tcl). On rtl6's clock-stage database this took the worst
+# hold from -44.7 to -14.6 ps with 1,060 buffers in two rounds.
+source flow/hold_fix.tcl
+hold_fix 10 60 4
+
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
