@@ -67,6 +67,176 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+
+# The loads of a launch register's output other than the way to its pin,
+# behind one buffer placed at the register. Returns 1 if it moved any.
+proc isolate_launch_output {register} {
+    set block [ord::get_db_block]
+    set output [$register findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        # the port's way out: a buffer or inverter whose output reaches a port
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master] && [reaches_port $inst]} continue
+        lappend others $iterm
+    }
+    if {![llength $others] || (![llength [$net getBTerms]] && [llength $others] == [llength [$net getITerms]] - 1)} {
+        return 0
+    }
+    set name   [$register getName]
+    if {[$block findInst ${name}_inside] ne "NULL"} {
+        # a register that launches pins of both lanes, seen the second time
+        return 0
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_inside]
+    set inside [odb::dbNet_create $block ${name}_inside_net]
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $inside
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inside
+    lassign [$register getLocation] x y
+    place_at $buffer $x $y
+    return 1
+}
+
+proc reaches_port {inst} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return 0
+        }
+        set inst $next
+    }
+    return 0
+}
+
+# The register's clock net is a leaf of the free tree when its driver is a
+# buffer, not a clock gate.
+proc ungated {register} {
+    set driver [net_driver [[$register findITerm CLK] getNet]]
+    return [expr {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc place_at {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc launch_subtree {lane registers} {
+    set block [ord::get_db_block]
+    # A register already on the other lane's sub-tree stays there.
+    set free {}
+    foreach register $registers {
+        set clock_net [[$register findITerm CLK] getNet]
+        if {[ungated $register] && ![string match tx_launch* [$clock_net getName]]} {
+            lappend free $register
+        }
+    }
+    if {![llength $free]} {
+        error "forward: lane $lane has no launch register on the free tree"
+    }
+
+    # the leaf that clocks most of them, and the net that drives it
+    set leaves {}
+    foreach register $free {
+        dict incr leaves [[[$register findITerm CLK] getNet] getName]
+    }
+    set leaf ""
+    set most 0
+    dict for {name count} $leaves {
+        if {$count > $most} {
+            set leaf $name
+            set most $count
+        }
+    }
+    set leaf_buffer [[net_driver [$block findNet $leaf]] getInst]
+    set parent      [[$leaf_buffer findITerm A] getNet]
+
+    # groups along the edge (north to south), and their centres
+    set placed {}
+    foreach register $free {
+        lassign [$register getLocation] x y
+        lappend placed [list $y $x $register]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set group_count [expr {max(1, int(round([llength $placed] / 24.0)))}]
+    set per_group   [expr {double([llength $placed]) / $group_count}]
+    set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+    set root     [odb::dbInst_create $block $root_master tx_launch${lane}_root]
+    set root_net [odb::dbNet_create $block tx_launch${lane}_root_net]
+    $root_net setSigType CLOCK
+    [$root findITerm A] connect $parent
+    [$root findITerm Y] connect $root_net
+
+    set x_all 0
+    set y_all 0
+    for {set group 0} {$group < $group_count} {incr group} {
+        set first [expr {int(round($group * $per_group))}]
+        set last  [expr {int(round(($group + 1) * $per_group)) - 1}]
+        set members [lrange $placed $first $last]
+        set x_sum 0
+        set y_sum 0
+        foreach member $members {
+            lassign $member y x
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set x_mean [expr {$x_sum / [llength $members]}]
+        set y_mean [expr {$y_sum / [llength $members]}]
+        incr x_all $x_mean
+        incr y_all $y_mean
+
+        set buffer [odb::dbInst_create $block $leaf_master tx_launch${lane}_leaf$group]
+        set net    [odb::dbNet_create $block tx_launch${lane}_leaf${group}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm Y] connect $net
+        place_at $buffer $x_mean $y_mean
+        foreach member $members {
+            set clock_pin [[lindex $member 2] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+    }
+    place_at $root [expr {$x_all / $group_count}] [expr {$y_all / $group_count}]
+
+    # leaves left without a load go, with their buffers
+    set removed 0
+    foreach name [dict keys $leaves] {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            set buffer [[net_driver $net] getInst]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts [format "forward: lane %d sub-tree under %s: %d of %d launch registers on %d leaves, %d emptied leaves removed" \
+        $lane [$parent getName] [llength $free] [llength $registers] $group_count $removed]
+}
+
 foreach lane {0 1} {
 
     # ------------------------------------------------------------------------
@@ -94,6 +264,32 @@ foreach lane {0 1} {
         lappend registers $register
         lappend data_ports [$bterm getName]
     }
+
+    # ------------------------------------------------------------------------
+    # Launch outputs
+    # ------------------------------------------------------------------------
+
+    # A launch register whose output also feeds logic inside reached its
+    # pin late (tx0_valid and tx1_valid 120 to 160 ps after the lane's data
+    # pins on rtl6): those loads move behind a buffer of their own.
+    set isolated 0
+    foreach register $registers {
+        incr isolated [isolate_launch_output $register]
+    }
+    puts "forward: lane $lane $isolated launch outputs with loads inside put behind a buffer"
+
+    # ------------------------------------------------------------------------
+    # Launch sub-tree
+    # ------------------------------------------------------------------------
+
+    # The tree builder spreads a lane's launch registers over about 13
+    # leaves, whose arrivals differ by up to the tree's skew (rtl6: pins
+    # -93 to +92 ps around their clocks at SS against a window of 75 ps).
+    # The ungated ones move to a sub-tree of their own: one root buffer on
+    # the net above the leaf that clocks most of them, and a leaf buffer for
+    # each group of about 24 registers taken in order along the east edge.
+    # A register behind a clock gate of its own stays where it is.
+    launch_subtree $lane $registers
 
     # ------------------------------------------------------------------------
     # Gate onto the launch leaf

@@ -125,21 +125,11 @@ foreach chain [dict keys $chains] {
 # ----------------------------------------------------------------------------
 
 # SDFH has only QN, so each flop shifts the inverse of the one before it.
-# A flop that drives a port (the write-lane launch registers) reaches the
-# next scan input through a buffer of its own: the port's net is kept out of
-# repair after the tree (flow/forward.tcl), which would leave that scan
-# input's hold unmended.
 proc output_net {flop} {
     set net [[$flop findITerm QN] getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block [$flop getName]_scan_out]
         [$flop findITerm QN] connect $net
-    } elseif {[llength [$net getBTerms]]} {
-        lassign [$flop getLocation] x y
-        set tap [port_buffer [$flop getName]_scan_tap $x $y]
-        [$tap findITerm A] connect $net
-        set net [odb::dbNet_create $::block [$flop getName]_scan_tap_out]
-        [$tap findITerm Y] connect $net
     }
     return $net
 }

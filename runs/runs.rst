@@ -20,7 +20,9 @@ the functional mode, hold the worst of SS, TT and FF apart from the write-lane p
 final violations, and standard-cell area without fill, taps included. Runs 007a and 007b are the
 variants rtl5 and rtl6 at placement; run 007c is rtl6 after the clock stage of this commit, with
 setup at SS and hold at SS apart from the write-lane pins, read one corner a session on placement
-parasitics.
+parasitics. Run 008 routes rtl6 with the flow of commits ``4cc2a11`` and ``c9d397d`` and the
+launch sub-tree of the commit that carries its record; it reached GDS with no router violation,
+and its timing was not measured (no sign-off run).
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -35,4 +37,5 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 007a   43cf86c  detailed placement  -183.3    -40.4      -      -        -     -             007_readout_timing.rst
 007b   43cf86c  detailed placement  -180.8    -35.0      -      -        -     -             007_readout_timing.rst
 007c   43cf86c  global routing      -92.8     -          -44.7  0        -     -             007_readout_timing.rst
+008    c9d397d  GDS                 -         -          -      0        0     -             008_second_routed_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================

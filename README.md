@@ -69,7 +69,9 @@ Open, each listed in signoff/pending with its figure:
   and repairs without them (run 007); it has not been routed yet.
 - The final netlist of run 006 fails the bench, which requires `scan_out` low in functional mode,
   while the chains drive it; so the power and IR checks, which run the workload on that netlist,
-  could not run.
+  could not run. The stitch now ends each chain in an AND gate with `scan_en`; run 008 (rtl6)
+  was routed with it to GDS with no router violation, but sign-off has not been run on it
+  (runs/008_second_routed_pass.rst).
 - Slew at 44 pins at SS, the clock targets, the cell count against the plan, the read rate at the
   longest read latency, and the IR estimate at placement.
 - The RTL is not frozen: the next routed pass (rtl6 with this commit's clock stage) decides the
