@@ -16,12 +16,8 @@ set_input_delay {*}$reset_outside -max 500 $reset_pins
 set_input_delay {*}$reset_outside -min 0   $reset_pins
 
 # The reset pins are asynchronous and reach only reset synchronizers. The
-# bound counts from the outside launch: the 500 ps outside, the clock's mean
-# arrival that the input delay refers to (about 380 ps at SS), and the path on
-# chip. 1611 ps (500 plus one core_clk period) keeps the first stages of every
-# domain within one cycle of the pin. The earlier 1000 ps left about 120 ps on
-# chip, less than the wire from the west pin to a lane's synchronizers.
-set_max_delay 1611 -ignore_clock_latency -from $reset_pins
+# bound keeps the first stages of every domain within one cycle of the pin.
+set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 # Asynchronous pins have no hold relation to any clock.
 set_false_path -hold -from $reset_pins
 

@@ -86,3 +86,13 @@ Total negative (ns)         -35.0        -69.2        -62.4
 Both are worse at placement, so the units stay mapped one by one; the cross-unit paths need RTL
 changes (a select on the late grant at the last gate of the port's registered condition, and the
 issued command as registered one-hot vectors into the queue's next state), not yet made.
+
+5. Reset pins' bound
+====================
+
+Commit ``4cc2a11`` raised the reset pins' maximum delay from 1000 to 1611 ps, since the bound
+counts the clock's mean arrival (about 380 ps at SS) that the input delay refers to and left
+about 120 ps on chip. ``signoff run --early`` on run 008's placed database fails its sdc check on
+it (``set_max_delay: 1.611 (at most 1)``), so the bound is back at 1000 ps; run 008 was built
+with 1611. The shift-mode setup miss on these pins (-45.4 ps in run 006) stays open; the bound
+must instead leave the mean arrival out of the pins' input delay.
