@@ -192,8 +192,10 @@ scan-shift-cases: $(STAMPS)/place.done
 reset-xcheck:
 	scripts/reset_xcheck.sh --out build/reset_xcheck
 
-# The bench's check of the ports' registered read-out copies, seen to fail on
-# an RTL copy whose registered condition ignores the advancing request line.
+# The RTL's checks of registered copies, each seen to fail on an RTL copy:
+# the ports' read-out condition on a copy that ignores the advancing request
+# line, the queue's per-entry command flags on a copy whose read flag is also
+# set by a write.
 bench-cases:
 	rm -rf build/port_copy_stale
 	mkdir -p build/port_copy_stale
@@ -202,6 +204,13 @@ bench-cases:
 	RTL_SOURCES=build/port_copy_stale/rtl tb/run_bench.sh test=workload \
 	    > build/port_copy_stale.log 2>&1 && exit 1; \
 	grep -q 'registered read-out condition' build/port_copy_stale.log
+	rm -rf build/queue_flag_stale
+	mkdir -p build/queue_flag_stale
+	cp -r rtl build/queue_flag_stale/rtl
+	patch -d build/queue_flag_stale -p1 < tests/cases/queue_flag_stale.patch
+	RTL_SOURCES=build/queue_flag_stale/rtl tb/run_bench.sh test=workload \
+	    > build/queue_flag_stale.log 2>&1 && exit 1; \
+	grep -q 'read flag of entry' build/queue_flag_stale.log
 
 reset-xcheck-cases:
 	mkdir -p build

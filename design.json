@@ -4,6 +4,7 @@
     "rtl/ksch_sync.sv",
     "rtl/ksch_reset_sync.sv",
     "rtl/ksch_clock_gate.sv",
+    "rtl/ksch_late_select.sv",
     "rtl/ksch_ram_128x64.sv",
     "rtl/ksch_ram_64x64.sv",
     "rtl/ksch_cfg.sv",

@@ -162,6 +162,12 @@ lane-0 number of the requested line is held in a register of its own. The read-o
 leaves registers through one gate. Both registers equal the values the port's state gives in the
 same cycle, and the bench checks this in every cycle of every run.
 
+The read-out grant arrives late in the cycle. The next values of the request state (the
+registered condition, the sequence number, the request line and beat) are prepared for a grant
+and for none, and the grant selects between them in a select module of its own
+(``ksch_late_select``), which synthesis maps apart from the port so that the grant passes only
+the select's gates.
+
 4. Buffer entries and hazard match
 ==================================
 
@@ -253,6 +259,12 @@ The PRE condition keeps a younger row miss from closing a row that an older requ
 use. Without it, a setting with ``T_RAS`` below ``T_RCD`` lets two requests on one bank take the
 row from each other for ever. Only active hits protect a row, because a hit held by a hazard,
 missing data or its port's order would hold every other request of the bank behind it.
+
+The command stage passes each column command to the queue twice: as the operation and entry
+number, and as one read flag and one write flag an entry, registered from the grant. The queue's
+next entry state (issued, freed, waiting, the new sequence numbers) takes the flags, so it does
+not wait for the decode of the operation and the entry number before it reaches the readiness of
+the next cycle. The queue checks in every cycle that the flags equal that decode.
 
 5.2 Issue loop
 --------------

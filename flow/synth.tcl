@@ -28,6 +28,16 @@ read_slang --top ksch --keep-hierarchy -D SYNTHESIS --ignore-assertions \
     -G ENTRIES=$::env(KSCH_ENTRIES) {*}$::env(VERILOG_FILES)
 hierarchy -check -top ksch
 
+# Each write lane launches its pins from registers of its own, which hang on
+# the lane's own clock sub-tree (flow/forward.tcl). The two lanes' valid
+# registers hold equal values, and without keep they are merged into one.
+yosys proc
+set lane_valid [string trim [tee -q -s result.string select -list c:*tx0_valid_q c:*tx1_valid_q]]
+if {[llength [split $lane_valid "\n"]] != 2} {
+    error "expected the two write lanes' valid registers, found: $lane_valid"
+}
+setattr -set keep 1 c:*tx0_valid_q c:*tx1_valid_q
+
 # ----------------------------------------------------------------------------
 # Unit hierarchy
 # ----------------------------------------------------------------------------
@@ -44,6 +54,16 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod *]]
 }
 if {![dict size $units]} {
     error "no unit modules found under ksch"
+}
+
+# A late select (rtl/ksch_late_select.sv) is mapped apart from its unit, so
+# that its late input passes only the select's own gates.
+set late_selects [string trim [tee -q -s result.string select -list-mod ksch_late_select*]]
+if {$late_selects eq ""} {
+    error "no late select modules found under ksch"
+}
+foreach module [split $late_selects "\n"] {
+    setattr -mod -set keep_hierarchy 1 $module
 }
 
 synth -top ksch -flatten -run :fine \

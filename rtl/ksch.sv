@@ -340,6 +340,8 @@ module ksch #(
     logic         command_valid;
     logic [2:0]   command_op;
     logic [5:0]   command_entry;
+    logic [ENTRIES-1:0] command_read_entry;
+    logic [ENTRIES-1:0] command_write_entry;
     logic [4:0]   command_bank;
     logic [21:0]  command_key;
     logic [2:0]   command_port;
@@ -708,6 +710,8 @@ module ksch #(
         .command_valid       (command_valid),
         .command_op          (command_op),
         .command_entry       (command_entry),
+        .command_read_entry  (command_read_entry),
+        .command_write_entry (command_write_entry),
         .command_bank        (command_bank),
         .command_key         (command_key),
         .lookup_bank         (lookup_bank),
@@ -797,6 +801,8 @@ module ksch #(
         .command_valid      (command_valid),
         .command_op         (command_op),
         .command_entry      (command_entry),
+        .command_read_entry (command_read_entry),
+        .command_write_entry(command_write_entry),
         .command_bank       (command_bank),
         .command_key        (command_key),
         .command_port       (command_port),

@@ -62,6 +62,8 @@ module ksch_issue #(
     output logic                command_valid,
     output logic [2:0]          command_op,
     output logic [5:0]          command_entry,
+    output logic [ENTRIES-1:0]  command_read_entry,
+    output logic [ENTRIES-1:0]  command_write_entry,
     output logic [4:0]          command_bank,
     output logic [21:0]         command_key,
     output logic [2:0]          command_port,
@@ -509,6 +511,8 @@ module ksch_issue #(
     logic [21:0] command_key_q;
     logic [2:0]  command_port_q;
     logic [3:0]  command_position_q;
+    logic [ENTRIES-1:0] command_read_entry_q;
+    logic [ENTRIES-1:0] command_write_entry_q;
 
     // The sequencer sends only while every entry is held, so it never meets
     // a grant here.
@@ -540,6 +544,22 @@ module ksch_issue #(
         end
     end
 
+    // The issued column command also leaves as one flag an entry, read and
+    // write apart, so that the queue's next entry state does not wait for
+    // the decode of the command's operation and entry number. The queue
+    // checks in every cycle that the flags equal that decode.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            command_read_entry_q  <= '0;
+            command_write_entry_q <= '0;
+        end else begin
+            command_read_entry_q  <= grant & loop_column_q & ~entry_write;
+            command_write_entry_q <= grant & loop_column_q & entry_write;
+        end
+    end
+
+    assign command_read_entry  = command_read_entry_q;
+    assign command_write_entry = command_write_entry_q;
     assign command_valid    = command_valid_q;
     assign command_op       = command_op_q;
     assign command_entry    = command_entry_q;

@@ -367,6 +367,11 @@ module ksch_port (
     logic         beat_accept;
     logic         beat_miss;
     logic         beat_grant;
+    logic         advance_early;
+    logic         step_early;
+    logic [6:0]   stay_sequence;
+    logic [11:0]  advance_selected;
+    logic [1:0]   beat_selected;
     logic         write_response;
     logic         response_push;
     logic         push_write;
@@ -463,16 +468,44 @@ module ksch_port (
     assign after_sequence_next = (read_issue && read_tail_q == request_line_q + 4'd1)
                                ? read_issue_sequence0 : read_sequence_q[request_line_q + 4'd1];
     always_comb begin
-        request_sequence_next = request_sequence_q;
+        stay_sequence = request_sequence_q;
         if (read_issue && read_tail_q == request_line_q) begin
-            request_sequence_next = read_issue_sequence0;
+            stay_sequence = read_issue_sequence0;
         end
         if (beat_miss) begin
-            request_sequence_next = head_sequence_next;
-        end else if (beat_grant && request_beat_q == 2'd3) begin
-            request_sequence_next = after_sequence_next;
+            stay_sequence = head_sequence_next;
         end
     end
+
+    // The read-out grant arrives late from the read-data unit. The request
+    // state's next values are prepared for both outcomes, and the grant
+    // selects between them in a module that synthesis keeps apart, so that it
+    // passes only the select's own gates. advance_early holds when a grant
+    // ends the requested line, step_early when a grant moves the beat.
+    assign advance_early = readout_want && !beat_miss && request_beat_q == 2'd3;
+    assign step_early    = readout_want && !beat_miss;
+
+    ksch_late_select #(
+        .WIDTH (12)
+    ) u_advance_select (
+        .early      (advance_early),
+        .late       (readout_grant),
+        .when_set   ({allowed_advance, after_sequence_next, request_line_q + 4'd1}),
+        .when_clear ({allowed_stay, stay_sequence, stay_line}),
+        .selected   (advance_selected)
+    );
+
+    ksch_late_select #(
+        .WIDTH (2)
+    ) u_beat_select (
+        .early      (step_early),
+        .late       (readout_grant),
+        .when_set   (request_beat_q + 2'd1),
+        .when_clear (beat_miss ? accept_beat_q : request_beat_q),
+        .selected   (beat_selected)
+    );
+
+    assign request_sequence_next = advance_selected[10:4];
 
     // The registered copies equal what the port's state gives, in every
     // cycle out of reset. Synthesis ignores the assertions.
@@ -502,21 +535,13 @@ module ksch_port (
             flight_beat_q      <= '0;
         end else begin
             rsp_ready_seen_q   <= rsp_ready;
-            line_allowed_q     <= (!beat_miss && beat_grant && request_beat_q == 2'd3) ? allowed_advance : allowed_stay;
+            line_allowed_q     <= advance_selected[11];
             flight_valid_q     <= beat_grant;
             flight_line_q      <= request_line_q;
             flight_beat_q      <= request_beat_q;
             request_sequence_q <= request_sequence_next;
-
-            if (beat_miss) begin
-                request_line_q <= read_head_q;
-                request_beat_q <= accept_beat_q;
-            end else if (beat_grant) begin
-                request_beat_q <= request_beat_q + 2'd1;
-                if (request_beat_q == 2'd3) begin
-                    request_line_q <= request_line_q + 4'd1;
-                end
-            end
+            request_line_q     <= advance_selected[3:0];
+            request_beat_q     <= beat_selected;
 
             if (beat_accept) begin
                 accept_beat_q <= accept_beat_q + 2'd1;

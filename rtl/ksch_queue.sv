@@ -33,6 +33,8 @@ module ksch_queue #(
     input  logic                command_valid,
     input  logic [2:0]          command_op,
     input  logic [5:0]          command_entry,
+    input  logic [ENTRIES-1:0]  command_read_entry,
+    input  logic [ENTRIES-1:0]  command_write_entry,
     input  logic [4:0]          command_bank,
     input  logic [21:0]         command_key,
 
@@ -231,11 +233,25 @@ module ksch_queue #(
     assign is_precharge     = command_valid && command_op == OP_PRE;
     assign is_precharge_all = command_valid && command_op == OP_PREA;
 
+    // The issue unit passes the column command as one flag an entry. They
+    // equal the decode of the command's operation and entry number in every
+    // cycle out of reset. Synthesis ignores the assertions.
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                assert (command_read_entry[entry] == (is_read && command_here[entry]))
+                    else $error("queue: read flag of entry %0d disagrees with the command", entry);
+                assert (command_write_entry[entry] == (is_write && command_here[entry]))
+                    else $error("queue: write flag of entry %0d disagrees with the command", entry);
+            end
+        end
+    end
+
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
             command_here[entry] = command_entry == 6'(entry);
             freeing[entry]      = valid_q[entry]
-                               && ((is_write && command_here[entry])
+                               && (command_write_entry[entry]
                                    || (!write_q[entry] && landed0[entry] && landed1[entry]));
             keep[entry] = valid_q[entry] && !freeing[entry];
         end
@@ -250,7 +266,7 @@ module ksch_queue #(
 
             dropping[entry]    = walk_q && walk_index_q == 6'(entry) && valid_q[entry] && !write_q[entry]
                               && issued_q[entry] && !(walk_lane_q ? landed1[entry] : landed0[entry]);
-            issued_next[entry] = (issued_q[entry] || (is_read && command_here[entry])) && !dropping[entry];
+            issued_next[entry] = (issued_q[entry] || command_read_entry[entry]) && !dropping[entry];
 
             waiting_next[entry] = waiting_q[entry] && keep[wait_index_q[entry][INDEX_WIDTH-1:0]];
 
@@ -370,8 +386,8 @@ module ksch_queue #(
             logic [6:0] distance1;
 
             issued_after    = issued_next[entry] && !(select_valid_q && new_slot == INDEX_WIDTH'(entry));
-            sequence0_after = (is_read && command_here[entry]) ? assign_sequence0 : sequence0_q[entry];
-            sequence1_after = (is_read && command_here[entry]) ? assign_sequence1 : sequence1_q[entry];
+            sequence0_after = command_read_entry[entry] ? assign_sequence0 : sequence0_q[entry];
+            sequence1_after = command_read_entry[entry] ? assign_sequence1 : sequence1_q[entry];
             distance0       = landed_next0 - sequence0_after;
             distance1       = landed_next1 - sequence1_after;
             landed0_d[entry] = issued_after && distance0 != 7'd0 && distance0 <= 7'd64;
@@ -422,7 +438,7 @@ module ksch_queue #(
             tail_q <= tail_q & ~predecessor;
 
             for (int entry = 0; entry < ENTRIES; entry++) begin
-                if (is_read && command_here[entry]) begin
+                if (command_read_entry[entry]) begin
                     sequence0_q[entry] <= assign_sequence0;
                     sequence1_q[entry] <= assign_sequence1;
                 end
