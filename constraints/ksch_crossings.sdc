@@ -10,10 +10,12 @@ set reset_pins [get_ports {core_rst_n rx0_rst_n rx1_rst_n}]
 
 # The pins also take the port budget against core_clk. Without a clocked
 # arrival the timer lists their first synchronizer stages as unconstrained,
-# though the maximum delay below binds them.
-set reset_outside [at_mean_arrival core_clk]
-set_input_delay {*}$reset_outside -max 500 $reset_pins
-set_input_delay {*}$reset_outside -min 0   $reset_pins
+# though the maximum delay below binds them. The pins are asynchronous, so
+# the budget counts from the clock's edge at its source, not from the mean
+# arrival at the registers: the bound below then leaves the path from the
+# pin the rest of the cycle, whatever the tree's insertion delay.
+set_input_delay -clock core_clk -max 500 $reset_pins
+set_input_delay -clock core_clk -min 0   $reset_pins
 
 # The reset pins are asynchronous and reach only reset synchronizers. The
 # bound keeps the first stages of every domain within one cycle of the pin.
