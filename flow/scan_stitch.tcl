@@ -180,7 +180,8 @@ dict for {chain flops} $chains {
     }
 
     # scan output: an AND gate with scan_en in place of the RTL's tie, so
-    # that scan_out stays low in functional mode as the interface states.
+    # that scan_out stays low in functional mode as the interface states,
+    # and a buffer between the gate and the pin, as at every other port.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set out_net  [$scan_out getNet]
     set driver   [driver_of $out_net]
@@ -193,11 +194,14 @@ dict for {chain flops} $chains {
     }
     set box  [$scan_out getBBox]
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $port_gate] scan_out_gate_$chain]
-    $gate setLocation [expr {int([$box xMin])}] [expr {int([$box yMin] - 2 * $dbu)}]
+    $gate setLocation [expr {int([$box xMin])}] [expr {int([$box yMin] - 4 * $dbu)}]
     $gate setPlacementStatus PLACED
     [$gate findITerm A] connect [output_net $last]
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $out_net
+    [$gate findITerm Y] connect [odb::dbNet_create $block scan_out_gated_$chain]
+    set buffer [port_buffer scan_out_buffer_$chain [$box xMin] [expr {[$box yMin] - 2 * $dbu}]]
+    [$buffer findITerm A] connect [[$gate findITerm Y] getNet]
+    [$buffer findITerm Y] connect $out_net
 
     puts $report [format "chain %2d  %5d flops  first %s  last %s" $chain [llength $flops] \
         [$first getName] [$last getName]]

@@ -61,6 +61,41 @@ foreach entry [lsort -real -index 1 $ranked] {
 if {![llength $ranked]} {
     puts $summary "none"
 }
+
+# The flow leaves scan_en free, so that shift paths get hold repair, and its
+# high-fanout net into every scan input is timed against the functional
+# period above. Sign-off's functional mode holds scan_en at 0, so the same
+# figures are given once more with scan_en held at 0.
+set_case_analysis 0 [get_ports scan_en]
+set functional_worst 0.0
+set functional_groups {}
+set functional_paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+    -slack_max 0]
+foreach path $functional_paths {
+    if {[regexp {^tx[01]_} [get_full_name [get_property $path endpoint]]]} continue
+    set slack [get_property $path slack]
+    set functional_worst [expr {min($functional_worst, $slack)}]
+    set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+    if {![dict exists $functional_groups $key]} {
+        dict set functional_groups $key [list $slack 0]
+    }
+    lassign [dict get $functional_groups $key] worst count
+    dict set functional_groups $key [list [expr {min($worst, $slack)}] [incr count]]
+}
+puts $summary "\nscan_en held at 0, as in sign-off's functional mode"
+puts $summary [format "worst setup slack, write-lane pins aside  %8.1f ps" $functional_worst]
+puts $summary [format "%-32s %10s %10s" "from -> to" "worst_ps" endpoints]
+set ranked {}
+dict for {key figures} $functional_groups {
+    lappend ranked [list $key {*}$figures]
+}
+foreach entry [lsort -real -index 1 $ranked] {
+    puts $summary [format "%-32s %10.1f %10d" {*}$entry]
+}
+if {![llength $ranked]} {
+    puts $summary "none"
+}
+unset_case_analysis [get_ports scan_en]
 close $summary
 
 # ----------------------------------------------------------------------------
@@ -70,6 +105,15 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
     -format full >> $timing_report
 
+# The worst register paths with scan_en held at 0
+set_case_analysis 0 [get_ports scan_en]
+set report [open $timing_report a]
+puts $report "\nworst register paths, scan_en held at 0"
+close $report
+report_checks -path_delay max -group_path_count 5 -to [all_registers -data_pins] -fields {slew cap fanout} \
+    -digits 1 -format full >> $timing_report
+unset_case_analysis [get_ports scan_en]
+
 set issue_registers [get_cells -quiet -filter "full_name =~ u_issue.*" [all_registers -cells]]
 if {[llength $issue_registers]} {
     puts "issue loop"
@@ -77,4 +121,4 @@ if {[llength $issue_registers]} {
         -format full >> $timing_report
 }
 
-puts [exec head -40 $timing_report]
+puts [exec head -60 $timing_report]
