@@ -44,6 +44,10 @@ proc is_leaf {net} {
         if {[string match BUF* [$master getName]]} {
             return 0
         }
+        # A clock gate is sequential too, but its net is a branch, not a leaf.
+        if {[string match ICG* [$master getName]]} {
+            return 0
+        }
         if {[$master isSequential]} {
             incr registers
         }

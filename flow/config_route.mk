@@ -23,7 +23,11 @@ export PRE_CTS_TCL            = flow/clock.tcl
 export POST_CTS_TCL           = flow/clock_post.tcl
 export KSCH_FLOW_SDC          = flow/ksch_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT tree buffers: on rtl7's placement (tree stage, SS, placement
+# parasitics) the bulk of core_clk arrived at 356 ps on average against 416
+# with LVT buffers. The write-lane sub-tree (flow/forward.tcl) takes the
+# first two for its root and leaves.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 10

@@ -169,8 +169,14 @@ proc launch_subtree {lane registers} {
             set most $count
         }
     }
+    # The sub-tree's root hangs one level above the leaf's own driver, so
+    # that its registers sit as deep in the tree as the leaf's registers did.
     set leaf_buffer [[net_driver [$block findNet $leaf]] getInst]
     set parent      [[$leaf_buffer findITerm A] getNet]
+    set upper       [net_driver $parent]
+    if {$upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        set parent [[[$upper getInst] findITerm A] getNet]
+    }
 
     # groups along the edge (north to south), and their centres
     set placed {}
@@ -181,8 +187,9 @@ proc launch_subtree {lane registers} {
     set placed [lsort -integer -index 0 $placed]
     set group_count [expr {max(1, int(round([llength $placed] / 24.0)))}]
     set per_group   [expr {double([llength $placed]) / $group_count}]
-    set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-    set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+    # the tree's own buffers: its first for the root, its second for leaves
+    set root_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+    set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 1]]
 
     set root     [odb::dbInst_create $block $root_master tx_launch${lane}_root]
     set root_net [odb::dbNet_create $block tx_launch${lane}_root_net]
