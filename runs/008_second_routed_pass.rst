@@ -96,3 +96,53 @@ about 120 ps on chip. ``signoff run --early`` on run 008's placed database fails
 it (``set_max_delay: 1.611 (at most 1)``), so the bound is back at 1000 ps; run 008 was built
 with 1611. The shift-mode setup miss on these pins (-45.4 ps in run 006) stays open; the bound
 must instead leave the mean arrival out of the pins' input delay.
+
+6. Sign-off of run 008
+======================
+
+``signoff run signoff/ksch.toml -D variant=r8 --out build/signoff/full_r8`` from the checkout of
+commit ``59e463c`` (the RTL of run 008 and the constraints with the reset pins' bound at 1000 ps;
+run 008 itself was built with 1611 ps), 84 minutes: SIGNOFF FAIL, 21 checks pass. The bench on the
+final netlist passes all 12 runs with the scan-out gate (gatesim and power fail only on their
+pending rows, which no longer fail).
+
+=============== ============================================================================
+Check           Figure
+=============== ============================================================================
+gatesim, power  pass on the final netlist; power 150.47 mW from the workload run's activity
+ir              drop 2.72% on VDD and 2.88% on VSS against 2.5%, at ``u_wdata.u_wdb_lane0_2``
+rtl             fails: 2,611 of 14,029 registers' next states, 205 register-file inputs and
+                ``tx1_valid`` are not matched to the RTL (section 7)
+slack           setup -251.2 ps at SS in func, ``u_issue.command_valid`` into
+                ``u_issue.loop_ready_q`` (410 endpoints); write-lane output setup -74.6 ps
+                (the valid register that both lanes share, into ``tx1_valid``) and output hold
+                -6.9 ps at SS (122 pins); hold -8.9 ps at FF (22 scan inputs); in shift, setup
+                -84.7 ps (``core_rst_n`` into lane 1's core reset synchronizer) and hold
+                -19.8 ps at FF (``rx1_data`` into the capture registers, 86 endpoints)
+electrical      slew over 0.32 ns at 67 pins at SS (worst 0.391 ns, ``u_wdata`` cells);
+                the 20 ``scan_out`` pins are driven by their AND gates with no buffer
+clocks          clock-pin slew 153.7 ps at TT against 60 ps on 53 pins (lane 1's core reset
+                synchronizer); port skew of that register 55.6 ps against 55.55 ps
+others          pass: sdc, constrained, exceptions, drc, lvs, routing, equiv, crossings,
+                coverage, mutants and the rest
+=============== ============================================================================
+
+Setup on run 008 is worse than on run 006 (-126.5 ps): run 008 repaired setup on placement
+parasitics only and has no repair after global routing. The later commits address the worst
+items: ``66d51b2`` (issued command as per-entry flags into the queue, and the late read-out
+grant), the keep attribute on the lanes' valid registers, ``5b6adb2`` (reset pins' input delay
+from the clock source) and ``3343dcf`` (a buffer at each ``scan_out`` pin).
+
+7. The rtl check
+================
+
+The check compares the final netlist register by register with the RTL. On run 008 it matched
+no partner for, among others, every port's ``line_allowed_q``, ``data_spare_q`` and
+``column_issued_q``, and the read-data unit's ``busy0_q`` and ``busy1_q``, and found 105 register
+next states that differ (``u_issue.held_read_q``, ``held_write_q`` and ``loop_ready_q``, bank
+timers). The same check on the placed netlists, each against its own RTL (``--only rtl``, the
+placed database in place of the final one): rtl4 (commit ``80354d6``) passes; rtl6 (commit
+``43cf86c``) and rtl7 (commit ``66d51b2``) fail with the same pattern. Between rtl4 and rtl6
+only ``ksch_port`` and ``ksch_rdata`` changed (the registered read-out condition and sequence
+number, one-hot read-out arbitration). On run 008 equiv (final netlist against the synthesized
+one) passes, and the bench passes on both netlists. The cause is not found; the item stays open.

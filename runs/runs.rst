@@ -22,7 +22,10 @@ variants rtl5 and rtl6 at placement; run 007c is rtl6 after the clock stage of t
 setup at SS and hold at SS apart from the write-lane pins, read one corner a session on placement
 parasitics. Run 008 routes rtl6 with the flow of commits ``4cc2a11`` and ``c9d397d`` and the
 launch sub-tree of the commit that carries its record; it reached GDS with no router violation,
-and its timing was not measured (no sign-off run).
+and its row gives sign-off's figures, measured later from the checkout of commit ``59e463c``.
+Run 009a is rtl7 at placement; its WNS and TNS include the write-lane pins and scan_en's net,
+as the earlier rows do, and with scan_en held at 0 and the pins aside they are -33.9 ps and
+-0.63 ns. Run 009b is the tree stage alone on 009a's database (variant ck3, slow corner).
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -37,5 +40,7 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 007a   43cf86c  detailed placement  -183.3    -40.4      -      -        -     -             007_readout_timing.rst
 007b   43cf86c  detailed placement  -180.8    -35.0      -      -        -     -             007_readout_timing.rst
 007c   43cf86c  global routing      -92.8     -          -44.7  0        -     -             007_readout_timing.rst
-008    c9d397d  GDS                 -         -          -      0        0     -             008_second_routed_pass.rst
+008    c9d397d  GDS, sign-off       -251.2    -26.75     -19.8  0        0     15,857        008_second_routed_pass.rst
+009a   66d51b2  detailed placement  -212.3    -81.5      -      -        -     -             009_late_select.rst
+009b   018421f  clock tree          -         -          -      -        -     -             009_late_select.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
