@@ -99,9 +99,24 @@ foreach entry $register_file_clocks {
     if {$best eq ""} {
         error "clock: no leaf of $net_name's tree for $inst_name/$pin"
     }
-    $iterm connect $best
-    puts [format "clock: %-40s %-4s on %-32s %6.1f um from its driver" $inst_name $pin \
-        [$best getName] [expr {double($best_distance) / $dbu}]]
+    # The pin gets a leaf buffer of its own beside it, fed from the net that
+    # feeds the nearest leaf's buffer, so that it sits as deep in the tree as
+    # that leaf's registers without loading their leaf. Hung directly on
+    # leaves, up to four such pins shared one leaf, which then spread over
+    # 41.6 ps and gave the latest sink (rtl7, tree stage, SS).
+    set parent [[[driver_instance $best] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 1]] \
+        clock_${inst_name}_$pin]
+    set pin_net [odb::dbNet_create $block clock_${inst_name}_${pin}_net]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    set buffer_x [expr {max(0, $x - 3 * $dbu)}]
+    $buffer setLocation [expr {int($buffer_x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %-40s %-4s on its own buffer from %-32s (leaf %s, %6.1f um)" $inst_name $pin \
+        [$parent getName] [$best getName] [expr {double($best_distance) / $dbu}]]
     incr hung
 }
 puts "clock: $hung register file clock pins hung on the register tree"
