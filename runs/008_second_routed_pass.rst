@@ -146,3 +146,24 @@ placed database in place of the final one): rtl4 (commit ``80354d6``) passes; rt
 only ``ksch_port`` and ``ksch_rdata`` changed (the registered read-out condition and sequence
 number, one-hot read-out arbitration). On run 008 equiv (final netlist against the synthesized
 one) passes, and the bench passes on both netlists. The cause is not found; the item stays open.
+
+8. Own targets from the SPEF
+============================
+
+``scripts/targets.sh`` on run 008's final database and SPEF (``build/targets_r8``), at the commit
+that carries this section:
+
+================================== ================ ================ ================
+Target                             Limit            SS               FF
+================================== ================ ================ ================
+core_clk insertion, skew           350, 80 ps       450.2, 140.7     272.0, 90.5
+rx_clk0 insertion, spread          150, 25 ps       158.7, 55.1      98.3, 39.4
+rx_clk1 insertion, spread          150, 25 ps       180.3, 63.3      117.7, 50.3
+tx0 window margin                  0 or more        -30.7            -4.4
+tx1 window margin                  0 or more        -74.6            -43.7
+Read-lane input hold               0 or more        23.5, 26.8       49.9, 38.3
+Read-lane register-file write hold 0 or more        80.1, 92.2       7.3, 6.8
+================================== ================ ================ ================
+
+The read lanes' hold targets pass for the first time (run 006: -55.9 ps at FF). Lane 1's margin
+comes from the register that launches both lanes' valid pins (section 3).

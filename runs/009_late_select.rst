@@ -14,10 +14,14 @@ Run 009: late grant select, per-entry command flags, tree
   and its stitch without the ``scan_out`` buffer of ``3343dcf``; neither touches the
   register paths below. The placement report was written again on its database with the
   ``flow/timing.tcl`` of ``3343dcf``.
-* 009b: the tree stage alone (``do-4_1_cts``, slow corner) on 009a's placed database, three
-  times: ck0 with the flow of ``3343dcf`` (LVT tree buffers), ck1 with SLVT tree buffers, ck3
-  with SLVT buffers and the ``flow/forward.tcl`` and ``flow/clock_post.tcl`` of ``018421f``.
-  Figures from ``scripts/targets.sh`` on placement parasitics, not for sign-off.
+* 009b: the tree stage alone (``do-4_1_cts``, slow corner) on 009a's placed database: ck0 with
+  the flow of ``3343dcf`` (LVT tree buffers), ck1 with SLVT tree buffers, ck3 with SLVT buffers
+  and the ``flow/forward.tcl`` and ``flow/clock_post.tcl`` of ``018421f``, ck4 with the
+  register-file clock buffers of ``7739488``, ck5 as ck4 with two more changes that were left
+  out (section 5). Figures from ``scripts/targets.sh`` on placement parasitics, not for
+  sign-off.
+* 009c: ``make grt FLOW_VARIANT=base NUM_CORES=8`` at commit ``018421f``, synthesis to global
+  routing, in a build folder of its own.
 
 2. RTL changes
 ==============
@@ -97,8 +101,55 @@ their windows at SS with separate valid registers (rtl6: -59.1 and -89.0 ps). St
 insertion and skew at SS (the registers of one depth spread over 71 ps), the read lanes'
 spreads and the register-file write hold of the read lanes.
 
-5. Flow from the commit
-=======================
+5. Register-file clock pins (009b, ck4 and ck5)
+================================================
 
-``make grt FLOW_VARIANT=base NUM_CORES=8`` at commit ``018421f`` was started after these
-results; its figures follow in the record that reports it.
+In ck3 the latest core_clk sinks were register-file clock pins: up to four hung on one leaf, which
+then spread over 41.6 ps, and the RDB write clocks hung on lane-tree nets 14 to 58 um from their
+drivers. In ck4 each such pin has a buffer of its own beside it, fed from the net above its
+nearest leaf. ck5 also took the delay buffer that the tree builder puts at the root of the
+registers' tree (39 ps) off, and wired the registers of clock gates with at most four of them
+straight to the gate; the ungated registers then came ahead of the gated ones, the directly wired
+ones came earliest (283 ps), and skew grew, so neither is in the flow.
+
+==================================== ============= ============= =============
+Target (limit)                       ck3           ck4           ck5
+==================================== ============= ============= =============
+core_clk insertion, skew, SS         423.1, 115.1  396.0, 88.1   396.5, 113.0
+core_clk insertion, skew, FF         270.6, 70.9   247.5, 47.8   250.1, 66.6
+rx_clk0 insertion, spread, SS        206.3, 121.5  118.7, 28.3   118.7, 28.3
+rx_clk1 insertion, spread, SS        200.5, 83.9   145.3, 28.7   145.3, 28.7
+rx_clk0, rx_clk1 spread, FF          103.4, 71.5   22.8, 17.0    22.8, 17.0
+rx0, rx1 write hold, FF (no repair)  -97.6, -71.5  -26.7, -29.0  -26.7, -29.0
+Targets failed                       15            8             8
+==================================== ============= ============= =============
+
+The latest core_clk sinks of ck4 are 45 gated registers three buffer levels below their gate
+(365 to 396 ps); the earliest are gated registers whose gate sits higher in the tree (308 ps).
+
+6. Synthesis to global routing (009c)
+=====================================
+
+The same RTL as 009a through the committed flow of ``018421f`` (the stitch with the
+``scan_out`` buffer and the reset pins' input delay from the clock source).
+
+============================================== ===============================================
+Figure                                         009c
+============================================== ===============================================
+Worst setup at placement, scan_en at 0         -65.6 ps, one endpoint: ``u_queue.entry_valid``
+                                               into port 0's registered condition (through
+                                               the select's prepared values, not the grant);
+                                               then -40.0 ps (issue readiness)
+Hold buffers from hold_fix.tcl                 1,329 in 4 rounds, 6 endpoints under 10 ps left
+Setup after tree and repair, SS, scan_en at 0  -106.4 ps, 139 endpoints, -3.19 ns (same two
+                                               paths), placement parasitics, propagated clocks
+Hold after repair                              +6.6 ps, worst of SS and FF (repair session)
+Global routing                                 18.5 min, 0 overflow, 1,195,484 um
+============================================== ===============================================
+
+The tree of this run is that of ck3 (skew 115 ps); the two worst register paths lose about 40 ps
+to it between placement and the tree stage. With scan_en free, as the flow times it, the
+``scan_out`` pins (-390.8 ps: scan_en through the gate to the pin against the functional period)
+and the clock gates' test enables (-171.6 ps) lead the list; sign-off holds scan_en at 0 in the
+functional mode and times the shift mode at 10 ns. Detailed routing was not started on this
+database, since the tree changed after it (``7739488``).

@@ -25,7 +25,10 @@ launch sub-tree of the commit that carries its record; it reached GDS with no ro
 and its row gives sign-off's figures, measured later from the checkout of commit ``59e463c``.
 Run 009a is rtl7 at placement; its WNS and TNS include the write-lane pins and scan_en's net,
 as the earlier rows do, and with scan_en held at 0 and the pins aside they are -33.9 ps and
--0.63 ns. Run 009b is the tree stage alone on 009a's database (variant ck3, slow corner).
+-0.63 ns. Run 009b is the tree stage alone on 009a's database (variant ck4, slow corner). Run
+009c takes the same RTL through the committed flow to global routing; its slack is setup at SS
+after the tree and repair with scan_en at 0, placement parasitics and propagated clocks, and its
+hold the worst of SS and FF in the repair session.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -42,5 +45,6 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 007c   43cf86c  global routing      -92.8     -          -44.7  0        -     -             007_readout_timing.rst
 008    c9d397d  GDS, sign-off       -251.2    -26.75     -19.8  0        0     15,857        008_second_routed_pass.rst
 009a   66d51b2  detailed placement  -212.3    -81.5      -      -        -     -             009_late_select.rst
-009b   018421f  clock tree          -         -          -      -        -     -             009_late_select.rst
+009b   7739488  clock tree          -         -          -      -        -     -             009_late_select.rst
+009c   018421f  global routing      -106.4    -3.19      6.6    0        -     -             009_late_select.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================

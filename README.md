@@ -10,19 +10,20 @@ with 14 register-file macros.
 
 ![Routed layout](doc/ksch_routed.png)
 
-The picture shows the signal routing of run 006 (runs/006_routed_pass.rst) on M2 (light blue) to
-M7 (teal) with cell and macro outlines, drawn by `make picture-routed` from that run's final DEF:
-the port band to the west, the scheduler band, the macro band with the two lane halves of the
-register files, and the PHY band to the east. The placed picture of run 004b is
+The picture shows the signal routing of run 008 (runs/008_second_routed_pass.rst) on M2 (light
+blue) to M7 (teal) with cell and macro outlines, drawn by `make picture-routed FLOW_VARIANT=r8`
+from that run's final DEF: the port band to the west, the scheduler band, the macro band with the
+two lane halves of the register files, and the PHY band to the east. The placed picture is
 doc/ksch_placed.png. The design is **not signed off**.
 
 ## Targets and results
 
-Every figure names the run that produced it. Runs 006 and 007 are recorded in runs/ at the commit
-that carries this README. Run 006 is variant rtl4, the RTL of commit `80354d6`, routed with the
-flow of commit `ea02ea4`; run 007 places and builds the clock stage of variant rtl6, whose logic is
-the RTL of this commit (runs/007_readout_timing.rst, section 1). Bench, mutant and coverage figures
-come from `make function` on the RTL of this commit.
+Every figure names the run that produced it; runs are recorded in runs/. Run 008 is variant r8,
+the RTL of commit `43cf86c` (rtl6) routed to GDS with the flow of commits `4cc2a11` and `c9d397d`,
+judged by `signoff run` from the checkout of `59e463c`. Run 009a places the RTL of this commit
+(rtl7, commit `66d51b2`); run 009b builds the tree alone on that placement with the clock scripts
+of commit `7739488`; run 009c takes rtl7 through the flow of commit `018421f` to global routing. Bench, mutant and coverage figures come from `make function` on the RTL of
+this commit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -32,24 +33,25 @@ come from `make function` on the RTL of this commit.
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1 |
 | Read rate at the longest read latency (48 cycles) | 2.0 at most | 2.001, open | runs/001_sizing.rst |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 and 14 | sign-off `mutants` |
-| Cells | about 50,000 (locked 100,000) | 110,760 at synthesis, open | run 007 (rtl6) |
-| Setup at 900 MHz, SS, placed | this stage: -55 ps | -180.8 ps, -111.7 ps with the write-lane pins aside, open | run 007 (rtl6) |
-| Setup after the clock stage, SS, estimate | slack 0 | -92.8 ps apart from the write-lane pins, placement parasitics, open | run 007 (rtl6) |
-| Setup, routed, extracted, SS | slack 0 | -126.5 ps, 271 endpoints (issue unit readiness), open | run 006, sign-off `slack` |
-| Hold, routed, extracted | slack 0 | -44.9 ps SS, -55.9 ps FF; write-lane pins -576 ps SS, open | run 006, sign-off `slack` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass | sign-off `mutants` |
+| Cells | about 50,000 (locked 100,000) | 109,828 at synthesis, open | run 009a (rtl7) |
+| Setup at 900 MHz, SS, placed | this stage: -55 ps | register paths with scan_en at 0 as in the functional mode: -33.9 ps (run 009a), -65.6 ps on one endpoint and -40.0 ps on the next (run 009c, committed flow), open; the write-lane pins need the tree | runs 009a, 009c (rtl7) |
+| Setup after the tree and repair, SS, estimate | slack 0 | -106.4 ps, 139 endpoints, scan_en at 0, placement parasitics; tree of ck3 (skew 115 ps), open | run 009c (rtl7) |
+| Setup, routed, extracted, SS | slack 0 | -251.2 ps, 410 endpoints (issue unit readiness, changed since), open | run 008, sign-off `slack` |
+| Hold, routed, extracted | slack 0 | -8.9 ps FF in func; -19.8 ps FF in shift (read-lane inputs); write-lane output hold -6.9 ps SS, open | run 008, sign-off `slack` |
 | Utilization at floorplan | 52% | 52.0% (core 157.7 x 220.9 um) | run 007 (rtl6) |
-| Static IR drop, placement estimate | 2.5% per rail | 3.33% on VDD, 2.78% on VSS at activity 0.1, open | run 007 (rtl6) |
-| Static IR drop, sign-off | 2.5% per rail | not measured: the workload run fails on the final netlist (scan_out), open | run 006 |
-| core_clk skew and insertion | 80 ps, 350 ps | 110.6 ps, 437.1 ps at SS, extracted, open | run 006, `make targets` |
-| Read lanes: clock spread, insertion | 25 ps, 150 ps | 95.0 and 40.1 ps, 186.2 and 156.1 ps at SS, extracted, open | run 006, `make targets` |
-| Read lanes: hold at the register-file write pins | slack 0 | -55.9 and -14.8 ps at FF, extracted, open | run 006, `make targets` |
-| Write lanes: pins against tx_clk | -50 to +25 ps | -626 to -404 ps at SS, extracted (run 006); -93.5 to +92.3 ps at SS after this commit's clock stage, estimate (run 007), open | runs 006 and 007 |
-| SLVT share | 28% at most | 10.77% after the clock stage | run 007 (rtl6) |
-| Detailed routing, M2 to M7 | no violation | 0 violations, 938,636 um, antenna clean | run 006 |
-| DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 006, sign-off `drc`, `lvs` |
-| Scan shift through the 20 chains | pass | pass on the final netlist | run 006, `make scan-shift` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; gatesim, power, ir, slack, clocks, electrical and record fail; structure and crossings failed on configuration errors since mended | run 006 |
+| Static IR drop, placement estimate | 2.5% per rail | 3.41% on VDD, 3.40% on VSS at activity 0.1, open | run 009a (rtl7) |
+| Static IR drop, sign-off | 2.5% per rail | 2.72% on VDD, 2.88% on VSS, open | run 008, sign-off `ir` |
+| Power, workload activity, TT | - | 150.47 mW | run 008, sign-off `power` |
+| core_clk skew and insertion | 80 ps, 350 ps | 140.7 ps, 450.2 ps at SS, extracted (run 008); 88.1 ps, 396.0 ps at SS and 47.8 ps, 247.5 ps at FF after the tree stage, estimate (run 009b), open | runs 008, 009b |
+| Read lanes: clock spread, insertion | 25 ps, 150 ps | 55.1 and 63.3 ps, 158.7 and 180.3 ps at SS, extracted (run 008); 28.3 and 28.7 ps, 118.7 and 145.3 ps at SS after the tree stage, estimate (run 009b), open | runs 008, 009b |
+| Read lanes: hold at the inputs and register-file write pins | slack 0 | pass at SS and FF (least 6.8 ps, FF) | run 008, `make targets` |
+| Write lanes: window margin at the pins | 0 or more | -30.7 and -74.6 ps at SS, extracted (run 008); -0.8 and -2.8 ps at SS, +13.1 and +22.6 ps at FF after the tree stage, estimate (run 009b), open | runs 008, 009b |
+| SLVT share | 28% at most | 12.87% after the tree stage (ck3) | run 009b |
+| Detailed routing, M2 to M7 | no violation | 0 violations, wire length 1.0048e6 um | run 008 |
+| DRC and LVS | pass | pass (DRC on 79 of 391 windows) | run 008, sign-off `drc`, `lvs` |
+| Scan shift through the 20 chains | pass | pass on the placed netlist | run 008, `make scan-shift` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; rtl fails (section below); ir, slack, clocks, electrical and record open | run 008 |
 
 ## What is closed and what is open
 
@@ -57,25 +59,23 @@ Closed: the interface specification (doc/interface.rst), the micro-architecture 
 (doc/spec.rst), the review record (doc/design_review.rst), two Murphi models of the ordering and
 issue rules (doc/protocol_models.rst), the reference model and the bench with twelve runs that all
 pass on the RTL, coverage and the mutant score at their bars, the flow from synthesis to GDS with
-its floorplan, grid, scan, constraint and early sign-off checks, and one routed database with no
-router violation, DRC and LVS passing (run 006).
+its floorplan, grid, scan, constraint and early sign-off checks, and two routed databases with no router violation, DRC and LVS passing (runs
+006 and 008). The final netlist of run 008 passes the bench in both sign-off checks that run it
+(gatesim and power).
 
 Open, each listed in signoff/pending with its figure:
 
-- Timing. Placement of rtl6 reaches -111.7 ps apart from the write-lane pins against -55 ps for
-  that stage. Run 006 (rtl4, routed) misses setup by 126.5 ps in the issue unit's readiness and
-  hold by up to 56 ps, and its write-lane pins by up to 576 ps: its forwarded clocks were aimed
-  with both corners loaded. The clock stage of this commit aims them with the slow corner alone
-  and repairs without them (run 007); it has not been routed yet.
-- The final netlist of run 006 fails the bench, which requires `scan_out` low in functional mode,
-  while the chains drive it; so the power and IR checks, which run the workload on that netlist,
-  could not run. The stitch now ends each chain in an AND gate with `scan_en`; run 008 (rtl6)
-  was routed with it to GDS with no router violation, but sign-off has not been run on it
-  (runs/008_second_routed_pass.rst).
-- Slew at 44 pins at SS, the clock targets, the cell count against the plan, the read rate at the
-  longest read latency, and the IR estimate at placement.
-- The RTL is not frozen: the next routed pass (rtl6 with this commit's clock stage) decides the
-  last RTL changes.
+- Timing. Placement of rtl7 through the committed flow misses the stage's -55 ps on one
+  endpoint (-65.6 ps; -33.9 ps in run 009a), and after the tree and repair the register paths
+  read -106.4 ps (run 009c). Run 008 (rtl6, routed) misses setup by 251.2 ps in the path that
+  rtl7 shortens, and hold by up to 19.8 ps. rtl7 has not been routed yet.
+- The rtl check: on the final netlist of run 008 and on the placed netlists of rtl6 and rtl7,
+  sign-off matches no RTL partner for about 2,500 registers and reports next states that differ;
+  rtl4's placed netlist passes the same check. The cause is not found.
+- The clock targets (core_clk insertion and skew, read-lane spread and insertion, write-lane
+  windows), slew at 67 pins, the IR drop, the cell count against the plan and the read rate at the
+  longest read latency.
+- The RTL is not frozen.
 
 ## Own checks
 
@@ -89,7 +89,7 @@ tests/cases/.
 | `make reset-xcheck` | scripts/reset_xcheck.sh | Four-state Icarus simulation of the RTL through each reset alone and all together: no control output unknown, and an access in the first cycle after each reset |
 | `make targets` | scripts/targets.sh | core_clk skew and insertion, each read lane's clock spread, insertion and hold, each write lane's pin skew and window margin, SLVT share and utilization, at SS and FF, from the SPEF of the final database |
 | `make check-floorplan` | scripts/check_floorplan.tcl | The placed design against the floorplan and scan targets |
-| `make bench-cases` | tb/run_bench.sh | The RTL assertions on the ports' registered read-out copies fail on tests/cases/port_copy_stale.patch |
+| `make bench-cases` | tb/run_bench.sh | The RTL assertions on the ports' registered read-out copies and on the queue's per-entry command flags fail on tests/cases/port_copy_stale.patch and tests/cases/queue_flag_stale.patch |
 
 ## Tools
 
