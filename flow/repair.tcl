@@ -24,7 +24,21 @@ set_propagated_clock [all_clocks]
 # aimed with the slow corner alone, and sign-off times these pins one corner
 # at a time. This exception belongs to this session only.
 set_false_path -to [get_ports {tx0_* tx1_*}]
+
+# scan_en is left free so that hold repair covers the shift paths, but its
+# setup paths (into every scan input and clock-gate test enable, and through
+# the scan_out gates) exist only in shift mode, which sign-off times at 10 ns;
+# in the functional mode it holds scan_en at 0. On rtl7 (run 009c) they led
+# the setup list at -390.8 ps and took repair's effort. This exception belongs
+# to this session only.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# Slew and capacitance with a margin, since the tree stage adds buffers and
+# the routed wires load the nets more than the placement estimate: run 008
+# read 67 pins over the slew limit at SS after routing. On rtl7's tree stage
+# this inserted 26 buffers in 15 nets in 42 s.
+repair_design -slew_margin 20 -cap_margin 20
 
 repair_timing_helper
 
