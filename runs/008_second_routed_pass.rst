@@ -167,3 +167,13 @@ Read-lane register-file write hold 0 or more        80.1, 92.2       7.3, 6.8
 
 The read lanes' hold targets pass for the first time (run 006: -55.9 ps at FF). Lane 1's margin
 comes from the register that launches both lanes' valid pins (section 3).
+
+9. Note on the variant's files
+==============================
+
+After the sign-off run of section 6 and the targets of section 8, a ``make scan-shift
+FLOW_VARIANT=r8`` (whose target depends on the placement stamp) found the flow's inputs changed
+and re-ran synthesis to placement of variant r8 with the files of the day, until it was stopped
+in the resizing step. Run 008's synthesized netlist and databases up to placement are therefore
+no longer those of run 008; its databases from the clock stage on, its SPEF and GDS are unchanged.
+A sign-off run of variant r8 would now compare those with a different synthesized netlist.

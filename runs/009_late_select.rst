@@ -21,7 +21,9 @@ Run 009: late grant select, per-entry command flags, tree
   out (section 5). Figures from ``scripts/targets.sh`` on placement parasitics, not for
   sign-off.
 * 009c: ``make grt FLOW_VARIANT=base NUM_CORES=8`` at commit ``018421f``, synthesis to global
-  routing, in a build folder of its own.
+  routing, in a build folder of its own; 009d the same from the clock stage on at ``7739488``.
+* 009e: the repair step alone with the ``flow/repair.tcl`` of ``76a1899`` on 009d's tree-stage
+  database (variant rd1), four threads.
 
 2. RTL changes
 ==============
@@ -153,3 +155,53 @@ to it between placement and the tree stage. With scan_en free, as the flow times
 and the clock gates' test enables (-171.6 ps) lead the list; sign-off holds scan_en at 0 in the
 functional mode and times the shift mode at 10 ns. Detailed routing was not started on this
 database, since the tree changed after it (``7739488``).
+
+7. Register-file clock buffers through repair and global routing (009d)
+=======================================================================
+
+With the tree of ``7739488`` the repair step took 2,125 s of repair_timing and 1,181 hold
+buffers (2 endpoints under 10 ps left); worst setup at SS with scan_en at 0 stayed at -106.4 ps
+on the same endpoints (the registers' tree is the same; only the register files' clock pins moved),
+total -2.06 ns. Global routing: 13.5 min, 0 overflow, 1,185,691 um.
+
+8. Repair without scan_en's setup paths (009e)
+==============================================
+
+The repair session times scan_en as a plain input, and its setup paths (into every scan input and
+clock-gate test enable, and through the ``scan_out`` gates to the pins against the functional
+period) led the list at -390.8 ps; they exist only in shift mode, which sign-off times at 10 ns.
+``flow/repair.tcl`` now leaves them out of setup repair (hold repair still sees scan_en) and runs
+repair_design with a 20% slew and capacitance margin first. On 009d's tree-stage database:
+
+======================================= ================= =================
+Figure, SS, scan_en at 0                009d              009e
+======================================= ================= =================
+repair_timing                           2,125 s           1,187 s
+Worst setup, register paths             -106.4 ps         -2.7 ps
+Failing endpoints, total                139, -2.06 ns     1, -2.7 ps
+Hold, worst of SS and FF                +6.6 ps           +6.6 ps
+Buffers from repair_design              -                 27 in 15 nets
+Delay buffers from hold_fix.tcl         1,181             1,169
+======================================= ================= =================
+
+Figures on placement parasitics with propagated clocks (``make grt`` was started again at
+``76a1899``; its record follows with its figures).
+
+9. The rtl check, narrowed
+==========================
+
+The rtl check fails from rtl6 on (runs/008_second_routed_pass.rst, section 7). Four netlists
+built from the RTL of rtl4 (``80354d6``) with parts of ``43cf86c``, each checked at its floorplan
+database with ``signoff run --only rtl``:
+
+===== ============================================================================= ======
+Case  RTL                                                                           rtl
+===== ============================================================================= ======
+pA    rtl4 with the port of ``43cf86c``                                             fails
+pB    rtl4 with the read-data unit of ``43cf86c``                                   passes
+pC    as pA, the read-out sequence number taken from the list, not its register     passes
+pD    as pA, the read-out request from the condition of the state, not its register fails
+===== ============================================================================= ======
+
+So the port's registered sequence number of the requested line (``request_sequence_q``) is what
+the check does not match; the registered read-out condition is matched. Why is not found yet.

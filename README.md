@@ -13,8 +13,8 @@ with 14 register-file macros.
 The picture shows the signal routing of run 008 (runs/008_second_routed_pass.rst) on M2 (light
 blue) to M7 (teal) with cell and macro outlines, drawn by `make picture-routed FLOW_VARIANT=r8`
 from that run's final DEF: the port band to the west, the scheduler band, the macro band with the
-two lane halves of the register files, and the PHY band to the east. The placed picture is
-doc/ksch_placed.png. The design is **not signed off**.
+two lane halves of the register files, and the PHY band to the east. The placed picture,
+doc/ksch_placed.png, is run 009c's placement of rtl7. The design is **not signed off**.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ this commit.
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass | sign-off `mutants` |
 | Cells | about 50,000 (locked 100,000) | 109,828 at synthesis, open | run 009a (rtl7) |
 | Setup at 900 MHz, SS, placed | this stage: -55 ps | register paths with scan_en at 0 as in the functional mode: -33.9 ps (run 009a), -65.6 ps on one endpoint and -40.0 ps on the next (run 009c, committed flow), open; the write-lane pins need the tree | runs 009a, 009c (rtl7) |
-| Setup after the tree and repair, SS, estimate | slack 0 | -106.4 ps, 139 endpoints, scan_en at 0, placement parasitics; tree of ck3 (skew 115 ps), open | run 009c (rtl7) |
+| Setup after the tree and repair, SS, estimate | slack 0 | -2.7 ps on one endpoint, scan_en at 0, placement parasitics, with the repair of commit `76a1899` (-106.4 ps before it); hold +6.6 ps, open | run 009e (rtl7) |
 | Setup, routed, extracted, SS | slack 0 | -251.2 ps, 410 endpoints (issue unit readiness, changed since), open | run 008, sign-off `slack` |
 | Hold, routed, extracted | slack 0 | -8.9 ps FF in func; -19.8 ps FF in shift (read-lane inputs); write-lane output hold -6.9 ps SS, open | run 008, sign-off `slack` |
 | Utilization at floorplan | 52% | 52.0% (core 157.7 x 220.9 um) | run 007 (rtl6) |
@@ -66,12 +66,14 @@ its floorplan, grid, scan, constraint and early sign-off checks, and two routed 
 Open, each listed in signoff/pending with its figure:
 
 - Timing. Placement of rtl7 through the committed flow misses the stage's -55 ps on one
-  endpoint (-65.6 ps; -33.9 ps in run 009a), and after the tree and repair the register paths
-  read -106.4 ps (run 009c). Run 008 (rtl6, routed) misses setup by 251.2 ps in the path that
-  rtl7 shortens, and hold by up to 19.8 ps. rtl7 has not been routed yet.
+  endpoint (-65.6 ps; -33.9 ps in run 009a). After the tree and the repair of this commit the
+  register paths read -2.7 ps on placement parasitics (run 009e). Run 008 (rtl6, routed) misses
+  setup by 251.2 ps in the path that rtl7 shortens, and hold by up to 19.8 ps. rtl7 has not been
+  routed yet.
 - The rtl check: on the final netlist of run 008 and on the placed netlists of rtl6 and rtl7,
   sign-off matches no RTL partner for about 2,500 registers and reports next states that differ;
-  rtl4's placed netlist passes the same check. The cause is not found.
+  rtl4's placed netlist passes the same check, and rtl4 fails it once the port's registered
+  sequence number of the requested line is added. Why is not found.
 - The clock targets (core_clk insertion and skew, read-lane spread and insertion, write-lane
   windows), slew at 67 pins, the IR drop, the cell count against the plan and the read rate at the
   longest read latency.
