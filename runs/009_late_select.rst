@@ -184,8 +184,12 @@ Buffers from repair_design              -                 27 in 15 nets
 Delay buffers from hold_fix.tcl         1,181             1,169
 ======================================= ================= =================
 
-Figures on placement parasitics with propagated clocks (``make grt`` was started again at
-``76a1899``; its record follows with its figures).
+Figures on placement parasitics with propagated clocks. ``make grt FLOW_VARIANT=base
+NUM_CORES=8`` at ``76a1899`` (run 009f) repeated the repair step within the flow with the same
+result (repair_timing 978 s, setup -2.7 ps, hold +6.6 ps, 1,169 delay buffers, 2 endpoints under
+10 ps left) and routed globally in 17.6 min with 0 overflow and 1,188,872 um. Its databases are
+kept in the build folder for detailed routing; detailed routing, extraction and sign-off of rtl7
+have not been run.
 
 9. The rtl check, narrowed
 ==========================

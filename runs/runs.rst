@@ -28,7 +28,7 @@ as the earlier rows do, and with scan_en held at 0 and the pins aside they are -
 -0.63 ns. Run 009b is the tree stage alone on 009a's database (variant ck4, slow corner). Run
 009c takes the same RTL through the committed flow to global routing; its slack is setup at SS
 after the tree and repair with scan_en at 0, placement parasitics and propagated clocks, and its
-hold the worst of SS and FF in the repair session; runs 009d and 009e give the same figures.
+hold the worst of SS and FF in the repair session; runs 009d to 009f give the same figures.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -49,4 +49,5 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 009c   018421f  global routing      -106.4    -3.19      6.6    0        -     -             009_late_select.rst
 009d   7739488  global routing      -106.4    -2.06      6.6    0        -     -             009_late_select.rst
 009e   76a1899  clock-stage repair  -2.7      -0.003     6.6    -        -     -             009_late_select.rst
+009f   76a1899  global routing      -2.7      -0.003     6.6    0        -     -             009_late_select.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================

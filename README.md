@@ -22,7 +22,8 @@ Every figure names the run that produced it; runs are recorded in runs/. Run 008
 the RTL of commit `43cf86c` (rtl6) routed to GDS with the flow of commits `4cc2a11` and `c9d397d`,
 judged by `signoff run` from the checkout of `59e463c`. Run 009a places the RTL of this commit
 (rtl7, commit `66d51b2`); run 009b builds the tree alone on that placement with the clock scripts
-of commit `7739488`; run 009c takes rtl7 through the flow of commit `018421f` to global routing. Bench, mutant and coverage figures come from `make function` on the RTL of
+of commit `7739488`; run 009c takes rtl7 through the flow of commit `018421f` to global routing, and run 009f
+through the flow of commit `76a1899` (the flow of this commit) to global routing with 0 overflow. Bench, mutant and coverage figures come from `make function` on the RTL of
 this commit.
 
 | Target | Specification | Result | Run |
@@ -67,7 +68,7 @@ Open, each listed in signoff/pending with its figure:
 
 - Timing. Placement of rtl7 through the committed flow misses the stage's -55 ps on one
   endpoint (-65.6 ps; -33.9 ps in run 009a). After the tree and the repair of this commit the
-  register paths read -2.7 ps on placement parasitics (run 009e). Run 008 (rtl6, routed) misses
+  register paths read -2.7 ps on placement parasitics (runs 009e and 009f). Run 008 (rtl6, routed) misses
   setup by 251.2 ps in the path that rtl7 shortens, and hold by up to 19.8 ps. rtl7 has not been
   routed yet.
 - The rtl check: on the final netlist of run 008 and on the placed netlists of rtl6 and rtl7,
