@@ -25,7 +25,7 @@ set_false_path -to [get_ports {tx0_* tx1_*}]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
-reset_path -to [get_ports {tx0_* tx1_*}]
+unset_path_exceptions -to [get_ports {tx0_* tx1_*}]
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
