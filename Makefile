@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) KSCH_ENTRIES=$(ENTRIES) DONT_USE_CELLS='$(DONT_USE)'
 
 
-.PHONY: all synth floorplan global-place place cts grt route eco final picture picture-routed flow-ci check-floorplan early clean FORCE
+.PHONY: all synth floorplan global-place place cts grt route eco eco-route final picture picture-routed flow-ci check-floorplan early clean FORCE
 .PHONY: test model function ci scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases bench-cases feeds targets signoff
 
 all: place
@@ -47,9 +47,10 @@ KEY_INPUTS_cts       = $(STAMPS)/place.key flow/config_route.mk flow/clock.tcl f
                        flow/forward.tcl flow/repair.tcl flow/hold_fix.tcl
 KEY_INPUTS_grt       = $(STAMPS)/cts.key flow/grt_layers.tcl
 KEY_INPUTS_route     = $(STAMPS)/grt.key
-KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco.tcl flow/via_rc.tcl flow/hold_fix.tcl \
-                       flow/grt_layers.tcl
-KEY_INPUTS_final     = $(STAMPS)/eco.key flow/final_pre.tcl flow/via_rc.tcl
+KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco.tcl flow/eco_figures.tcl flow/via_rc.tcl \
+                       flow/hold_fix.tcl flow/slew_split.tcl flow/grt_layers.tcl
+KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route.tcl flow/eco_figures.tcl flow/via_rc.tcl
+KEY_INPUTS_final     = $(STAMPS)/ecoroute.key flow/final_pre.tcl flow/via_rc.tcl
 
 KEY_SETTINGS = ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
 
@@ -60,7 +61,8 @@ $(STAMPS)/cts.key: $(STAMPS)/place.key
 $(STAMPS)/grt.key: $(STAMPS)/cts.key
 $(STAMPS)/route.key: $(STAMPS)/grt.key
 $(STAMPS)/eco.key: $(STAMPS)/route.key
-$(STAMPS)/final.key: $(STAMPS)/eco.key
+$(STAMPS)/ecoroute.key: $(STAMPS)/eco.key
+$(STAMPS)/final.key: $(STAMPS)/ecoroute.key
 
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(STAMPS)
@@ -106,6 +108,7 @@ cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+eco-route: $(STAMPS)/ecoroute.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
@@ -128,20 +131,29 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
 	$(ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The ECO (flow/eco.tcl) repairs slew, setup and hold on the routed
-# database's extracted parasitics and routes the changed nets again. It
-# reads the router's database (5_2_route.odb), so it can run again alone,
-# and its result takes the place of the route stage's.
+# The ECO is two stages. The first (flow/eco.tcl) repairs slew, setup and
+# hold on the routed database's extracted parasitics, legalizes the changed
+# cells and takes the wires off the nets whose pins changed. It reads the
+# router's database (5_2_route.odb), so it can run again alone. The second
+# (flow/eco_route.tcl) routes those nets again, fills and extracts; its
+# result takes the place of the route stage's.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
-	rm -f $@ $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc
+	rm -f $@ $(RESULTS)/5_4_eco_repaired.odb $(RESULTS)/5_4_eco_repaired.sdc
 	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $(RESULTS)/5_4_eco.odb
-	test -s $(RESULTS)/5_4_eco.sdc
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	test -s $(RESULTS)/5_4_eco_repaired.odb
+	test -s $(RESULTS)/5_4_eco_repaired.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
+$(STAMPS)/ecoroute.done: $(STAMPS)/ecoroute.key $(STAMPS)/eco.done
+	rm -f $@ $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_5_eco_route.sdc
+	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	test -s $(RESULTS)/5_5_eco_route.odb
+	test -s $(RESULTS)/5_5_eco_route.sdc
+	cp $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/ecoroute.done
 	rm -f $@
 	$(ORFS_CORNERS) PRE_FINAL_REPORT_TCL=flow/final_pre.tcl do-finish do-gds
 	touch $@

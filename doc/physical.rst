@@ -274,22 +274,34 @@ input ports to ``u_port0..5`` -326       7 to 15    client inputs into the port 
 Clocks are still ideal here, so the write lane window and the port budgets against the mean clock
 arrival are judged after the clock tree.
 
-11. Routing and the ECO stage
-=============================
+11. Routing and the ECO stages
+==============================
 
 Global routing uses M2 to M7 with reduced M2 and M3 capacity (``flow/grt_layers.tcl``), and
-detailed routing runs the platform's settings. The ECO stage (``make eco``, ``flow/eco.tcl``)
-then works on the router's database before fill:
+detailed routing runs the platform's settings. The ECO then works on the router's database before
+fill, in two stages, so that a stopped routing run starts again from the repaired database:
+``make eco`` (``flow/eco.tcl``) repairs and writes ``5_4_eco_repaired.odb``; ``make eco-route``
+(``flow/eco_route.tcl``) routes and writes ``5_5_eco_route.odb``.
 
 1. Parasitics are extracted from the routed wires, with each cut layer given the platform's via
    resistance (``flow/via_rc.tcl``), and read into the timer through a SPEF. On run 008 this read
    the same setup and slew figures as sign-off (runs/011_eco_stage.rst).
-2. Slew and capacitance are repaired with 20% margins, setup by sizing and pin swaps only (the
+2. Each net with 8 or more loads and a load pin over the slew limit on those parasitics has its
+   loads cut into groups of at most 16, by halving along the longer side of each group's box, and
+   each group gets a BUFx4f at its centre (``flow/slew_split.tcl``). On run 009g's routed database
+   these were scan_en's nets into the queue's registers: three nets of 69 to 99 loads, 24
+   buffers. The resizer's own slew repair judges new buffering on its wire estimate and had left
+   28 of those pins over the limit at FF (run 011c).
+3. Slew and capacitance are repaired with 20% margins, setup by sizing and pin swaps only (the
    resizer's buffering fails on nets that detailed routing holds), hold by repair and then by a
    delay buffer at each endpoint still under 5 ps (``flow/hold_fix.tcl``). The write-lane ports
    and scan_en's setup paths are left out, as in the clock stage's repair.
-3. Cells placed before the ECO whose master is unchanged are locked; new and resized cells are
+4. Cells placed before the ECO whose master is unchanged are locked; new and resized cells are
    legalized around them. Each net whose pins, masters, places or orientations changed loses its
-   wires, incremental global routing gives it a guide, and detailed routing routes it again.
-4. Fill goes in, supplies are connected, and the result is extracted and timed again. It becomes
-   the route stage's result (``5_route.odb``), from which the final stage writes the views.
+   wires, and incremental global routing gives it a guide.
+5. The second stage routes the nets without wires. The router starts from the wires of the
+   others, and in its first three passes rips up only nets with violations (OpenROAD's detailed
+   router, read in its source, not measured here). With no net left without wires, it is not
+   run. Fill goes in, supplies are
+   connected, and the result is extracted and timed again. It becomes the route stage's result
+   (``5_route.odb``), from which the final stage writes the views.

@@ -6,9 +6,10 @@
 # extracted from its own wires. Repair then works on what routing left:
 # slew and capacitance, setup at SS and hold at FF. Cells that were there
 # before stay where they are; new and resized cells are legalized around
-# them, the nets whose pins changed lose their wires and are routed again
-# from incremental global routing, and fill goes in last. The result,
-# 5_4_eco.odb, becomes the route stage's result (5_route.odb).
+# them, and the nets whose pins changed lose their wires and get new guides
+# from incremental global routing. The result, 5_4_eco_repaired.odb, is
+# routed by the next stage (flow/eco_route.tcl), so that a stopped routing
+# run starts again from it and not from the repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_route.sdc
@@ -27,47 +28,7 @@ set_propagated_clock [all_clocks]
 set_false_path -to [get_ports {tx0_* tx1_*}]
 set_false_path -setup -from [get_ports scan_en]
 
-# ----------------------------------------------------------------------------
-# Figures
-# ----------------------------------------------------------------------------
-
-# Parasitics are extracted from the routed wires with the platform's via
-# resistance (flow/via_rc.tcl), and reach the timer only through a SPEF:
-# extract_parasitics alone left run 008's routed database timed without
-# wire parasitics (-54.5 ps). Through the SPEF, run 008 read -251.2 ps of
-# setup, -26.42 ns in all, and 67 slew violations at SS, as sign-off did.
-proc eco_extract {} {
-    source flow/via_rc.tcl
-    ksch_via_resistance
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_eco.spef
-    write_spef $spef
-    read_spef $spef
-}
-
-proc eco_slew_violations {} {
-    set count 0
-    set file $::env(REPORTS_DIR)/5_4_eco_slew.rpt
-    foreach corner {slow fast} {
-        report_check_types -max_slew -max_capacitance -violators -corner $corner > $file
-        set stream [open $file]
-        foreach line [split [read $stream] "\n"] {
-            if {[regexp {\(VIOLATED\)} $line]} {
-                incr count
-            }
-        }
-        close $stream
-    }
-    return $count
-}
-
-proc eco_figures {label} {
-    puts "eco $label: [eco_slew_violations] slew or capacitance violations at SS and FF"
-    report_worst_slack -max -digits 1
-    report_tns -max -digits 1
-    report_worst_slack -min -digits 1
-}
+source flow/eco_figures.tcl
 
 # ----------------------------------------------------------------------------
 # Nets whose pins change
@@ -101,7 +62,7 @@ proc eco_signatures {} {
 # Repair
 # ----------------------------------------------------------------------------
 
-eco_extract
+eco_extract 5_4_eco.spef
 eco_figures before
 
 set block [ord::get_db_block]
@@ -117,6 +78,12 @@ foreach inst [$block getInsts] {
 
 source flow/grt_layers.tcl
 global_route -start_incremental
+
+# Nets whose far loads miss the slew limit on the extracted wires get a
+# buffer for each group of loads (flow/slew_split.tcl), before
+# repair_design, which judges new buffering on its own wire estimate.
+source flow/slew_split.tcl
+slew_split $::env(REPORTS_DIR)/5_4_eco_split.rpt 8
 
 # Slew and capacitance with a margin, as in the clock stage.
 repair_design -slew_margin 20 -cap_margin 20
@@ -140,7 +107,6 @@ rename eco_estimate_parasitics estimate_parasitics
 
 eco_figures repaired
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
 set locked {}
 dict for {name master} $was_placed {
@@ -177,25 +143,5 @@ puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Figures of the routed result, on the flow's own extraction.
-eco_extract
-eco_figures routed
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco_repaired.sdc

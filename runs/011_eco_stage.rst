@@ -17,6 +17,10 @@ Run 011: ECO stage on the routed design
 * 011c, variant ``eco9``: ``flow/eco.tcl`` of commit ``4b11fe8`` (own extraction) on run 009's
   router database (rtl7, section 4), eight threads, beside run 009's sign-off run; then killed
   in detailed routing by the out-of-memory killer (section 4).
+* 011d, variant ``eco9``: the repair stage of the two-stage ECO (``flow/eco.tcl`` with
+  ``flow/slew_split.tcl``, the commit that carries this section) on run 009's router database,
+  four threads, beside run 012's early stages; it ends with the repaired database, as the stage
+  now does (section 5).
 * 011b, variant ``r8e``: the same database timed on the flow's own extraction with the
   platform's via resistance, through a SPEF, as ``flow/eco.tcl`` now does (a check script, not
   committed).
@@ -95,3 +99,32 @@ minutes into that pass, at 10% with no violation, the kernel killed it, with the
 a CI rehearsal beside it on the 47 GB machine. The stage has therefore not yet finished on any
 database: no ECO result has been routed, extracted or signed off. At the rate seen, the pass over
 the tiles alone takes about an hour and needs the machine to itself.
+
+5. Two stages, and the slew split (011d)
+========================================
+
+The ECO is now two stages: ``make eco`` repairs and writes ``5_4_eco_repaired.odb`` with the
+changed nets' wires taken off and their guides in the database; ``make eco-route`` routes them
+(``flow/eco_route.tcl``). A routing run that is stopped then starts again from the repaired
+database, not from the repair, which took about 31 minutes here.
+
+Before ``repair_design``, nets with 8 or more loads and a load pin over the slew limit on the
+extracted parasitics get a buffer for each group of at most 16 loads (``flow/slew_split.tcl``).
+On run 009's database that took three of scan_en's nets into the queue (74, 69 and 99 loads, 32,
+25 and 24 pins over the limit) and put 24 buffers in; three small nets (3 to 5 loads) were left
+to ``repair_design``.
+
+============================== ============== ==============
+Figure                         Before         After repair
+============================== ============== ==============
+Worst setup, SS (ps)           -126.0         +5.3
+Total negative setup (ns)      -7.12          0
+Worst hold, SS and FF (ps)     -9.7           +10.0
+Slew or capacitance violations 115            0
+============================== ============== ==============
+
+``repair_design`` then inserted 53 buffers in 52 nets; setup and hold repair did as in run 011c
+(261 cells resized, pins swapped on 79, 478 hold buffers), and 1,759 nets lost their wires. As in
+section 4, the figures after repair are read before routing, with the changed nets on estimated
+or stale parasitics; the routed result is not yet extracted.
+
