@@ -251,28 +251,26 @@ check to the edge that the PHY samples and relax no path.
 10. Timing at placement
 =======================
 
-``flow/timing.tcl`` reports setup at SS after detailed placement, with scan flops, clock gates,
-5% derates and the uncertainty in, on placement parasitics and with ideal clocks. The worst paths
-are grouped by the units at their ends in ``timing_placed.txt``.
+``flow/placed.tcl`` repairs setup after detailed placement, on placement parasitics, with the
+flow's repair settings, then legalizes again. In that session the write-lane pins are kept out,
+since their forwarded clocks need the tree, and scan_en is held at 0, as in sign-off's functional
+mode, since its setup paths exist only in shift mode, which sign-off times at 10 ns. Then
+``flow/timing.tcl`` reports setup at SS with scan flops, clock gates, 5% derates and the
+uncertainty in, on placement parasitics and with ideal clocks, grouped by the units at the paths'
+ends in ``timing_placed.txt``: first with scan_en free, then held at 0.
 
-The base run ends placement with a worst setup slack of -342 ps and a total of -121 ns, against
-the target of -55 ps. The worst groups are listed below. The issue loop (``u_issue`` to
-``u_issue``) has no failing endpoint.
+The repair was added for rtl7's placement with the committed synthesis (run 010d), where one
+endpoint, the queue's walk index into port 1's registered read-out condition, read -136.6 ps over
+two long nets that no buffer had split, and the next -17.6 ps. Repair on that database took it to
++1.3 ps with 13 buffers and 37 resized cells in 45 s, and -2.1 ps once legalized (run 012a). In
+run 012 it found 29 endpoints under 0 (worst -59.5 ps), resized 115 cells and ended at +5.4 ps;
+after legalization no register path fails with scan_en at 0, against the stage's target of
+-55 ps (runs/012_full_pass.rst).
 
-============================= ========== ========== ================================================
-Start to end                  Worst (ps) Endpoints  Nature
-============================= ========== ========== ================================================
-input ports to ``u_rdata``    -342       236        client inputs, 500 ps budget, into read-out
-input ports to ``u_port0..5`` -326       7 to 15    client inputs into the port units
-``u_rdata`` to ``u_issue``    -210       35         landing state into readiness
-``u_wdata`` to output ports   -198       360        write lane and response outputs
-``u_wdata`` to ``u_queue``    -96        40
-``u_wdata`` to ``u_port0..5`` -84        87 to 164
-``u_issue`` to ``u_queue``    -71        32
-============================= ========== ========== ================================================
-
-Clocks are still ideal here, so the write lane window and the port budgets against the mean clock
-arrival are judged after the clock tree.
+With scan_en free, the worst figures are scan_en's own paths into the scan inputs at the
+functional period (-165.4 ps in run 012), which no mode of sign-off times. Clocks are still
+ideal here, so the write lane window and the port budgets against the mean clock arrival are
+judged after the clock tree.
 
 11. Routing and the ECO stages
 ==============================

@@ -38,7 +38,12 @@ count as run 009a's, and with scan_en held at 0 and the pins aside the worst is 
 Run 009g routes run 009f to GDS and gives sign-off's figures as run 008's row does. Runs 011a
 and 011c are the ECO stage's repair on the router databases of runs 008 and 009g, with the
 stage's own extraction; their slack and hold are read after repair, before the changed nets were
-routed again, and neither run finished detailed routing (runs/011_eco_stage.rst).
+routed again, and neither run finished detailed routing (runs/011_eco_stage.rst); run 011d is
+the repair stage of the two-stage ECO on run 009g's database, read the same way. Runs 012a and 012
+add the placement repair of ``flow/placed.tcl``; their placement WNS and TNS count scan_en's
+paths, as run 009a's do, and with scan_en held at 0 the worst is -2.1 ps (012a) and no endpoint
+under 0 (012). Run 012 is rtl7 from an empty build folder with the committed flow; its
+global-routing row is read with both corners, global-route parasitics and scan_en at 0.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -67,6 +72,11 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 009g   889bbb0  GDS, sign-off       -126.0    -7.14      -10.8  0        0     15,792        009_late_select.rst
 011a   090026f  ECO repair          -47.0     -0.31      10.0   -        -     -             011_eco_stage.rst
 011c   4b11fe8  ECO repair          5.3       0          10.0   -        -     -             011_eco_stage.rst
+011d   973cf7d  ECO repair          5.3       0          10.0   -        -     -             011_eco_stage.rst
+012a   e871d0e  detailed placement  -165.5    -82.66     -      -        -     -             012_full_pass.rst
+012    e871d0e  detailed placement  -165.4    -138.32    -      -        -     -             012_full_pass.rst
+012    e871d0e  clock-stage repair  0.2       -          9.9    -        -     -             012_full_pass.rst
+012    e871d0e  global routing      -68.2     -1.77      0.1    0        -     -             012_full_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 2. RTL freeze

@@ -1,0 +1,86 @@
+.. ============================================================================
+.. 012_full_pass.rst : rtl7 from a clean build folder with the committed flow
+.. ============================================================================
+
+====================================================
+Run 012: rtl7 from synthesis with the committed flow
+====================================================
+
+1. Runs
+=======
+
+* 012a, variant ``nm2``: the detailed-placement step (``do-3_5_place_dp``) of the flow with the
+  ``flow/placed.tcl`` of commit ``e871d0e`` on run 010d's resized placement (rtl7, the synthesis
+  of commit ``e8e436a``), four threads.
+* 012, variant ``base``: ``make route NUM_CORES=10`` from an empty build folder at commit
+  ``e871d0e`` (rtl7, the RTL of commit ``66d51b2``; synthesis of ``e8e436a``; the placement
+  repair of section 2), the machine otherwise running only run 012a, the ECO trial 011d, the clock
+  study of section 4 and a CI rehearsal, all at a lower memory priority. The ECO stages, the final
+  stage and sign-off follow from the same build folder with the flow of the commit that carries
+  them, each stage redone only where its inputs' content changed.
+
+2. Placement
+============
+
+``flow/placed.tcl`` now repairs setup on placement parasitics after detailed placement, with the
+write-lane pins kept out and scan_en held at 0 for that session only, and legalizes again before
+the figures are read (doc/physical.rst, section 10).
+
+======================================== ============== ============== ==================
+Figure                                   010d           012a           012
+======================================== ============== ============== ==================
+Endpoints under 0 before repair          -              9              29
+Worst before repair (ps)                 -136.6         -136.6         -59.5
+Worst after repair, before legalizing    -              +1.3           +5.4
+Worst register path, scan_en at 0 (ps)   -136.6         -2.1           no endpoint under 0
+Repair                                   -              13 buffers,    115 resized, one
+                                                        37 resized     buffer removed
+======================================== ============== ============== ==================
+
+Run 012's placement differs from run 010d's although the netlist and floorplan are the same,
+since global and detailed placement ran at ten threads against four. With scan_en free the
+worst figure of run 012 is -165.4 ps, on scan_en's own paths into the scan inputs and scan outputs
+at the functional period, which no mode of sign-off times. The drop estimate at placement reads
+3.43% on VDD and 3.42% on VSS at an input activity of 0.1 (the target is 2.5%). Synthesis gave
+109,776 cells (Yosys's count with the register files) and 190 clock gates; the die is
+159.62 x 223.02 um (35,598.5 um2), with 51.9% utilization at floorplan.
+
+3. Clock stage
+==============
+
+Repair after the tree, with both corners and placement parasitics: 83 endpoints under 0 for setup
+and 10,399 for hold before repair; 11,205 hold buffers from repair and 756 more from the hold fix
+in four rounds, with no endpoint left under 10 ps. The session ended at +0.2 ps of setup and
++9.9 ps of hold (run 009's clock stage: -2.7 ps, 12,326 and 1,169 buffers).
+
+Excerpt of run 012's ``timing_placed.txt`` (``flow/timing.tcl``)::
+
+    setup at placement, slow corner, ideal clocks, placement parasitics
+    worst setup slack    -165.4 ps
+    total negative     -138320.9 ps
+    worst setup slack, write-lane pins aside    -165.4 ps
+    ...
+    scan_en held at 0, as in sign-off's functional mode
+    worst setup slack, write-lane pins aside       0.0 ps
+    from -> to                         worst_ps  endpoints
+    none
+
+The worst core_clk register paths with scan_en at 0 then run from the queue's entry flags into
+port 0's registered read-out condition (+2.5 ps) and into the issue loop's readiness (+2.8 ps).
+The placed picture, doc/ksch_placed.png, is drawn from this placement (``make picture``).
+
+4. Global routing
+=================
+
+Global routing (14 min 9 s) ended with no overflow and 1,206,973 um of wire, with M2 at 55.8% and
+M3 at 58.3% of their reduced capacity and M4 to M7 at 18 to 36%. A timing session on its database
+(both corners, global-route parasitics, scan_en at 0; a script outside the flow) read:
+
+========================================== ==================================================
+Figure                                     Run 012 at global routing
+========================================== ==================================================
+Worst setup, SS                            -68.2 ps (``u_rdata.slot_after_free_q``), then
+                                           -63.4 ps, and -45.1 ps in the issue loop's readiness
+Total negative setup                       -1.77 ns
+Worst hold                                 +0.1 ps (register-file write data, lane 0)
+========================================== ==================================================
