@@ -17,8 +17,9 @@ set ::slew_split_cell  BUFx4f_ASAP7_75t_L
 set ::slew_split_group 16
 
 # Load pins over the slew limit at either corner, from the timer's own
-# report: a dictionary of net name to its violating pin names. A line of
-# the report that names a pin the session can't find stops the step.
+# report: a dictionary of the database's net name (escaped as the database
+# holds it) to its violating pin names. A line of the report that names a
+# pin the session can't find stops the step.
 proc slew_split_violators {report} {
     set found {}
     foreach corner {slow fast} {
@@ -35,7 +36,11 @@ proc slew_split_violators {report} {
             if {[get_property $pin direction] ne "input"} continue
             set net [get_nets -quiet -of_objects $pin]
             if {[llength $net] != 1} continue
-            dict lappend found [get_full_name $net] $name
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net eq "NULL"} {
+                error "slew_split: net '[get_full_name $net]' is not in the database"
+            }
+            dict lappend found [$db_net getName] $name
         }
     }
     return $found
