@@ -14,8 +14,9 @@ Run 012: rtl7 from synthesis with the committed flow
   of commit ``e8e436a``), four threads.
 * 012, variant ``base``: ``make route NUM_CORES=10`` from an empty build folder at commit
   ``e871d0e`` (rtl7, the RTL of commit ``66d51b2``; synthesis of ``e8e436a``; the placement
-  repair of section 2), the machine otherwise running only run 012a, the ECO trial 011d, the clock
-  study of section 4 and a CI rehearsal, all at a lower memory priority. The ECO stages, the final
+  repair of section 2), the machine otherwise running only run 012a, the ECO trial 011d, trials
+  of the clock stage on copies of this run's placement, and a CI rehearsal, all at a lower memory
+  priority. The ECO stages, the final
   stage and sign-off follow from the same build folder with the flow of the commit that carries
   them, each stage redone only where its inputs' content changed.
 
@@ -84,3 +85,36 @@ Worst setup, SS                            -68.2 ps (``u_rdata.slot_after_free_q
 Total negative setup                       -1.77 ns
 Worst hold                                 +0.1 ps (register-file write data, lane 0)
 ========================================== ==================================================
+
+5. Detailed routing
+===================
+
+Detailed routing at ten threads took 2 h 24 min for the step (2 h 13 min of routing passes after
+pin access and track assignment; run 009g: 2 h 58 min) and peaked at 40.0 GB. The first pass
+left 38,243 violations (run 009g: 38,742), two thirds of them end-of-line keep-outs and rechecks
+on M2 and M3; the second 5,446, and the router reached 0 violations with 986,335 um of wire and
+1,342,501 vias.
+
+6. ECO repair stage
+===================
+
+``make eco`` (``flow/eco.tcl`` of commit ``537bae1``; its first attempt stopped on a net whose
+escaped name the slew split looked up by name) read the router's database on the flow's own
+extraction with via resistance, both corners, and repaired it before routing:
+
+============================== ============== ==============
+Figure                         Routed         After repair
+============================== ============== ==============
+Worst setup, SS (ps)           -79.8          +5.0
+Total negative setup (ns)      -4.93          0
+Worst hold, SS and FF (ps)     -3.7           +10.0
+Slew or capacitance violations 130            15
+============================== ============== ==============
+
+The slew split buffered three nets (96, 120 and 78 loads; 59, 23 and 13 pins over the limit) with
+24 buffers and left nine nets of 2 to 4 loads to ``repair_design``, which inserted 103 buffers in
+103 nets and resized 19 cells. Setup repair resized 218 cells (198 up, 20 to a faster threshold
+voltage) and swapped pins on 77; hold repair inserted 236 buffers, and the hold fix found no
+endpoint left under 5 ps. 203 cells were resized or removed among 123,481 locked, and 1,345 nets
+lost their wires. As in runs 011c and 011d, the figures after repair are read before routing,
+with the changed nets on estimated or stale parasitics. The stage took about 17 minutes.

@@ -43,7 +43,9 @@ the repair stage of the two-stage ECO on run 009g's database, read the same way.
 add the placement repair of ``flow/placed.tcl``; their placement WNS and TNS count scan_en's
 paths, as run 009a's do, and with scan_en held at 0 the worst is -2.1 ps (012a) and no endpoint
 under 0 (012). Run 012 is rtl7 from an empty build folder with the committed flow; its
-global-routing row is read with both corners, global-route parasitics and scan_en at 0.
+global-routing row is read with both corners, global-route parasitics and scan_en at 0; its
+detailed-routing row with the ECO stage's own extraction (via resistance in, both corners), which
+read sign-off's figures on run 008, and its ECO row as run 011c's.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -77,6 +79,8 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 012    e871d0e  detailed placement  -165.4    -138.32    -      -        -     -             012_full_pass.rst
 012    e871d0e  clock-stage repair  0.2       -          9.9    -        -     -             012_full_pass.rst
 012    e871d0e  global routing      -68.2     -1.77      0.1    0        -     -             012_full_pass.rst
+012    e871d0e  detailed routing    -79.8     -4.93      -3.7   0        0     -             012_full_pass.rst
+012    537bae1  ECO repair          5.0       0          10.0   -        -     -             012_full_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 2. RTL freeze

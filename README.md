@@ -14,21 +14,25 @@ The picture shows the signal routing of run 009g (runs/009_late_select.rst, sect
 (light blue) to M7 (teal) with cell and macro outlines, drawn by `make picture-routed` from that
 run's final DEF: the port band to the west, the scheduler band, the macro band with the two lane
 halves of the register files, and the PHY band to the east. The placed picture,
-doc/ksch_placed.png, is run 010d's placement of rtl7. The design is **not signed off**.
+doc/ksch_placed.png, is run 012's placement of rtl7. The design is **not signed off**.
 
 **RTL freeze.** The RTL is frozen at rtl7, the RTL of commit `66d51b2`, unchanged since, with
 coverage at 100% of lines and branches in CI. Its floorplan's outline (35,623.4 um2 in run 009g)
 is a goal on `die_area_um2` in signoff/ksch.toml; the locked limits are not changed from here.
+Run 012's outline, sized from the synthesis of `e8e436a`, is 159.62 x 223.02 um (35,598.5 um2).
 
 ## Targets and results
 
-Every figure names the run that produced it; runs are recorded in runs/. Run 009g is rtl7 routed
-to GDS with the flow of commit `76a1899` (checkout `889bbb0`) and judged there by `signoff run`
-in full, with the own targets from sign-off's SPEF. Runs 010c and 010d are rtl7 with the
-synthesis of this commit (`e8e436a`) at floorplan and placement; run 011c is the ECO stage's
-repair on run 009g's router database, not yet routed. Run 008 is rtl6 (commit `43cf86c`), the
-previous routed pass. Bench, mutant and coverage figures come from sign-off on run 009g's
-checkout, whose RTL is that of this commit.
+Every figure names the run that produced it; runs are recorded in runs/. Run 012 is rtl7 from an
+empty build folder with the committed flow (commit `e871d0e` up to detailed routing, then the
+ECO's repair stage of commit `537bae1`): it has reached the repaired ECO database, and its ECO
+routing, final stage and sign-off are still to run (runs/012_full_pass.rst). Run 009g is rtl7
+routed to GDS with the flow of commit `76a1899` (checkout `889bbb0`), before the synthesis fix of
+`e8e436a`, and judged there by `signoff run` in full, with the own targets from sign-off's SPEF;
+its figures stand for the routed and signed-off rows until run 012 is signed off. Run 011d is the
+ECO's repair stage on run 009g's router database, not routed. Run 008 is rtl6 (commit `43cf86c`).
+Bench, mutant and coverage figures come from sign-off on run 009g's checkout, whose RTL is that of
+this commit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -39,13 +43,14 @@ checkout, whose RTL is that of this commit.
 | Read rate at the longest read latency (48 cycles) | 2.0 at most | 2.001, open | runs/001_sizing.rst |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | pass | sign-off `mutants` |
-| Cells | about 50,000 (locked 100,000) | 109,589 at synthesis, open | run 010c (rtl7) |
-| Setup at 900 MHz, SS, placed | this stage: -55 ps | register paths with scan_en at 0 as in the functional mode: -136.6 ps on one endpoint (queue into port 1's read-out condition, two long nets), -17.6 ps on the next (run 010d, the synthesis of commit `e8e436a`); the same endpoint read -33.9, -45.4 and -65.6 ps in runs 009a, 010b and 009c; open | runs 009a, 009c, 010b, 010d (rtl7) |
-| Setup after the tree and repair, SS, estimate | slack 0 | -2.7 ps on one endpoint, scan_en at 0, placement parasitics | run 009e (rtl7) |
-| Setup, routed, extracted, SS | slack 0 | -126.0 ps, 246 endpoints, -7.14 ns (issue loop), open; +5.3 ps after the ECO stage's repair before routing (run 011c) | run 009g, sign-off `slack` |
+| Cells | about 50,000 (locked 100,000) | 109,589 at synthesis (units' sum; 109,776 with the register files), open | runs 010c, 012 (rtl7) |
+| Setup at 900 MHz, SS, placed | this stage: -55 ps | register paths with scan_en at 0 as in the functional mode: no endpoint under 0 after the placement repair (-59.5 ps on 29 endpoints before it); with scan_en free, -165.4 ps on scan_en's own paths, which no sign-off mode times | run 012 (rtl7) |
+| Setup after the tree and repair, SS, estimate | slack 0 | +0.2 ps, hold +9.9 ps, placement parasitics | run 012 (rtl7) |
+| Setup at global routing, SS, estimate | slack 0 | -68.2 ps (read-out slot state), -1.77 ns, hold +0.1 ps, global-route parasitics, no overflow | run 012 (rtl7) |
+| Setup, routed, extracted, SS | slack 0 | run 012 on the flow's own extraction: -79.8 ps, -4.93 ns, hold -3.7 ps; +5.0 ps, hold +10.0 ps after the ECO's repair stage, before its routing; run 009g at sign-off: -126.0 ps, 246 endpoints, -7.14 ns (issue loop); open | runs 012, 009g (sign-off `slack`) |
 | Hold, routed, extracted | slack 0 | -10.8 ps FF in func (13 endpoints) and shift (161); -0.6 ps TT in shift; write-lane output hold -3.9 ps and output setup -1.9 ps at SS, open | run 009g, sign-off `slack` |
 | Utilization at floorplan | 52% | 52.0% (core 157.7 x 220.9 um) | run 007 (rtl6) |
-| Static IR drop, placement estimate | 2.5% per rail | 3.44% on VDD, 3.43% on VSS at activity 0.1, open | run 010d (rtl7) |
+| Static IR drop, placement estimate | 2.5% per rail | 3.43% on VDD, 3.42% on VSS at activity 0.1, open | run 012 (rtl7) |
 | Static IR drop, sign-off | 2.5% per rail | 2.82% on VDD, 2.92% on VSS, open | run 009g, sign-off `ir` |
 | Power, workload activity, TT | - | 155.41 mW (register files 109.99 mW, clock 20.76 mW) | run 009g, sign-off `power` |
 | core_clk skew and insertion | 80 ps, 350 ps | 96.1 ps, 378.6 ps at SS, open; 65.3 ps, 240.1 ps at FF (run 008: 140.7 ps, 450.2 ps at SS) | run 009g, `make targets` |
@@ -53,10 +58,10 @@ checkout, whose RTL is that of this commit.
 | Read lanes: hold at the inputs and register-file write pins | slack 0 | pass at SS and FF (least 0.2 ps, FF) | run 009g, `make targets` |
 | Write lanes: window margin at the pins | 0 or more | -1.9 and -3.9 ps at SS, open; +11.9 and +20.6 ps at FF | run 009g, `make targets` |
 | SLVT share | 28% at most | 11.62% | run 009g, `make targets` |
-| Detailed routing, M2 to M7 | no violation | 0 violations, wire length 968,509 um, 2 h 46 min at ten threads | run 009g |
+| Detailed routing, M2 to M7 | no violation | 0 violations, wire length 986,335 um, 2 h 24 min at ten threads, 40.0 GB | run 012 (run 009g: 968,509 um, 2 h 58 min) |
 | DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 009g, sign-off `drc`, `lvs` |
 | Scan shift through the 20 chains | pass | pass on the final netlist | run 009g, scripts/scan_shift.sh |
-| Slew, extracted | 0.32 ns | 87 pins over at SS, worst 0.3947 ns at FF (scan-enable pins in the queue), open | run 009g, sign-off `electrical` |
+| Slew, extracted | 0.32 ns | 87 pins over at SS, worst 0.3947 ns at FF (scan-enable pins in the queue), open; none over after the ECO's repair stage, before routing (run 011d) | run 009g, sign-off `electrical` |
 | Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; clocks passes its items and fails on its stale pending row (removed since); rtl, ir, slack, electrical and record open | run 009g |
 
 ## What is closed and what is open
@@ -68,24 +73,25 @@ pass on the RTL, coverage and the mutant score at their bars, the RTL freeze, th
 synthesis to GDS with its floorplan, grid, scan, constraint and early sign-off checks, and three
 routed databases with no router violation and DRC and LVS passing (runs 006, 008, 009g). The
 final netlist of run 009g passes the bench in gatesim and power, the scan shift through all 20
-chains, and sign-off's clocks check.
+chains, and sign-off's clocks check. Placement meets its stage target with the placement
+repair of flow/placed.tcl (run 012).
 
 Open, each listed in signoff/pending with its figure:
 
+- Run 012 (rtl7 with the synthesis that passes the rtl check, from an empty build folder) has
+  reached the ECO's repaired database; its ECO routing (`make eco-route`), final stage and
+  sign-off are still to run. `make signoff` from a clean checkout of this commit takes the stages
+  up to the ECO repair from the build folder, whose inputs' content is unchanged, and runs the
+  rest. Until then no netlist built with the fixed synthesis has been routed or signed off, and
+  runs/signoff.csv has no row.
 - Timing, routed (run 009g): setup -126.0 ps at SS in the issue loop, hold -10.8 ps at FF,
-  write-lane pins within 4 ps of their windows, slew at 87 pins. The ECO stage (`make eco`,
-  flow/eco.tcl) repaired setup to +5.3 ps and hold to +10.0 ps before routing on run 009g's
-  database (run 011c), but its detailed routing has not finished in any run: it reroutes at full
-  cost (35 GB) and was killed twice for memory beside other runs (runs/011_eco_stage.rst).
-- Timing at placement: -136.6 ps on one endpoint with the committed synthesis (run 010d) against
-  the stage's -55 ps; the same endpoint read -33.9 to -65.6 ps in other placements.
-- The rtl check fails on run 009g's netlist, synthesized before its cause was mended (register
-  arrays merged into wider words with other names); with the synthesis of `e8e436a` it passes on
-  rtl7's floorplan netlist (run 010c). No routed netlist has been built so yet.
+  write-lane pins within 4 ps of their windows, slew at 87 pins. The ECO's repair stage (`make
+  eco`, flow/eco.tcl) took run 009g's router database to +5.3 ps of setup, +10.0 ps of hold and no
+  slew violation before routing (run 011d); no ECO result has been routed yet.
+- The rtl check fails on run 009g's netlist, synthesized before its cause was mended; it passes
+  on rtl7's floorplan netlist built with the synthesis of `e8e436a` (run 010c).
 - core_clk insertion and skew at SS (378.6 and 96.1 ps), read lane 0's spread (27.2 ps), the IR
-  drop (2.92%), the cell count against the plan, the read rate at the longest read latency, and
-  the first row of runs/signoff.csv.
-- One `make signoff` from a clean checkout at a single commit has not been run end to end.
+  drop (2.92%), the cell count against the plan, and the read rate at the longest read latency.
 
 ## Own checks
 
@@ -116,7 +122,7 @@ and Verilator 5.046, Yosys 0.69 with `read_slang`, OpenROAD with OpenROAD-flow-s
 | `make test` | The bench alone, every run, with Verilator (`tb/run_bench.sh`) |
 | `make model` | The Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitch, global and detailed placement |
-| `make final` | The flow on from placement: the tree and forwarded clocks with the slow corner, repair with both corners, global and detailed routing, the ECO stage on the routed database (`make eco`, flow/eco.tcl), the final database and GDS |
+| `make final` | The flow on from placement: the tree and forwarded clocks with the slow corner, repair with both corners, global and detailed routing, the ECO's repair stage on the routed database (`make eco`, flow/eco.tcl) and its routing stage (`make eco-route`, flow/eco_route.tcl), the final database and GDS |
 | `make feeds` | Writes the chip grid's feed points for sign-off's drop analysis (signoff/ksch_feeds.toml) |
 | `make signoff` | `make final`, then `signoff run` in full and the own checks above |
 
