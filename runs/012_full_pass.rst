@@ -119,15 +119,16 @@ endpoint left under 5 ps. 203 cells were resized or removed among 123,481 locked
 lost their wires. As in runs 011c and 011d, the figures after repair are read before routing,
 with the changed nets on estimated or stale parasitics. The stage took about 17 minutes.
 
-7. ECO routing stage, first attempt
-===================================
+7. ECO routing stage, two attempts
+==================================
 
-``make eco-route NUM_CORES=14`` found 1,345 nets without wires and started the detailed router
-on the repaired database. Pin access took 7 min 18 s. The first pass reported no violation at
-10% and 20% of the tiles and 1,734,996 from 30% on, while its memory rose to 45.6 GB; at 50%,
-16 minutes into the pass, the kernel's out-of-memory killer stopped it at 49 GB, with nothing else
-running. The router's warnings in that pass name 229 markers, on M2 and M3 at new nets of the ECO
-and a few cells of the issue unit, so the reported count is not explained by them; the cause is
-not known. The stage is to run again at fewer threads. If the count rises the same way, the
-fallback is to take every signal wire off and route the whole design again from the guides, at
-about the cost of section 5.
+``make eco-route NUM_CORES=14`` found 1,345 nets without wires and started the detailed router on
+the repaired database. Pin access took 7 min 18 s at 14 threads. The first pass reported no violation at 10% and
+20% of the tiles and 1,734,996 from 30% on, while its memory rose to 45.6 GB; at 50%, 16 minutes
+into the pass, the kernel's out-of-memory killer stopped it at 49 GB, with nothing else running.
+The router's warnings in that pass name 229 markers, on M2 and M3 at new nets of the ECO and a few
+cells of the issue unit, so the reported count is not explained by them; the cause is not known. A
+second attempt at eight threads reported the same 1,734,996 violations at 30% of the first pass, 16
+minutes in, at 43.7 GB, and was stopped there; the count does not depend on the thread count. The
+next step is to find which shapes the count is made of; the fallback is to take every signal wire
+off and route the whole design again from the guides, at about the cost of section 5.
