@@ -80,9 +80,9 @@ Open, each listed in signoff/pending with its figure:
 
 - Run 012 (rtl7 with the synthesis that passes the rtl check, from an empty build folder) has
   reached the ECO's repaired database; its ECO routing (`make eco-route`), final stage and
-  sign-off are still to run. The first ECO routing attempt, at 14 threads, reported 1,734,996
-  violations from 30% of its first pass on and was killed for memory at 49 GB (runs/012_full_pass.rst,
-  section 7); the cause is not known. `make signoff` from a clean checkout of this commit takes the stages
+  sign-off are still to run. Two ECO routing attempts, at 14 and 8 threads, reported 1,734,996
+  violations from 30% of their first pass on and reached 44 to 49 GB; the first was killed for
+  memory, the second stopped (runs/012_full_pass.rst, section 7). The cause is not known. `make signoff` from a clean checkout of this commit takes the stages
   up to the ECO repair from the build folder, whose inputs' content is unchanged, and runs the
   rest. Until then no netlist built with the fixed synthesis has been routed or signed off, and
   runs/signoff.csv has no row.
