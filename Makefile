@@ -47,7 +47,7 @@ KEY_INPUTS_cts       = $(STAMPS)/place.key flow/config_route.mk flow/clock.tcl f
                        flow/forward.tcl flow/repair.tcl flow/hold_fix.tcl
 KEY_INPUTS_grt       = $(STAMPS)/cts.key flow/grt_layers.tcl
 KEY_INPUTS_route     = $(STAMPS)/grt.key
-KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco.tcl flow/eco_figures.tcl flow/via_rc.tcl \
+KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco_spef.tcl flow/eco.tcl flow/eco_figures.tcl flow/via_rc.tcl \
                        flow/hold_fix.tcl flow/slew_split.tcl flow/grt_layers.tcl
 KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route.tcl flow/eco_figures.tcl flow/via_rc.tcl
 KEY_INPUTS_final     = $(STAMPS)/ecoroute.key flow/final_pre.tcl flow/via_rc.tcl
@@ -138,7 +138,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
 # (flow/eco_route.tcl) routes those nets again, fills and extracts; its
 # result takes the place of the route stage's.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
-	rm -f $@ $(RESULTS)/5_4_eco_repaired.odb $(RESULTS)/5_4_eco_repaired.sdc
+	rm -f $@ $(RESULTS)/5_4_eco_repaired.odb $(RESULTS)/5_4_eco_repaired.sdc $(RESULTS)/5_4_eco.spef
+	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
+	test -s $(RESULTS)/5_4_eco.spef
 	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(RESULTS)/5_4_eco_repaired.odb
 	test -s $(RESULTS)/5_4_eco_repaired.sdc
@@ -271,8 +273,11 @@ feeds: $(STAMPS)/floorplan.done
 	$(ORFS) run RUN_SCRIPT=scripts/feeds.tcl RUN_LOG_NAME_STEM=feeds \
 	    KSCH_FEEDS_ODB=$(RESULTS)/2_floorplan.odb KSCH_FEEDS_TOML=$(CURDIR)/signoff/ksch_feeds.toml
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final
-	signoff run signoff/ksch.toml -D variant=$(FLOW_VARIANT) --out build/signoff/full; \
+	signoff run signoff/ksch.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) --out build/signoff/full; \
 	    status=$$?; \
 	    $(MAKE) --no-print-directory scan-shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
 	    $(MAKE) --no-print-directory reset-xcheck || status=1; \

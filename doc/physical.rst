@@ -283,7 +283,12 @@ fill, in two stages, so that a stopped routing run starts again from the repaire
 
 1. Parasitics are extracted from the routed wires, with each cut layer given the platform's via
    resistance (``flow/via_rc.tcl``), and read into the timer through a SPEF. On run 008 this read
-   the same setup and slew figures as sign-off (runs/011_eco_stage.rst).
+   the same setup and slew figures as sign-off (runs/011_eco_stage.rst). Extraction rewrites the
+   wire of every net in its session's database, and the detailed router reads the rewritten wires
+   as broken (34,631 markers in a 20 x 20 um box of run 012's first repaired database, against 11
+   in the same box before extraction; runs/012_full_pass.rst, section 7). So the extraction runs
+   in a session of its own that writes only the SPEF (``flow/eco_spef.tcl``), and the routing
+   stage writes its database before it extracts its figures.
 2. Each net with 8 or more loads and a load pin over the slew limit on those parasitics has its
    loads cut into groups of at most 16, by halving along the longer side of each group's box, and
    each group gets a BUFx4f at its centre (``flow/slew_split.tcl``). On run 009g's routed database
@@ -298,8 +303,8 @@ fill, in two stages, so that a stopped routing run starts again from the repaire
    legalized around them. Each net whose pins, masters, places or orientations changed loses its
    wires, and incremental global routing gives it a guide.
 5. The second stage routes the nets without wires. The router starts from the wires of the
-   others, and in its first three passes rips up only nets with violations (OpenROAD's detailed
-   router, read in its source, not measured here). With no net left without wires, it is not
+   others, and in its first three passes leaves every net that came with wires alone (its
+   incremental mode, read in OpenROAD's source, not measured here). With no net left without wires, it is not
    run. Fill goes in, supplies are
    connected, and the result is extracted and timed again. It becomes the route stage's result
    (``5_route.odb``), from which the final stage writes the views.

@@ -62,7 +62,14 @@ proc eco_signatures {} {
 # Repair
 # ----------------------------------------------------------------------------
 
-eco_extract 5_4_eco.spef
+# The routed database's parasitics, extracted in a session of their own
+# (flow/eco_spef.tcl), since extraction rewrites the wires that this stage
+# hands on to routing (flow/eco_figures.tcl).
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+if {![file exists $spef]} {
+    error "eco: no extracted parasitics $spef"
+}
+read_spef $spef
 eco_figures before
 
 set block [ord::get_db_block]

@@ -52,9 +52,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Figures of the routed result, on the flow's own extraction.
-eco_extract 5_5_eco_route.spef
-eco_figures routed
-
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
 file copy -force $::env(RESULTS_DIR)/5_4_eco_repaired.sdc $::env(RESULTS_DIR)/5_5_eco_route.sdc
+
+# Figures of the routed result, on the flow's own extraction, after the
+# database is written: extraction rewrites its wires (flow/eco_figures.tcl).
+eco_extract 5_5_eco_route.spef
+eco_figures routed
