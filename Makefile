@@ -49,7 +49,7 @@ KEY_INPUTS_grt       = $(STAMPS)/cts.key flow/grt_layers.tcl
 KEY_INPUTS_route     = $(STAMPS)/grt.key
 KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco_spef.tcl flow/eco.tcl flow/eco_figures.tcl flow/via_rc.tcl \
                        flow/hold_fix.tcl flow/slew_split.tcl flow/grt_layers.tcl
-KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route.tcl flow/eco_figures.tcl flow/via_rc.tcl
+KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route.tcl flow/eco_route_nets.txt flow/eco_figures.tcl flow/via_rc.tcl
 KEY_INPUTS_final     = $(STAMPS)/ecoroute.key flow/final_pre.tcl flow/via_rc.tcl
 
 KEY_SETTINGS = ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)

@@ -24,6 +24,25 @@ set_false_path -setup -from [get_ports scan_en]
 source flow/eco_figures.tcl
 
 set block [ord::get_db_block]
+
+# Nets listed in flow/eco_route_nets.txt lose their wires first.
+set stream [open flow/eco_route_nets.txt]
+foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set name [lindex $line 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco route: no net $name (flow/eco_route_nets.txt)"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts "eco route: wires of $name taken off (flow/eco_route_nets.txt)"
+}
+close $stream
+
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue

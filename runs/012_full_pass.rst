@@ -119,16 +119,50 @@ endpoint left under 5 ps. 203 cells were resized or removed among 123,481 locked
 lost their wires. As in runs 011c and 011d, the figures after repair are read before routing,
 with the changed nets on estimated or stale parasitics. The stage took about 17 minutes.
 
-7. ECO routing stage, two attempts
-==================================
+7. ECO routing stage
+====================
+
+7.1 Three attempts on the first repaired database
+-------------------------------------------------
 
 ``make eco-route NUM_CORES=14`` found 1,345 nets without wires and started the detailed router on
-the repaired database. Pin access took 7 min 18 s at 14 threads. The first pass reported no violation at 10% and
-20% of the tiles and 1,734,996 from 30% on, while its memory rose to 45.6 GB; at 50%, 16 minutes
-into the pass, the kernel's out-of-memory killer stopped it at 49 GB, with nothing else running.
-The router's warnings in that pass name 229 markers, on M2 and M3 at new nets of the ECO and a few
-cells of the issue unit, so the reported count is not explained by them; the cause is not known. A
-second attempt at eight threads reported the same 1,734,996 violations at 30% of the first pass, 16
-minutes in, at 43.7 GB, and was stopped there; the count does not depend on the thread count. The
-next step is to find which shapes the count is made of; the fallback is to take every signal wire
-off and route the whole design again from the guides, at about the cost of section 5.
+the repaired database. Pin access took 7 min 18 s at 14 threads. The first pass reported no
+violation at 10% and 20% of the tiles and 1,734,996 from 30% on, while its memory rose to 45.6 GB;
+at 50%, 16 minutes into the pass, the kernel's out-of-memory killer stopped it at 49 GB, with
+nothing else running. A second attempt at eight threads reported the same 1,734,996 violations at
+30% of the first pass, at 43.7 GB, and was stopped there. A third attempt (ten threads), with the
+guides taken off every net that kept its wires, so that track assignment laid 21,075 wires in
+place of 1,003,203, reported 1,735,127 at 30% and was stopped there: the guides were not the cause.
+
+7.2 Cause
+---------
+
+The router's own check (``drt::check_drc_cmd``) on one box of 20 x 20 um (60 to 80 um in x and
+y) read 11 markers on the routed database of section 5 and 34,631 on the repaired database: 10,000
+shorts (the check's cap for one kind; most of them to VDD on M2), 10,000 non-rectangular shapes,
+8,629 minimum-area shapes, 2,414 spacing and 3,000 end-of-line markers, on M2 to M7, on nets that
+the ECO had not touched. The repaired database held other wires than the routed one for nets whose
+pins were unchanged: net20034 had 572 wire entries before and 255 after. The repair stage had
+extracted parasitics in its own session (``extract_parasitics``), and extraction alone rewrote
+the wire the same way (572 to 255 entries on the routed database, in a scratch session). Every
+wire of the repaired database was so rewritten, and the router read the rewritten wires as
+broken.
+
+The fix (commit ``992d518``): the repair stage reads a SPEF that a session of its own writes
+(``flow/eco_spef.tcl``), and the routing stage writes its database before it extracts its
+figures. The final stage of the platform already writes its database before extracting. The
+repair stage, run again with the fix, gave the same figures as in section 6 (130 and 15 slew or
+capacitance violations, -79.8 and +5.0 ps, 1,345 nets to route), and its database read 11 markers
+in the same box.
+
+7.3 Fourth attempt
+------------------
+
+``make eco-route NUM_CORES=12`` on the new repaired database: pin access took 8 min 18 s. The
+first pass (28 min 29 s) ended with 6,591 violations, and memory stayed under 42 GB. The second
+pass took about as long; in the third, about 9 minutes in, with 941 violations left, the router
+stopped with DRT-1231: pin u_port5.skid_data_q[42]/SI (net net28431, the scan chain) had no access
+point. Nothing beside that flop had changed: its own nets and those of the 29 cells within 3 um
+kept their wires, and the database holds a preferred access point for the pin. The platform's
+notes report the same stop on untouched nets of an ECO, cured by taking those nets' wires off.
+``flow/eco_route_nets.txt`` now lists net28431, whose wires the routing stage takes off first.
