@@ -163,6 +163,67 @@ first pass (28 min 29 s) ended with 6,591 violations, and memory stayed under 42
 pass took about as long; in the third, about 9 minutes in, with 941 violations left, the router
 stopped with DRT-1231: pin u_port5.skid_data_q[42]/SI (net net28431, the scan chain) had no access
 point. Nothing beside that flop had changed: its own nets and those of the 29 cells within 3 um
-kept their wires, and the database holds a preferred access point for the pin. The platform's
-notes report the same stop on untouched nets of an ECO, cured by taking those nets' wires off.
+kept their wires, and the database holds a preferred access point for the pin. Sign-off's notes
+on closing (``signoff help closing``, ASAP7 at 20,000 cells and more) report the same stop on
+untouched nets of an ECO, cured by taking those nets' wires off.
 ``flow/eco_route_nets.txt`` now lists net28431, whose wires the routing stage takes off first.
+
+7.4 Fifth attempt
+-----------------
+
+``make eco-route NUM_CORES=12`` with net28431's wires taken off (1,346 nets to route, commit
+``0954d12``) ran as the fourth attempt did, to the third pass, and stopped again with DRT-1231, now
+at u_port5.rsp_data[77]/SI (net net28659). Both flops are SDFHx1 cells flipped about the x axis at
+x = 8.532 um in the port-5 band, and both scan inputs come from hold buffers that the clock stage
+inserted (hold28432, hold28660); the rest of the cause is not known. The attempt was stopped at
+that point, 66 minutes in, since a sixth could not have been routed and signed off in the time left
+to this session. ``flow/eco_route_nets.txt`` now lists net28659 too, but no attempt has run with
+it. Next: take off the wires of the scan-input nets of every flop of that kind and place before
+the ECO's routing, or, as the notes on closing found at another size, every signal wire (routing
+from the guides, about the time of section 5).
+
+With the ECO's routing not done, the final stage and sign-off of section 8 ran on the route
+stage's database, without the ECO.
+
+8. Final stage and sign-off without the ECO
+===========================================
+
+The final stage's recipe (``do-finish do-gds`` with both corners and ``flow/final_pre.tcl``, as
+``make final`` runs it) ran on the route stage's database (``5_route.odb``, routed and filled, no
+ECO) in 10 min 23 s at 14 threads. Then ``signoff run signoff/ksch.toml -D variant=base --record``
+ran in full, and beside it the own checks that ``make signoff`` runs after it: ``make scan-shift``
+on the final database, ``make reset-xcheck`` and ``make targets`` (the flow's SPEF of the final
+stage); ``scripts/targets.sh`` then ran again on sign-off's SS and FF SPEFs and read the same
+figures to 0.1 ps.
+
+Sign-off's timing on its own extraction read the same setup as the flow's extraction after
+detailed routing (section 5): -79.8 ps and -4.93 ns at SS.
+
+============================================ ==================== ===================== ===========
+Figure (SS unless named)                     Specification        Run 012               Run 009g
+============================================ ==================== ===================== ===========
+Setup, func                                  slack 0              -79.8 ps, 205         -126.0 ps
+                                                                  endpoints, -4.93 ns
+Hold, func, FF                               slack 0              -3.4 ps, 2 endpoints  -10.8 ps
+Hold, shift, FF and TT                       slack 0              -7.6 ps (79), -2.2    -10.8, -0.6
+Write-lane output hold                       slack 0              -8.4 ps, 133 pins     -3.9 ps
+Slew over 0.32 ns, SS / TT / FF              none                 113 / 94 / 146 pins   87 / 73 / 107
+Static drop, VDD / VSS                       2.5%                 2.85% / 2.95%         2.82 / 2.92
+rtl (final netlist against the RTL)          equal                pass                  fail
+core_clk insertion and skew                  350 ps, 80 ps        367.8 ps, 78.8 ps     378.6, 96.1
+Read-lane spread, lane 0 / lane 1            25 ps                42.5 / 25.9 ps        27.2 / 13.6
+Write-lane window margin, lane 0 / lane 1    0 or more            -0.8 / -8.4 ps        -1.9 / -3.9
+SLVT share                                   28% at most          11.37%                11.62%
+Scan shift, 20 chains                        pass                 pass                  pass
+Reset check                                  pass                 pass                  pass
+============================================ ==================== ===================== ===========
+
+The rtl check passes on a routed netlist for the first time since rtl4: the final netlist built
+with the synthesis of commit ``e8e436a`` matches the RTL's registers and register-file inputs.
+Bench, coverage, mutants, gate-level simulation, power, DRC (74 of 368 windows), LVS and routing
+pass. The worst setup path runs from u_queue.entry_valid[4] into u_issue.loop_ready_q[3]. Hold
+misses at FF lie in u_wdata's schedule registers (func) and on rx1_data inputs (shift); the
+write-lane output hold misses are on tx1_data. The read-lane spreads grew from run 009g's (42.5
+against 27.2 ps on lane 0), as the clock study on run 012's placement had predicted (41.7 ps,
+estimate). The ECO's repair stage (section 6) took setup to +5.0 ps, hold to +10.0 ps and left
+15 slew or capacitance violations before routing; those figures stand until its routing is done.

@@ -45,7 +45,9 @@ paths, as run 009a's do, and with scan_en held at 0 the worst is -2.1 ps (012a) 
 under 0 (012). Run 012 is rtl7 from an empty build folder with the committed flow; its
 global-routing row is read with both corners, global-route parasitics and scan_en at 0; its
 detailed-routing row with the ECO stage's own extraction (via resistance in, both corners), which
-read sign-off's figures on run 008, and its ECO row as run 011c's.
+read sign-off's figures on run 008, and its ECO row as run 011c's. Its sign-off row is the final
+stage and sign-off of the route stage's database, without the ECO, whose routing did not finish
+(runs/012_full_pass.rst, sections 7 and 8); the commit is the checkout that sign-off judged.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -81,6 +83,7 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 012    e871d0e  global routing      -68.2     -1.77      0.1    0        -     -             012_full_pass.rst
 012    e871d0e  detailed routing    -79.8     -4.93      -3.7   0        0     -             012_full_pass.rst
 012    537bae1  ECO repair          5.0       0          10.0   -        -     -             012_full_pass.rst
+012    0954d12  GDS, sign-off       -79.8     -4.93      -8.4   0        0     CELLAREA      012_full_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 2. RTL freeze
@@ -90,5 +93,5 @@ The RTL is frozen at rtl7, the RTL of commit ``66d51b2``, unchanged since. The r
 for RTL changes ended with it: the worst routed setup path of run 009g lies in the issue loop
 (-126.0 ps), which the ECO stage's sizing repaired to +5.3 ps before routing (run 011c), and the
 rtl check's failure was mended in synthesis (run 010c). Coverage stands at 100% of lines and
-branches in CI (sign-off's coverage check in run 009g). The floorplan outline of rtl7, 159.73 x
+branches in CI (sign-off's coverage check in runs 009g and 012). The floorplan outline of rtl7, 159.73 x
 223.02 um, is a goal on ``die_area_um2`` (at most 35,624.0 um2) in ``signoff/ksch.toml``.

@@ -10,9 +10,9 @@ with 14 register-file macros.
 
 ![Routed layout](doc/ksch_routed.png)
 
-The picture shows the signal routing of run 009g (runs/009_late_select.rst, section 10) on M2
-(light blue) to M7 (teal) with cell and macro outlines, drawn by `make picture-routed` from that
-run's final DEF: the port band to the west, the scheduler band, the macro band with the two lane
+The picture shows the signal routing of run 012 without the ECO (runs/012_full_pass.rst, section
+8) on M2 (light blue) to M7 (teal) with cell and macro outlines, drawn by `make picture-routed`
+from that run's final DEF: the port band to the west, the scheduler band, the macro band with the two lane
 halves of the register files, and the PHY band to the east. The placed picture,
 doc/ksch_placed.png, is run 012's placement of rtl7. The design is **not signed off**.
 
@@ -24,15 +24,12 @@ Run 012's outline, sized from the synthesis of `e8e436a`, is 159.62 x 223.02 um 
 ## Targets and results
 
 Every figure names the run that produced it; runs are recorded in runs/. Run 012 is rtl7 from an
-empty build folder with the committed flow (commit `e871d0e` up to detailed routing, then the
-ECO's repair stage of commit `537bae1`): it has reached the repaired ECO database, and its ECO
-routing, final stage and sign-off are still to run (runs/012_full_pass.rst). Run 009g is rtl7
-routed to GDS with the flow of commit `76a1899` (checkout `889bbb0`), before the synthesis fix of
-`e8e436a`, and judged there by `signoff run` in full, with the own targets from sign-off's SPEF;
-its figures stand for the routed and signed-off rows until run 012 is signed off. Run 011d is the
-ECO's repair stage on run 009g's router database, not routed. Run 008 is rtl6 (commit `43cf86c`).
-Bench, mutant and coverage figures come from sign-off on run 009g's checkout, whose RTL is that of
-this commit.
+empty build folder with the committed flow (commit `e871d0e` up to detailed routing), with the
+synthesis that passes the rtl check. Its ECO repair stage ran (commit `992d518`), but the ECO's
+routing stopped twice with a router error, so the final stage and `signoff run` in full ran on the
+route stage's database, without the ECO (runs/012_full_pass.rst, sections 7 and 8), with the own
+checks beside it. Run 009g is rtl7 routed before the synthesis fix (runs/009_late_select.rst).
+Bench, mutant and coverage figures come from sign-off on run 012, whose RTL is that of this commit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -41,27 +38,27 @@ this commit.
 | Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1 |
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1 |
 | Read rate at the longest read latency (48 cycles) | 2.0 at most | 2.001, open | runs/001_sizing.rst |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | pass | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% | run 012, sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | pass | run 012, sign-off `mutants` |
 | Cells | about 50,000 (locked 100,000) | 109,589 at synthesis (units' sum; 109,776 with the register files), open | runs 010c, 012 (rtl7) |
 | Setup at 900 MHz, SS, placed | this stage: -55 ps | register paths with scan_en at 0 as in the functional mode: no endpoint under 0 after the placement repair (-59.5 ps on 29 endpoints before it); with scan_en free, -165.4 ps on scan_en's own paths, which no sign-off mode times | run 012 (rtl7) |
 | Setup after the tree and repair, SS, estimate | slack 0 | +0.2 ps, hold +9.9 ps, placement parasitics | run 012 (rtl7) |
 | Setup at global routing, SS, estimate | slack 0 | -68.2 ps (read-out slot state), -1.77 ns, hold +0.1 ps, global-route parasitics, no overflow | run 012 (rtl7) |
-| Setup, routed, extracted, SS | slack 0 | run 012 on the flow's own extraction: -79.8 ps, -4.93 ns, hold -3.7 ps; +5.0 ps, hold +10.0 ps after the ECO's repair stage, before its routing; run 009g at sign-off: -126.0 ps, 246 endpoints, -7.14 ns (issue loop); open | runs 012, 009g (sign-off `slack`) |
-| Hold, routed, extracted | slack 0 | -10.8 ps FF in func (13 endpoints) and shift (161); -0.6 ps TT in shift; write-lane output hold -3.9 ps and output setup -1.9 ps at SS, open | run 009g, sign-off `slack` |
+| Setup, routed, extracted, SS | slack 0 | -79.8 ps, 205 endpoints, -4.93 ns (u_queue.entry_valid into u_issue.loop_ready_q), open; the ECO's repair stage read +5.0 ps and hold +10.0 ps before its routing, which is not done | run 012, sign-off `slack` |
+| Hold, routed, extracted | slack 0 | -3.4 ps FF in func (2 endpoints); -7.6 ps FF in shift (79), -2.2 ps TT in shift; write-lane output hold -8.4 ps at SS (133 pins of tx1_data), open | run 012, sign-off `slack` |
 | Utilization at floorplan | 52% | 52.0% (core 157.7 x 220.9 um) | run 007 (rtl6) |
 | Static IR drop, placement estimate | 2.5% per rail | 3.43% on VDD, 3.42% on VSS at activity 0.1, open | run 012 (rtl7) |
-| Static IR drop, sign-off | 2.5% per rail | 2.82% on VDD, 2.92% on VSS, open | run 009g, sign-off `ir` |
+| Static IR drop, sign-off | 2.5% per rail | 2.85% on VDD, 2.95% on VSS, open | run 012, sign-off `ir` |
 | Power, workload activity, TT | - | 155.41 mW (register files 109.99 mW, clock 20.76 mW) | run 009g, sign-off `power` |
-| core_clk skew and insertion | 80 ps, 350 ps | 96.1 ps, 378.6 ps at SS, open; 65.3 ps, 240.1 ps at FF (run 008: 140.7 ps, 450.2 ps at SS) | run 009g, `make targets` |
-| Read lanes: clock spread, insertion | 25 ps, 150 ps | lane 0: 27.2 ps, open; lane 1: 13.6 ps; insertion 105.7 and 99.6 ps at SS | run 009g, `make targets` |
-| Read lanes: hold at the inputs and register-file write pins | slack 0 | pass at SS and FF (least 0.2 ps, FF) | run 009g, `make targets` |
-| Write lanes: window margin at the pins | 0 or more | -1.9 and -3.9 ps at SS, open; +11.9 and +20.6 ps at FF | run 009g, `make targets` |
-| SLVT share | 28% at most | 11.62% | run 009g, `make targets` |
+| core_clk skew and insertion | 80 ps, 350 ps | 78.8 ps, 367.8 ps at SS, insertion open; 53.8 ps, 235.4 ps at FF (run 009g: 96.1 ps, 378.6 ps at SS) | run 012, `make targets` |
+| Read lanes: clock spread, insertion | 25 ps, 150 ps | lane 0: 42.5 ps at SS, 29.1 ps at FF, open; lane 1: 25.9 ps at SS, open; insertion 133.1 and 131.0 ps at SS | run 012, `make targets` |
+| Read lanes: hold at the inputs and register-file write pins | slack 0 | pass at SS and FF (least 4.7 ps, FF) | run 012, `make targets` |
+| Write lanes: window margin at the pins | 0 or more | -0.8 and -8.4 ps at SS, open; +13.5 and +18.6 ps at FF | run 012, `make targets` |
+| SLVT share | 28% at most | 11.37% | run 012, `make targets` |
 | Detailed routing, M2 to M7 | no violation | 0 violations, wire length 986,335 um, 2 h 24 min at ten threads, 40.0 GB | run 012 (run 009g: 968,509 um, 2 h 58 min) |
-| DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 009g, sign-off `drc`, `lvs` |
-| Scan shift through the 20 chains | pass | pass on the final netlist | run 009g, scripts/scan_shift.sh |
-| Slew, extracted | 0.32 ns | 87 pins over at SS, worst 0.3947 ns at FF (scan-enable pins in the queue), open; none over after the ECO's repair stage, before routing (run 011d) | run 009g, sign-off `electrical` |
+| DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 012, sign-off `drc`, `lvs` |
+| Scan shift through the 20 chains | pass | pass on the final netlist | run 012, scripts/scan_shift.sh |
+| Slew, extracted | 0.32 ns | 113 pins over at SS, 94 at TT, 146 at FF, worst 0.3731 ns at SS, open; 15 slew or capacitance violations after the ECO's repair stage, before its routing | run 012, sign-off `electrical` |
 | Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; clocks passes its items and fails on its stale pending row (removed since); rtl, ir, slack, electrical and record open | run 009g |
 
 ## What is closed and what is open
@@ -70,30 +67,27 @@ Closed: the interface specification (doc/interface.rst), the micro-architecture 
 (doc/spec.rst), the review record (doc/design_review.rst), two Murphi models of the ordering and
 issue rules (doc/protocol_models.rst), the reference model and the bench with twelve runs that all
 pass on the RTL, coverage and the mutant score at their bars, the RTL freeze, the flow from
-synthesis to GDS with its floorplan, grid, scan, constraint and early sign-off checks, and three
-routed databases with no router violation and DRC and LVS passing (runs 006, 008, 009g). The
-final netlist of run 009g passes the bench in gatesim and power, the scan shift through all 20
-chains, and sign-off's clocks check. Placement meets its stage target with the placement
-repair of flow/placed.tcl (run 012).
+synthesis to GDS with its floorplan, grid, scan, constraint and early sign-off checks, and four
+routed databases with no router violation and DRC and LVS passing (runs 006, 008, 009g, 012).
+Run 012's final netlist, built with the synthesis of `e8e436a`, passes the rtl check, the bench in
+gatesim and power, the scan shift through all 20 chains and the reset check. Placement meets its
+stage target with the placement repair of flow/placed.tcl (run 012).
 
 Open, each listed in signoff/pending with its figure:
 
-- Run 012 (rtl7 with the synthesis that passes the rtl check, from an empty build folder) has
-  reached the ECO's repaired database; its ECO routing (`make eco-route`), final stage and
-  sign-off are still to run. Two ECO routing attempts, at 14 and 8 threads, reported 1,734,996
-  violations from 30% of their first pass on and reached 44 to 49 GB; the first was killed for
-  memory, the second stopped (runs/012_full_pass.rst, section 7). The cause is not known. `make signoff` from a clean checkout of this commit takes the stages
-  up to the ECO repair from the build folder, whose inputs' content is unchanged, and runs the
-  rest. Until then no netlist built with the fixed synthesis has been routed or signed off, and
-  runs/signoff.csv has no row.
-- Timing, routed (run 009g): setup -126.0 ps at SS in the issue loop, hold -10.8 ps at FF,
-  write-lane pins within 4 ps of their windows, slew at 87 pins. The ECO's repair stage (`make
-  eco`, flow/eco.tcl) took run 009g's router database to +5.3 ps of setup, +10.0 ps of hold and no
-  slew violation before routing (run 011d); no ECO result has been routed yet.
-- The rtl check fails on run 009g's netlist, synthesized before its cause was mended; it passes
-  on rtl7's floorplan netlist built with the synthesis of `e8e436a` (run 010c).
-- core_clk insertion and skew at SS (378.6 and 96.1 ps), read lane 0's spread (27.2 ps), the IR
-  drop (2.92%), the cell count against the plan, and the read rate at the longest read latency.
+- The ECO's routing (`make eco-route`) on run 012: the repair stage takes the routed database to
+  +5.0 ps of setup, +10.0 ps of hold and 15 slew or capacitance violations before routing, but
+  its routing has not finished. The first three attempts met wires that the repair stage's
+  extraction had rewritten (mended in `992d518`); the fourth and fifth stopped in the router's
+  third pass with DRT-1231 on the scan inputs of two flops in the port-5 band (runs/012_full_pass.rst,
+  section 7). Next: take off the wires of such nets before routing, or route every signal net
+  again from the guides. Until then `make signoff` stops at `make eco-route`, and sign-off has
+  judged run 012 without the ECO.
+- Timing, routed (run 012 without the ECO): setup -79.8 ps at SS in the issue loop, hold -3.4 ps
+  at FF in func and -7.6 ps in shift, write-lane output hold -8.4 ps, slew at 113 pins at SS.
+- core_clk insertion at SS (367.8 ps), the read lanes' spreads (42.5 and 25.9 ps), the write-lane
+  margins at SS (-0.8 and -8.4 ps), the IR drop (2.95%), the cell count against the plan, and the
+  read rate at the longest read latency.
 
 ## Own checks
 
@@ -126,7 +120,7 @@ and Verilator 5.046, Yosys 0.69 with `read_slang`, OpenROAD with OpenROAD-flow-s
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitch, global and detailed placement |
 | `make final` | The flow on from placement: the tree and forwarded clocks with the slow corner, repair with both corners, global and detailed routing, the ECO's repair stage on the routed database (`make eco`, flow/eco.tcl) and its routing stage (`make eco-route`, flow/eco_route.tcl), the final database and GDS |
 | `make feeds` | Writes the chip grid's feed points for sign-off's drop analysis (signoff/ksch_feeds.toml) |
-| `make signoff` | `make final`, then `signoff run` in full and the own checks above |
+| `make signoff` | `make final`, then `signoff run` in full and the own checks above; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 
 `build/` is a scratch folder. A stage runs again when the content of its inputs changes.
 `FLOW_VARIANT` names a separate set of results, and `signoff run signoff/ksch.toml -D variant=NAME`
