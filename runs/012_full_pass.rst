@@ -218,6 +218,13 @@ Scan shift, 20 chains                        pass                 pass          
 Reset check                                  pass                 pass                  pass
 ============================================ ==================== ===================== ===========
 
+The verdict was SIGNOFF FAIL: 24 checks passed; rtl and record failed only because their pending
+rows (ksch:rtl, ksch:record) had nothing left under them (every rtl item passed; record wrote its
+figures and compared none), and both rows are removed since; ir, slack and electrical are open under their rows. ``--record`` wrote 25
+figures to ``runs/signoff.csv`` (setup -79.8 ps, hold -8.4 ps, cell area 15,717 um2, wire
+986,059 um, power 155.39 mW with 110.01 mW in the register files and 20.36 mW in the clock
+network). The full run took 63 minutes at the machine's default thread count.
+
 The rtl check passes on a routed netlist for the first time since rtl4: the final netlist built
 with the synthesis of commit ``e8e436a`` matches the RTL's registers and register-file inputs.
 Bench, coverage, mutants, gate-level simulation, power, DRC (74 of 368 windows), LVS and routing

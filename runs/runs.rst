@@ -83,7 +83,7 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 012    e871d0e  global routing      -68.2     -1.77      0.1    0        -     -             012_full_pass.rst
 012    e871d0e  detailed routing    -79.8     -4.93      -3.7   0        0     -             012_full_pass.rst
 012    537bae1  ECO repair          5.0       0          10.0   -        -     -             012_full_pass.rst
-012    0954d12  GDS, sign-off       -79.8     -4.93      -8.4   0        0     CELLAREA      012_full_pass.rst
+012    0954d12  GDS, sign-off       -79.8     -4.93      -8.4   0        0     15,717        012_full_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 2. RTL freeze

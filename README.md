@@ -46,10 +46,10 @@ Bench, mutant and coverage figures come from sign-off on run 012, whose RTL is t
 | Setup at global routing, SS, estimate | slack 0 | -68.2 ps (read-out slot state), -1.77 ns, hold +0.1 ps, global-route parasitics, no overflow | run 012 (rtl7) |
 | Setup, routed, extracted, SS | slack 0 | -79.8 ps, 205 endpoints, -4.93 ns (u_queue.entry_valid into u_issue.loop_ready_q), open; the ECO's repair stage read +5.0 ps and hold +10.0 ps before its routing, which is not done | run 012, sign-off `slack` |
 | Hold, routed, extracted | slack 0 | -3.4 ps FF in func (2 endpoints); -7.6 ps FF in shift (79), -2.2 ps TT in shift; write-lane output hold -8.4 ps at SS (133 pins of tx1_data), open | run 012, sign-off `slack` |
-| Utilization at floorplan | 52% | 52.0% (core 157.7 x 220.9 um) | run 007 (rtl6) |
+| Utilization at floorplan | 52% | 52.01% (die 159.62 x 223.02 um) | run 012, `make targets` |
 | Static IR drop, placement estimate | 2.5% per rail | 3.43% on VDD, 3.42% on VSS at activity 0.1, open | run 012 (rtl7) |
 | Static IR drop, sign-off | 2.5% per rail | 2.85% on VDD, 2.95% on VSS, open | run 012, sign-off `ir` |
-| Power, workload activity, TT | - | 155.41 mW (register files 109.99 mW, clock 20.76 mW) | run 009g, sign-off `power` |
+| Power, workload activity, TT | - | 155.39 mW (register files 110.01 mW, clock 20.36 mW) | run 012, sign-off `power` |
 | core_clk skew and insertion | 80 ps, 350 ps | 78.8 ps, 367.8 ps at SS, insertion open; 53.8 ps, 235.4 ps at FF (run 009g: 96.1 ps, 378.6 ps at SS) | run 012, `make targets` |
 | Read lanes: clock spread, insertion | 25 ps, 150 ps | lane 0: 42.5 ps at SS, 29.1 ps at FF, open; lane 1: 25.9 ps at SS, open; insertion 133.1 and 131.0 ps at SS | run 012, `make targets` |
 | Read lanes: hold at the inputs and register-file write pins | slack 0 | pass at SS and FF (least 4.7 ps, FF) | run 012, `make targets` |
@@ -59,7 +59,7 @@ Bench, mutant and coverage figures come from sign-off on run 012, whose RTL is t
 | DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 012, sign-off `drc`, `lvs` |
 | Scan shift through the 20 chains | pass | pass on the final netlist | run 012, scripts/scan_shift.sh |
 | Slew, extracted | 0.32 ns | 113 pins over at SS, 94 at TT, 146 at FF, worst 0.3731 ns at SS, open; 15 slew or capacitance violations after the ECO's repair stage, before its routing | run 012, sign-off `electrical` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; clocks passes its items and fails on its stale pending row (removed since); rtl, ir, slack, electrical and record open | run 009g |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; rtl and record failed only on their stale pending rows, removed since; ir, slack and electrical open; 25 figures recorded in runs/signoff.csv | run 012 without the ECO |
 
 ## What is closed and what is open
 
