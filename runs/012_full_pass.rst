@@ -177,8 +177,10 @@ at u_port5.rsp_data[77]/SI (net net28659). Both flops are SDFHx1 cells flipped a
 x = 8.532 um in the port-5 band, and both scan inputs come from hold buffers that the clock stage
 inserted (hold28432, hold28660); the rest of the cause is not known. The attempt was stopped at
 that point, 66 minutes in, since a sixth could not have been routed and signed off in the time left
-to this session. ``flow/eco_route_nets.txt`` now lists net28659 too, but no attempt has run with
-it. Next: take off the wires of the scan-input nets of every flop of that kind and place before
+to this session. ``flow/eco_route_nets.txt`` now lists net28659 too, and the scan-input nets of the
+only two other scan flops of the repaired database with the same cell, orientation and x, both
+also fed by clock-stage hold buffers (u_port2.rsp_data[10], u_port2.skid_data_q[103]); no attempt
+has run with them. Next: take off the wires of the scan-input nets of every flop of that kind and place before
 the ECO's routing, or, as the notes on closing found at another size, every signal wire (routing
 from the guides, about the time of section 5).
 
