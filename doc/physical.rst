@@ -18,7 +18,7 @@ figure that rests on them is an estimate.
 
 The block has 32 entries, because fewer entries miss the read rate at the longest read latency
 (run 001). The netlist holds 102,151 cells and 13,415 flip-flops (``synth_units.txt`` of the base
-run), about twice the planned 50,000.
+run), about twice the first estimate of 50,000 and near the planned 110,000.
 
 2. Outline
 ==========

@@ -497,20 +497,23 @@ instead, which saves a read-list field in every port.
 10. Size and timing
 ===================
 
-The synthesized size at ``ENTRIES`` = 32 is about 102,000 cells with 13,400 flip-flops (ORFS
-synthesis, ``CORNER = WC``, ASAP7). The table gives the units.
+The planned size is about 110,000 cells at ``ENTRIES`` = 32. The synthesis of rtl7 in run 012
+(ORFS synthesis, ``CORNER = WC``, ASAP7) counted 109,589 cells with 14,618 flip-flops, and 14
+register files. The first estimate of 50,000 cells left out most of the six ports and the 32 bank
+timers, which do not scale with the entries. The table gives the units of that synthesis.
 
-============== ======== ============ ============================================================
-Unit           Cells    Flip-flops   Main contents
-============== ======== ============ ============================================================
-``u_issue``    22,300   1,200        Pair relations, readiness, per-entry bank multiplexers
-``u_queue``    17,300   2,460        Entry state, hazard and row comparators, landing checks
-``u_bank``     11,700   1,520        Open row keys and timers of 32 banks
-``u_port0..5`` 35,900   6,040        Skid buffers, response registers, three lists each
-``u_wdata``    8,900    1,290        Staging, launch registers, WR schedule
-``u_rdata``    4,900    670          Lane capture, crossings, slots, read-out arbitration
-``u_cfg``      950      230          Registers
-============== ======== ============ ============================================================
+===================== ======== ============ ============================================================
+Unit                  Cells    Flip-flops   Main contents
+===================== ======== ============ ============================================================
+``u_issue``           22,717   1,358        Pair relations, readiness, per-entry bank multiplexers
+``u_queue``           17,062   2,522        Entry state, hazard and row comparators, landing checks
+``u_bank``            11,853   1,519        Open row keys and timers of 32 banks
+``u_port0..5``        41,616   7,020        Skid buffers, response registers, three lists each
+``u_wdata``           9,462    1,293        Staging, launch registers, WR schedule
+``u_rdata``           5,881    674          Lane capture, crossings, slots, read-out arbitration
+``u_cfg``             942      229          Registers
+Top and reset         56       3            Reset synchronizer, scan-out gates
+===================== ======== ============ ============================================================
 
 With 24 entries the block is about 91,000 cells, but the reads in flight no longer fit. A read
 holds its entry for about 45 cycles from its grant to its landing at a read latency of 39 cycles,

@@ -1,9 +1,9 @@
 # ============================================================================
-# outline.tcl : core outline and bands from the synthesized area
+# outline.tcl : frozen core outline and bands, area report by unit
 # ============================================================================
 
 # Hooks run inside a procedure, so the values its procedures share are global.
-global block dbu scan_growth site_width
+global block dbu scan_growth
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -15,12 +15,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # The scan swap after the floorplan turns DFFHQNx1 (0.2916 um2) into
 # SDFHx1 (0.3645 um2), so each flop counts 0.073 um2 more from the start.
 set scan_growth      0.073
-set utilization      0.52
-set aspect           1.4
-set band_utilization 0.55
 set channel          6.5
 set core_margin      1.08
-set phy_minimum      8.0
 
 # ----------------------------------------------------------------------------
 # Synthesized area by unit
@@ -95,12 +91,12 @@ dict for {unit area} $unit_area {
 # Outline
 # ----------------------------------------------------------------------------
 
-set site_width 0.054
-set row_pair   0.54
-
-set core_area [expr {($cell_total + $macro_area) / $utilization}]
-set width     [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set height    [expr {ceil($width * $aspect / $row_pair) * $row_pair}]
+# The outline was sized at RTL freeze from the synthesized area of rtl7 at
+# 52% utilization and the 1.4 aspect (run 012's floorplan), and is fixed
+# here so that a later synthesis cannot move it. The die stays within the
+# specification's 35,624 um2.
+set width     157.464
+set height    220.86
 
 set die_width  [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
@@ -116,42 +112,6 @@ set wide_master  [[ord::get_db] findMaster fakeregfile_128x64]
 set macro_width  [expr {double([$wide_master getWidth]) / $dbu}]
 set macro_height [expr {double([$wide_master getHeight]) / $dbu}]
 
-proc snap {value} {
-    return [expr {round($value / $::site_width) * $::site_width}]
-}
-
-set port_width  [snap [expr {$port_area / ($band_utilization * $height)}]]
-set phy_width   [snap [expr {max($phy_minimum, $phy_area / ($band_utilization * $height))}]]
-set macro_width_band [snap [expr {3 * ($macro_width + $channel)}]]
-set scheduler_width  [expr {$width - $port_width - $macro_width_band - $phy_width}]
-if {$scheduler_width < 4 * $channel} {
-    error "outline: no room for the scheduler band ($scheduler_width um)"
-}
-
-set band_edges [list \
-    port      [expr {$core_margin + $port_width}] \
-    scheduler [expr {$core_margin + $port_width + $scheduler_width}] \
-    macro     [expr {$core_margin + $port_width + $scheduler_width + $macro_width_band}] \
-    phy       [expr {$core_margin + $width}]]
-
-# Later steps and the floorplan check read the band edges from the database.
-foreach {band edge} $band_edges {
-    odb::dbDoubleProperty_create $block ksch_band_$band $edge
-}
-odb::dbDoubleProperty_create $block ksch_channel $channel
-
-# ----------------------------------------------------------------------------
-# Report
-# ----------------------------------------------------------------------------
-
-# The write and read data units fill the macro band's channels and the PHY
-# band, the rest of the logic goes to the scheduler band.
-set lane_area 0.0
-foreach unit {u_wdata u_rdata} {
-    if {[dict exists $unit_area $unit]} {
-        set lane_area [expr {$lane_area + [dict get $unit_area $unit]}]
-    }
-}
 set scheduler_area [expr {$cell_total - $port_area - $lane_area}]
 set narrow_area    [expr {2 * double([[[ord::get_db] findMaster fakeregfile_64x64] getWidth]) \
     * [[[ord::get_db] findMaster fakeregfile_64x64] getHeight] / $dbu / $dbu}]

@@ -101,14 +101,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
-
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
-# The RTL is frozen at rtl7 (the RTL of commit 66d51b2, README). The outline of
-# its floorplan, 159.73 x 223.02 um in run 009g (35,623.4 um2; flow/outline.tcl
-# sizes it from the synthesized area), becomes a bound on the die area.
-[[goal]]
-figure = "die_area_um2"
-max    = 35624.0
