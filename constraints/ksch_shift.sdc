@@ -19,8 +19,10 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: the scan enable is held high, so every chain shifts.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the tester holds the scan enable high, so every chain shifts.
+# The enable is left free here, so that its own paths (the buffer tree to
+# every scan input and clock-gate test enable, and the scan output gates)
+# are timed at the shift period. The functional mode holds it at 0.
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates

@@ -20,13 +20,11 @@ set ::clock_tree_built 1
 source $::env(KSCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The same two exceptions as in the clock stage's repair, for the same
-# reasons (flow/repair.tcl): with both corners loaded a forwarded clock's
-# latency mixes them, and the write-lane nets are kept out of repair; the
-# setup paths from scan_en exist only in shift mode, which sign-off times at
-# 10 ns. They belong to this session only.
+# The same exception as in the clock stage's repair, for the same reason
+# (flow/repair.tcl): with both corners loaded a forwarded clock's latency
+# mixes them, and the write-lane nets are kept out of repair. It belongs to
+# this session only.
 set_false_path -to [get_ports {tx0_* tx1_*}]
-set_false_path -setup -from [get_ports scan_en]
 
 source flow/eco_figures.tcl
 

@@ -43,10 +43,9 @@ set ::clock_tree_built 1
 source $::env(KSCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The session-only exceptions of the first round, for the same reasons
+# The session-only exception of the first round, for the same reason
 # (flow/eco.tcl).
 set_false_path -to [get_ports {tx0_* tx1_*}]
-set_false_path -setup -from [get_ports scan_en]
 
 # The read-lane inputs' minimum input delay of the shift mode (its
 # constraints, "Ports, by the domain behind them"), for hold repair.

@@ -17,31 +17,16 @@ set ::clock_tree_built 1
 source $::env(KSCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The same session-only exceptions as in flow/eco.tcl, for the figures.
+# The same session-only exception as in flow/eco.tcl, for the figures.
 set_false_path -to [get_ports {tx0_* tx1_*}]
-set_false_path -setup -from [get_ports scan_en]
 
 source flow/eco_figures.tcl
 
 set block [ord::get_db_block]
 
-# Nets listed in flow/eco_route_nets.txt lose their wires first.
-set stream [open flow/eco_route_nets.txt]
-foreach line [split [read $stream] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    set name [lindex $line 0]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco route: no net $name (flow/eco_route_nets.txt)"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    puts "eco route: wires of $name taken off (flow/eco_route_nets.txt)"
-}
-close $stream
+# Nets of pins that stopped an earlier attempt lose their wires first.
+source flow/eco_access.tcl
+eco_access_unwire $::env(RESULTS_DIR)/5_5_eco_route_access.txt
 
 set unrouted 0
 foreach net [$block getNets] {

@@ -6,11 +6,11 @@
 # flow/eco_route.tcl is for the first: the detailed router keeps the wires
 # of every net whose pins stayed as they were and routes the rest. It reads
 # KSCH_ECO_IN (the repaired database and its SDC), takes off the wires of
-# the nets listed in the file KSCH_ECO_NETS (one a line, as in
-# flow/eco_route_nets.txt), and writes KSCH_ECO_OUT with its SDC and, after
-# the database is written, its SPEF (flow/eco_figures.tcl).
+# the nets of pins that stopped an earlier attempt (flow/eco_access.tcl),
+# and writes KSCH_ECO_OUT with its SDC and, after the database is written,
+# its SPEF (flow/eco_figures.tcl).
 
-foreach name {KSCH_ECO_IN KSCH_ECO_OUT KSCH_ECO_NETS} {
+foreach name {KSCH_ECO_IN KSCH_ECO_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco route round: $name is not set"
     }
@@ -25,30 +25,16 @@ set ::clock_tree_built 1
 source $::env(KSCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The session-only exceptions of flow/eco.tcl, for the figures.
+# The session-only exception of flow/eco.tcl, for the figures.
 set_false_path -to [get_ports {tx0_* tx1_*}]
-set_false_path -setup -from [get_ports scan_en]
 
 source flow/eco_figures.tcl
 
 set block [ord::get_db_block]
 
-set stream [open $::env(KSCH_ECO_NETS)]
-foreach line [split [read $stream] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    set name [lindex $line 0]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco route round: no net $name ($::env(KSCH_ECO_NETS))"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    puts "eco route round: wires of $name taken off ($::env(KSCH_ECO_NETS))"
-}
-close $stream
+# Nets of pins that stopped an earlier attempt lose their wires first.
+source flow/eco_access.tcl
+eco_access_unwire $::env(RESULTS_DIR)/$::env(KSCH_ECO_OUT)_access.txt
 
 set unrouted 0
 foreach net [$block getNets] {

@@ -17,6 +17,10 @@ set ::clock_tree_built 1
 source $::env(KSCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The stage's SDC is written before the session's own exceptions below, so
+# that every later stage times the write-lane pins.
+orfs_write_sdc $::env(RESULTS_DIR)/4_2_repair.sdc
+
 # The write-lane pins are left out of this session's repair. With both
 # corners loaded a forwarded clock's latency mixes them, so the pins read
 # hundreds of ps off, and repair would spend itself on paths whose nets are
@@ -25,13 +29,6 @@ set_propagated_clock [all_clocks]
 # at a time. This exception belongs to this session only.
 set_false_path -to [get_ports {tx0_* tx1_*}]
 
-# scan_en is left free so that hold repair covers the shift paths, but its
-# setup paths (into every scan input and clock-gate test enable, and through
-# the scan_out gates) exist only in shift mode, which sign-off times at 10 ns;
-# in the functional mode it holds scan_en at 0. On rtl7 (run 009c) they led
-# the setup list at -390.8 ps and took repair's effort. This exception belongs
-# to this session only.
-set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # Slew and capacitance with a margin, since the tree stage adds buffers and
@@ -58,4 +55,3 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/4_2_repair.odb
-orfs_write_sdc $::env(RESULTS_DIR)/4_2_repair.sdc

@@ -10,7 +10,15 @@ set dbu         [$block getDbUnitsPerMicron]
 set core_chains 18
 set port_buffer BUFx2_ASAP7_75t_R
 set port_gate   AND2x2_ASAP7_75t_R
-set scan_enable [[$block findBTerm scan_en] getNet]
+
+# The scan output gates join scan_en's logic behind the buffer that the
+# placer put on its port, since the shift mode times scan_en and every port
+# meets its logic through a buffer.
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "scan stitch: scan_en has no single port buffer"
+}
+set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 
 # ----------------------------------------------------------------------------
 # Clock domain of each scan flop
