@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_post.tcl : register files on the tree, budgets, forwarded clocks
+# clock_post.tcl : tree trims, register files, budgets, forwarded clocks
 # ============================================================================
 
 global register_file_clocks
@@ -120,6 +120,239 @@ foreach entry $register_file_clocks {
     incr hung
 }
 puts "clock: $hung register file clock pins hung on the register tree"
+
+# ----------------------------------------------------------------------------
+# Register tree fork
+# ----------------------------------------------------------------------------
+
+# The tree builder splits the core clock into a tree for the clock gates and
+# a register tree, and starts the register tree with a fork buffer whose only
+# load is the register tree's root buffer beside it. The root buffer takes
+# the fork's input instead, which took the ungated registers' mean arrival
+# from 354.0 to 333.2 ps at SS on rtl7's latest placement.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_regs_* $name]} continue
+    set fork_input  [[$inst findITerm A] getNet]
+    set fork_output [[$inst findITerm Y] getNet]
+    set fork_loads  {}
+    foreach iterm [$fork_output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend fork_loads $iterm
+        }
+    }
+    if {[llength $fork_loads] != 1} continue
+    set root_input [lindex $fork_loads 0]
+    if {![string match BUF* [[[$root_input getInst] getMaster] getName]]} continue
+    $root_input disconnect
+    $root_input connect $fork_input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $fork_output
+    puts "clock: register tree fork $name removed"
+}
+
+# ----------------------------------------------------------------------------
+# Delay chains above the clock gates
+# ----------------------------------------------------------------------------
+
+# The tree builder pads each clock gate's branch with delay buffers up to
+# the latest branch, but it times the branches before their trees are
+# final. On rtl7's placement it took the 160-register port branches as the
+# latest, 20 to 35 ps later than they came out, and padded the small
+# branches to them, which then came up to 63 ps late. Each load of a delay
+# buffer above gated registers only moves to the buffer's input where that
+# brings the mean arrival of the registers below the load closer to the
+# mean of the ungated registers, timed at SS on placement parasitics. A
+# delay buffer left without loads goes.
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "clock: no clock arrival at $name"
+    }
+    return $arrival
+}
+
+# The cells that drive a clock pin's path back to the port, nearest first.
+proc clock_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_instance $net]
+        if {$driver eq ""} break
+        lappend path $driver
+        set input_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set input [$driver findITerm $input_name]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $path
+}
+
+proc is_gated {path} {
+    foreach inst $path {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clock_sink_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        lappend arrivals [list $iterm [get_property $pin arrival_max_rise]]
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# arrivals below every cell of the tree, by the cell's name
+set ungated  {}
+set gated    {}
+set below    [dict create]
+set upstream [dict create]
+foreach sink [clock_sink_arrivals core_clk] {
+    lassign $sink iterm arrival
+    set path [clock_path $iterm]
+    if {![is_gated $path]} {
+        lappend ungated $arrival
+        foreach inst $path {
+            dict set upstream [$inst getName] 1
+        }
+        continue
+    }
+    lappend gated $arrival
+    dict lappend below [[$iterm getInst] getName] $arrival
+    foreach inst $path {
+        dict lappend below [$inst getName] $arrival
+    }
+}
+set reference [mean $ungated]
+puts [format "clock: ungated registers %d, mean %.1f ps; gated %d, %.1f to %.1f ps" \
+    [llength $ungated] $reference [llength $gated] \
+    [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated]]
+
+# From the root down, so that a load that moves takes the chains below it
+# along, and the chains below are judged with that delay taken off.
+set candidates {}
+dict for {name arrivals} $below {
+    if {![string match delaybuf_* $name] || [dict exists $upstream $name]} continue
+    lappend candidates [list [pin_arrival $name/A] $name]
+}
+set saved [dict create]
+set moves {}
+foreach candidate [lsort -real -index 0 $candidates] {
+    set name  [lindex $candidate 1]
+    set inst  [$block findInst $name]
+    set delay [expr {[pin_arrival $name/Y] - [pin_arrival $name/A]}]
+    set above 0.0
+    foreach upper [concat [list $inst] [clock_path [$inst findITerm A]]] {
+        if {[dict exists $saved [$upper getName]]} {
+            set above [expr {$above + [dict get $saved [$upper getName]]}]
+        }
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach load $loads {
+        set load_name [[$load getInst] getName]
+        if {![dict exists $below $load_name]} continue
+        set late [expr {[mean [dict get $below $load_name]] - $above - $reference}]
+        if {$late > $delay / 2.0} {
+            set before [expr {[dict exists $saved $load_name] ? [dict get $saved $load_name] : 0.0}]
+            dict set saved $load_name [expr {$before + $delay}]
+            lappend moves [list $load $inst]
+        }
+    }
+}
+
+# Loads move up one at a time, so a load that leaves a chain twice ends on
+# the net above both buffers.
+foreach move $moves {
+    lassign $move load inst
+    set input [[$inst findITerm A] getNet]
+    $load disconnect
+    $load connect $input
+}
+set removed 0
+foreach candidate $candidates {
+    set inst [$block findInst [lindex $candidate 1]]
+    set output [[$inst findITerm Y] getNet]
+    set loaded 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            set loaded 1
+        }
+    }
+    if {!$loaded} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+estimate_parasitics -placement
+set gated {}
+foreach sink [clock_sink_arrivals core_clk] {
+    lassign $sink iterm arrival
+    if {[is_gated [clock_path $iterm]]} {
+        lappend gated $arrival
+    }
+}
+puts [format "clock: %d loads of %d delay buffers moved up, %d buffers removed; gated %.1f to %.1f ps" \
+    [llength $moves] [llength $candidates] $removed [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated]]
+
+# ----------------------------------------------------------------------------
+# Register file pins against the registers of their clock
+# ----------------------------------------------------------------------------
+
+# A register-file clock pin loads its buffer with 25 fF, so it can land
+# well after the registers around it. Read lane 0's write clocks came 22 to
+# 24 ps after its latest capture register at SS. A pin later than the mean
+# arrival of its clock's registers by more than half a stage has its buffer
+# fed from the net one stage higher, checked again after each move.
+set clock_means [dict create]
+foreach clock [all_clocks] {
+    set arrivals [lmap sink [clock_sink_arrivals [get_name $clock]] {lindex $sink 1}]
+    if {[llength $arrivals]} {
+        dict set clock_means [get_name $clock] [mean $arrivals]
+    }
+}
+for {set round 0} {$round < 2} {incr round} {
+    set moved 0
+    foreach entry $register_file_clocks {
+        lassign $entry inst_name pin
+        set clock_names [lmap clock [get_property [get_pins $inst_name/$pin] clocks] {get_name $clock}]
+        set clock_name [lindex $clock_names 0]
+        if {![dict exists $clock_means $clock_name]} continue
+        set late   [expr {[pin_arrival $inst_name/$pin] - [dict get $clock_means $clock_name]}]
+        set buffer [$block findInst clock_${inst_name}_$pin]
+        set parent [[$buffer findITerm A] getNet]
+        set upper  [driver_instance $parent]
+        if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} continue
+        set stage [expr {[pin_arrival [$upper getName]/Y] - [pin_arrival [$upper getName]/A]}]
+        if {$late <= $stage / 2.0} continue
+        set higher [[$upper findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $higher
+        puts [format "clock: %-40s %-4s %5.1f ps after the mean of %s, buffer now fed from %s" \
+            $inst_name $pin $late $clock_name [$higher getName]]
+        incr moved
+    }
+    estimate_parasitics -placement
+    if {!$moved} break
+}
 
 # ----------------------------------------------------------------------------
 # Budgets against the built tree and the forwarded clocks
