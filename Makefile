@@ -45,14 +45,15 @@ KEY_INPUTS_gp        = $(STAMPS)/floorplan.key flow/scan_stitch.tcl
 KEY_INPUTS_place     = $(STAMPS)/gp.key flow/placed.tcl flow/ir.tcl flow/timing.tcl
 KEY_INPUTS_cts       = $(STAMPS)/place.key flow/config_route.mk flow/clock.tcl flow/clock_post.tcl \
                        flow/forward.tcl flow/repair.tcl flow/hold_fix.tcl
-KEY_INPUTS_grt       = $(STAMPS)/cts.key flow/grt_layers.tcl
+KEY_INPUTS_grt       = $(STAMPS)/cts.key flow/grt_layers.tcl flow/grt_repair.tcl flow/via_rc.tcl \
+                       flow/slew_split.tcl flow/hold_fix.tcl
 KEY_INPUTS_route     = $(STAMPS)/grt.key
 KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco_spef.tcl flow/eco.tcl flow/eco_figures.tcl flow/via_rc.tcl \
                        flow/hold_fix.tcl flow/slew_split.tcl flow/grt_layers.tcl
-KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route.tcl flow/eco_route_nets.txt flow/eco_figures.tcl flow/via_rc.tcl
+KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route.tcl flow/eco_access.tcl flow/eco_figures.tcl flow/via_rc.tcl
 KEY_INPUTS_eco2      = $(STAMPS)/ecoroute.key flow/eco_tx_hold.tcl flow/eco_round.tcl flow/eco_nets.tcl flow/eco_figures.tcl \
                        flow/via_rc.tcl flow/hold_fix.tcl flow/slew_split.tcl flow/grt_layers.tcl
-KEY_INPUTS_ecoroute2 = $(STAMPS)/eco2.key flow/eco_route_round.tcl flow/eco_route2_nets.txt flow/eco_figures.tcl \
+KEY_INPUTS_ecoroute2 = $(STAMPS)/eco2.key flow/eco_route_round.tcl flow/eco_access.tcl flow/eco_figures.tcl \
                        flow/via_rc.tcl
 KEY_INPUTS_final     = $(STAMPS)/ecoroute2.key flow/final_pre.tcl flow/via_rc.tcl
 
@@ -129,9 +130,16 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	cp $(RESULTS)/4_2_repair.sdc $(RESULTS)/4_cts.sdc
 	touch $@
 
+# Global routing, then the project's repair on its parasitics
+# (flow/grt_repair.tcl), whose database takes the place of the router's.
 $(STAMPS)/grt.done: $(STAMPS)/grt.key $(STAMPS)/cts.done
-	rm -f $@
+	rm -f $@ $(RESULTS)/5_1_grt_repaired.odb $(RESULTS)/5_1_grt_repaired.sdc
 	$(ORFS_CORNERS) do-5_1_grt
+	$(ORFS_CORNERS) run RUN_SCRIPT=flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	test -s $(RESULTS)/5_1_grt_repaired.odb
+	test -s $(RESULTS)/5_1_grt_repaired.sdc
+	cp $(RESULTS)/5_1_grt_repaired.odb $(RESULTS)/5_1_grt.odb
+	cp $(RESULTS)/5_1_grt_repaired.sdc $(RESULTS)/5_1_grt.sdc
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
@@ -154,9 +162,22 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	test -s $(RESULTS)/5_4_eco_repaired.sdc
 	touch $@
 
+# An ECO routing stage runs up to three times. After an attempt that
+# stopped with DRT-1231, the pin that its log names is listed for the next
+# attempt, which takes that pin's net's wires off (flow/eco_access.tcl).
+define eco_route_attempts
+	for attempt in 1 2 3; do \
+	    $(ORFS_CORNERS) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(1) $(3) && exit 0; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/$(1).log); \
+	    test -n "$$pin" || exit 1; \
+	    echo "$$pin" >> $(RESULTS)/$(1)_access.txt; \
+	done; \
+	exit 1
+endef
+
 $(STAMPS)/ecoroute.done: $(STAMPS)/ecoroute.key $(STAMPS)/eco.done
-	rm -f $@ $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_5_eco_route.sdc
-	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	rm -f $@ $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_5_eco_route_access.txt
+	$(call eco_route_attempts,5_5_eco_route,flow/eco_route.tcl,)
 	test -s $(RESULTS)/5_5_eco_route.odb
 	test -s $(RESULTS)/5_5_eco_route.sdc
 	cp $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_route.odb
@@ -183,9 +204,8 @@ $(STAMPS)/eco2.done: $(STAMPS)/eco2.key $(STAMPS)/ecoroute.done
 	touch $@
 
 $(STAMPS)/ecoroute2.done: $(STAMPS)/ecoroute2.key $(STAMPS)/eco2.done
-	rm -f $@ $(RESULTS)/5_7_eco2_route.odb $(RESULTS)/5_7_eco2_route.sdc
-	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco_route_round.tcl RUN_LOG_NAME_STEM=5_7_eco2_route \
-	    KSCH_ECO_IN=5_6_eco2_repaired KSCH_ECO_OUT=5_7_eco2_route KSCH_ECO_NETS=flow/eco_route2_nets.txt
+	rm -f $@ $(RESULTS)/5_7_eco2_route.odb $(RESULTS)/5_7_eco2_route.sdc $(RESULTS)/5_7_eco2_route_access.txt
+	$(call eco_route_attempts,5_7_eco2_route,flow/eco_route_round.tcl,KSCH_ECO_IN=5_6_eco2_repaired KSCH_ECO_OUT=5_7_eco2_route)
 	test -s $(RESULTS)/5_7_eco2_route.odb
 	test -s $(RESULTS)/5_7_eco2_route.sdc
 	cp $(RESULTS)/5_7_eco2_route.odb $(RESULTS)/5_route.odb

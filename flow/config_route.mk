@@ -40,6 +40,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_layers.tcl
 
-# No repair after global routing in the first full pass, to keep the run
-# short. The tree stage repairs setup and hold on placement parasitics.
+# The flow's own repair after global routing is replaced by the project's
+# stage (flow/grt_repair.tcl), which routes each step's changed nets again
+# before the next step judges them. Run 012's worst setup read 11.6 ps worse
+# once routed and extracted than on global-route parasitics, so detailed
+# routing starts only from 12 ps up, and setup repair aims 8 ps higher to
+# leave room for the hold repair after it.
 export SKIP_INCREMENTAL_REPAIR = 1
+export KSCH_GRT_SETUP_GATE     = 12
+export KSCH_GRT_SETUP_MARGIN   = 20
