@@ -337,6 +337,28 @@ function:
 ci: function bench-cases reset-xcheck reset-xcheck-cases flow-ci early
 
 # ----------------------------------------------------------------------------
+# Per-lane report
+# ----------------------------------------------------------------------------
+
+.PHONY: lane-report lane-report-cases
+
+# The per-lane report reads the figures of make targets and names the run
+# that made them: make lane-report LANE_RUN=013
+LANE_RUN     ?=
+LANE_TARGETS ?= build/targets
+LANE_REPORT  ?= runs/lane_report.rst
+
+lane-report:
+	scripts/lane_report.sh --run '$(LANE_RUN)' --targets $(LANE_TARGETS) --out $(LANE_REPORT)
+
+# Must fail on one figure that does not read and one that is missing.
+lane-report-cases:
+	mkdir -p build
+	scripts/lane_report.sh --run case --targets tests/cases/lane_figure_garbled \
+	    --out build/lane_figure_garbled.rst > build/lane_figure_garbled.log 2>&1 && exit 1; \
+	grep -q '^LANES FAIL: 2 figures missing or not understood' build/lane_figure_garbled.log
+
+# ----------------------------------------------------------------------------
 # Cleaning
 # ----------------------------------------------------------------------------
 
