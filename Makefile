@@ -337,10 +337,34 @@ function:
 ci: function bench-cases reset-xcheck reset-xcheck-cases flow-ci early
 
 # ----------------------------------------------------------------------------
-# Per-lane report
+# Hand-off views and per-lane report
 # ----------------------------------------------------------------------------
 
-.PHONY: lane-report lane-report-cases
+.PHONY: views views-check views-cases lane-report lane-report-cases
+
+# The views come from one final database, with the GDS and SPEF that the
+# flow wrote beside it: make views VIEWS_ODB=... (VIEWS_GDS, VIEWS_SPEF).
+VIEWS_ODB  ?= $(RESULTS)/6_final.odb
+VIEWS_GDS  ?= $(VIEWS_ODB:.odb=.gds)
+VIEWS_SPEF ?= $(VIEWS_ODB:.odb=.spef)
+
+views:
+	scripts/views.sh --odb $(VIEWS_ODB) --gds $(VIEWS_GDS) --spef $(VIEWS_SPEF) --out build/views
+	$(MAKE) --no-print-directory views-check
+
+views-check:
+	scripts/views_check.sh --views build/views
+
+# The read-back must fail on a timing model with one arc 40 ps late, and on
+# one with a negative clock-to-output value.
+views-cases:
+	mkdir -p build
+	scripts/views_check.sh --views build/views --edit-lib tests/cases/views_arc_late.awk \
+	    --out build/views_arc_late > build/views_arc_late.log 2>&1 && exit 1; \
+	grep -qE '^write +tx0_valid +core_clk +output_late .* FAIL$$' build/views_arc_late.log
+	scripts/views_check.sh --views build/views --edit-lib tests/cases/views_arc_negative.awk \
+	    --out build/views_arc_negative > build/views_arc_negative.log 2>&1 && exit 1; \
+	grep -qE '^negative_arcs_func_ss +1 ' build/views_arc_negative.log
 
 # The per-lane report reads the figures of make targets and names the run
 # that made them: make lane-report LANE_RUN=013
