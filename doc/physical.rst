@@ -124,26 +124,37 @@ The grid runs from the M1 rails to M9, whose straps are the block's supply pins.
 ``flow/pdn.tcl`` with the layers below. Every layer from M5 up hands its current to the next one
 within half its own pitch, so that no thin strap carries current far.
 
-======== ======================= ===================== =============================================
-Layer    Width and spacing (um)  Pitch (um)            Connection
-======== ======================= ===================== =============================================
-M1, M2   0.018 rails             0.54                  M1 to M2, M2 to M5
-M5       0.12, 0.072             5.4                   to M6
-M6       0.288, 0.096            5.4                   to M7
-M7       0.544, 0.288            10.8                  to M8
-M8       1.6, 1.6                10.8                  to M9
-M9       1.6, 1.6                21.6                  block pins
-======== ======================= ===================== =============================================
+================== ======================= ===================== ===================================
+Layer              Width and spacing (um)  Pitch (um)            Connection
+================== ======================= ===================== ===================================
+M1, M2             0.018 rails             0.54                  M1 to M2, M2 to M5
+M5                 0.12, 0.072             5.4                   to M6
+M5, register files 0.12, 0.072             1.08, six pairs       M4 pins to M5, M5 to M6
+M6                 0.288, 0.096            5.4                   to M7
+M7                 0.544, 0.288            10.8                  to M8
+M8                 1.6, 1.6                10.8                  to M9
+M9                 1.6, 1.6                21.6                  block pins
+================== ======================= ===================== ===================================
 
 The vias from M6 to M7 take a cut pitch of 0.078 um and those from M8 to M9 0.114 um, since the
-default via arrays above M6 break the deck's cut spacing. The register files' M4 supply pins meet
-the M5 straps. Over the macro columns the M8 mesh has a third of the 30 um pitch of the first
-grid, which takes the place of the halved M9 pitch that the plan asked for there, and the M9 mesh
-is uniform. The core straps run up to the macro edges. With a halo of 1.08 um around the macros
-the row ends in the channels between them, 4.3 um wide, had no M5 strap to reach, and the grid
-check failed on VSS (runs/004_grid_and_timing.rst). M7 straps take about 15% of the M7 tracks. M8 and M9 take the extraction rules'
-resistance (8.4e-3 and 8.9e-3) with ``set_layer_rc``, because the platform gives them none and
-the grid analysis stops without it.
+default via arrays above M6 break the deck's cut spacing. Over the macro columns the M8 mesh has
+a third of the 30 um pitch of the first grid, which takes the place of the halved M9 pitch that
+the plan asked for there, and the M9 mesh is uniform. M7 straps take about 15% of the M7 tracks.
+M8 and M9 take the extraction rules' resistance (8.4e-3 and 8.9e-3) with ``set_layer_rc``,
+because the platform gives them none and the grid analysis stops without it.
+
+Each register file has its M4 supply pins across its full width, 44 a rail on a 128x64. The
+core M5 pitch leaves one or two strap pairs over a macro 8.36 um wide, so in run 012 a single
+0.12 um strap carried a whole 3 mW macro, and sign-off's worst drop was at a register file. A
+macro grid therefore replaces the core M5 straps over each register file with six pairs at
+1.08 um, which meet every M4 pin and every core M6 strap that crosses the macro. M6 is left to
+the core grid, because it carries most of the signal wiring over the macros. The straps keep
+0.9 um or more from both long edges, so the signal pins stay reachable in either orientation,
+and they take 28% of the M5 tracks over a macro (runs/015_register_file_grid.rst).
+
+The core straps run up to the macro edges. With a halo of 1.08 um around the macros the row ends
+in the channels between them, 4.3 um wide, had no M5 strap to reach, and the grid check failed
+on VSS (runs/004_grid_and_timing.rst).
 
 6.1 Feed pitch
 --------------

@@ -50,12 +50,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Register files
 # ----------------------------------------------------------------------------
 
-# The register files' M4 supply pins meet the core M5 straps. Over the
-# macro columns the M8 mesh at 10.8 um already has a third of the pitch
-# that the first grid had there, so the M9 mesh stays uniform.
+# The core M5 pitch leaves one or two strap pairs over a register file, and in
+# run 012 one 0.12 um strap carried a whole 3 mW macro. Six pairs of the macro
+# grid replace them, meeting every M4 supply pin and every core M6 strap over
+# the macro. M6 stays the core's, because the buses cross the macros on it.
+# The straps keep 0.9 um clear of both long edges, so the signal pins stay
+# reachable in either orientation (runs/015_register_file_grid.rst).
 # The core straps run up to the macro edges. With a halo, row ends in the
 # channels beside the macros were left without a strap to reach
 # (runs/004_grid_and_timing.rst).
 define_pdn_grid -name register_files -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
     -voltage_domains CORE -halo {0 0 0 0}
+
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0 \
+    -number_of_straps 6
+
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
