@@ -150,7 +150,9 @@ macro grid therefore replaces the core M5 straps over each register file with si
 1.08 um, which meet every M4 pin and every core M6 strap that crosses the macro. M6 is left to
 the core grid, because it carries most of the signal wiring over the macros. The straps keep
 0.9 um or more from both long edges, so the signal pins stay reachable in either orientation,
-and they take 28% of the M5 tracks over a macro (runs/015_register_file_grid.rst).
+and they take 28% of the M5 tracks over a macro. On run 012's routed database with this grid in
+place of the old one, sign-off's drop analysis read 1.69% on VDD and 1.77% on VSS, where run 012
+read 2.85% and 2.95% (runs/015_register_file_grid.rst).
 
 The core straps run up to the macro edges. With a halo of 1.08 um around the macros the row ends
 in the channels between them, 4.3 um wide, had no M5 strap to reach, and the grid check failed
@@ -180,6 +182,12 @@ and an input activity of 0.1, with tie cells and the register files' own pins he
 activity overstates the workload's, so the estimate serves to compare grids, and the limit is
 judged by sign-off at the workload's activity. The results stand in ``ir_placed.txt`` of each run
 and in runs/004_grid_and_timing.rst.
+
+On run 012's grid sign-off read 0.83 to 0.86 times the estimate's percentage at the register
+files, whose power is fixed, and 0.94 to 1.02 times at the worst cells, so a grid is judged on
+each kind of node apart (runs/015_register_file_grid.rst). The estimate reads run 012's figures
+only in a session where ``flow/timing.tcl`` has run first, as in ``flow/placed.tcl``. Without
+it the timer gave 329 mW of logic in place of 80 mW on the same placement.
 
 7. Scan
 =======

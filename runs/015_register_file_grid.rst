@@ -16,6 +16,9 @@ No flow stage was run. Every figure comes from run 012's databases (the placemen
 * Counts: an odb query on run 012's placement, listing each register file's supply pin shapes
   on M4 and the supply wires and vias over it, and a count of signal wiring over each register
   file in run 012's routed DEF.
+* Sign-off: ``signoff run signoff/ksch.toml -D variant=sotrial --only ir`` with its own output
+  folder, on run 012's ``6_final.odb`` with the grid of this commit built in place of the old
+  one. The signal wiring is left as it was, so that database serves only the drop analysis.
 * Flow estimate: one OpenROAD session a grid, started by ORFS's ``run`` target with this
   configuration, which loads ``3_place.odb`` and ``3_place.sdc``, deletes the special wires and
   pins of VDD and VSS, sources a grid script and runs ``pdngen``, then sources
@@ -154,9 +157,35 @@ Wirelength   1,200,804 um            1,203,760 um            +0.25%
 Each layer gives its resource and usage. Run 012's own stage, with pin access, read 36.35% on
 M5 and 23.45% on M6 with no overflow.
 
-6. Not checked
+6. Sign-off on the trial database
+=================================
+
+Sign-off's ir check on run 012's routed database with the grid of this commit, at the same
+workload power (156 mW on each rail, as on run 012), passed both rails::
+
+   pass drop/VDD  1.6897 % (at most 2.5), 11.8 mV at clock_u_wdata.u_wdb_lane0_2.u_macro_rclk (139.536, 220.05)
+   pass drop/VSS  1.771 % (at most 2.5), 12.4 mV at u_wdata.u_wdb_lane0_2.u_macro (146.362, 204.768)
+   fail pending/* nothing fails under the pending row ksch:ir: remove the row
+
+The lowest register-file node on VDD reads 11.0 mV (1.57%) at ``u_wdata.u_wdb_lane0_0``,
+against 1.64% scaled from the estimate. Sign-off read 0.85 times the estimate on both rails, as
+the calibration of section 4 gave at the register files.
+
+======== ==================== ==================== ==================== ====================
+Rail     Run 012 estimate     Run 012 sign-off     New grid estimate    New grid sign-off
+======== ==================== ==================== ==================== ====================
+VDD      3.43%                2.85%                1.98%                1.69%
+VSS      3.42%                2.95%                2.08%                1.77%
+======== ==================== ==================== ==================== ====================
+
+The pending row ``ksch:ir`` stays until a whole sign-off run judges a database built with this
+grid.
+
+7. Not checked
 ==============
 
 The grid was not taken through the flow: no placement, detailed routing or DRC deck has seen it, and
 the deck's via spacing between the new M5 straps and M6 was not checked beyond ``pdngen``'s own
-rules. Sign-off's drop analysis has not judged the new grid yet. 
+rules. The sign-off figure above is of a database whose signal wiring crosses the new straps,
+so only its drop analysis stands.
+ 
