@@ -187,7 +187,7 @@ On run 012's grid sign-off read 0.83 to 0.86 times the estimate's percentage at 
 files, whose power is fixed, and 0.94 to 1.02 times at the worst cells, so a grid is judged on
 each kind of node apart (runs/015_register_file_grid.rst). The estimate reads run 012's figures
 only in a session where ``flow/timing.tcl`` has run first, as in ``flow/placed.tcl``. Without
-it the timer gave 329 mW of logic in place of 80 mW on the same placement.
+it the timer gave 289 mW of logic in place of 80 mW on the same placement.
 
 7. Scan
 =======
