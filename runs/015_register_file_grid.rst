@@ -116,8 +116,9 @@ is therefore about 1.8 to 1.9% on each rail. Variants C and D would scale to abo
 2.0% on VSS.
 
 The trial session read run 012's 120 mW and 3.43% only with ``flow/timing.tcl`` run first. On
-the same database without it, the timer gave 289 mW of logic (329 mW with the register files) and 9.06% on VDD, as run 004's
-session with 370 mW did (runs/004_grid_and_timing.rst, section 3). The cause was not looked for.
+the same database without it, the timer gave 289 mW of logic (329 mW with the register files)
+and 9.06% on VDD, as run 004's session with 370 mW did (runs/004_grid_and_timing.rst,
+section 3). The cause was not looked for.
 
 5. Routing over the register files
 ==================================
