@@ -224,8 +224,19 @@ module ksch_port (
     logic [3:0]   write_head_q;
     logic [3:0]   write_tail_q;
     logic [4:0]   write_count_q;
+    logic [4:0]   write_count_next;
+    logic         write_pending_q;
     logic [1:0]   beat_count_q;
     logic         write_list_pop;
+
+    // The spare's valid flag is copied for each 20-bit slice of the main
+    // data register, whose select it drives with beat_take, to split the
+    // select's loads for timing. Each copy follows its own value and equals
+    // the flag in every cycle, so synthesis cannot merge them.
+    localparam int SLICES      = 8;
+    localparam int SLICE_WIDTH = 160 / SLICES;
+
+    logic [SLICES-1:0] data_spare_valid_slice_q;
 
     assign data_incoming = wd_valid && wd_ready_q;
 
@@ -233,13 +244,11 @@ module ksch_port (
         if (!reset_n) begin
             data_main_valid_q  <= 1'b0;
             data_spare_valid_q <= 1'b0;
-            data_main_q        <= '0;
             data_spare_q       <= '0;
             wd_ready_q         <= 1'b0;
         end else begin
             if (beat_take) begin
                 data_main_valid_q  <= data_spare_valid_q || data_incoming;
-                data_main_q        <= data_spare_valid_q ? data_spare_q : wd_data;
                 data_spare_valid_q <= data_spare_valid_q && data_incoming;
                 data_spare_q       <= wd_data;
                 wd_ready_q         <= !(data_spare_valid_q && data_incoming);
@@ -251,8 +260,28 @@ module ksch_port (
                 wd_ready_q <= !(data_spare_valid_q || data_incoming);
             end else begin
                 data_main_valid_q <= data_incoming;
-                data_main_q       <= wd_data;
                 wd_ready_q        <= 1'b1;
+            end
+        end
+    end
+
+    // main data by slice
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            data_spare_valid_slice_q <= '0;
+            data_main_q              <= '0;
+        end else begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                if (beat_take) begin
+                    data_spare_valid_slice_q[slice] <= data_spare_valid_slice_q[slice] && data_incoming;
+                    data_main_q[slice*SLICE_WIDTH +: SLICE_WIDTH]
+                        <= data_spare_valid_slice_q[slice] ? data_spare_q[slice*SLICE_WIDTH +: SLICE_WIDTH]
+                                                           : wd_data[slice*SLICE_WIDTH +: SLICE_WIDTH];
+                end else if (data_main_valid_q) begin
+                    data_spare_valid_slice_q[slice] <= data_spare_valid_slice_q[slice] || data_incoming;
+                end else begin
+                    data_main_q[slice*SLICE_WIDTH +: SLICE_WIDTH] <= wd_data[slice*SLICE_WIDTH +: SLICE_WIDTH];
+                end
             end
         end
     end
@@ -280,12 +309,33 @@ module ksch_port (
             if (beat_take) begin
                 beat_count_q <= beat_count_q + 2'd1;
             end
-            write_count_q <= write_count_q + 5'(accept_write) - 5'(write_list_pop);
+            write_count_q <= write_count_next;
+        end
+    end
+
+    assign write_count_next = write_count_q + 5'(accept_write) - 5'(write_list_pop);
+
+    // A registered flag takes the place of a compare on the count, which
+    // drove the beat arbitration and the data selects behind it.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            write_pending_q <= 1'b0;
+        end else begin
+            write_pending_q <= write_count_next != 5'd0;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            assert (write_pending_q == (write_count_q != 5'd0))
+                else $error("port: write pending flag disagrees with the write count");
+            assert (data_spare_valid_slice_q == {SLICES{data_spare_valid_q}})
+                else $error("port: a copy of the spare valid flag disagrees with it");
         end
     end
 
     // beat 2c+L goes to row 2 x line + c of group L
-    assign beat_valid = data_main_valid_q && write_count_q != 5'd0;
+    assign beat_valid = data_main_valid_q && write_pending_q;
     assign beat_lane  = beat_count_q[0];
     assign beat_row   = {write_line_q[write_head_q], beat_count_q[1]};
     assign beat_data  = data_main_q;

@@ -227,6 +227,14 @@ module ksch_queue #(
     logic               walk_lane_q;
     logic [5:0]         walk_index_q;
 
+    // The walk index is copied for the port and position selects and for
+    // each lane's sequence select to split its loads for timing, and keeps
+    // the entry compare itself. Each copy counts from its own value and
+    // equals the index in every cycle, so synthesis cannot merge them.
+    logic [5:0]         walk_index_order_q;
+    logic [5:0]         walk_index_sequence0_q;
+    logic [5:0]         walk_index_sequence1_q;
+
     assign is_activate      = command_valid && command_op == OP_ACT;
     assign is_read          = command_valid && command_op == OP_RD;
     assign is_write         = command_valid && command_op == OP_WR;
@@ -347,27 +355,45 @@ module ksch_queue #(
     // did not land on that lane goes back to the not-issued state.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
-            walk_q       <= 1'b0;
-            walk_lane_q  <= 1'b0;
-            walk_index_q <= '0;
+            walk_q                 <= 1'b0;
+            walk_lane_q            <= 1'b0;
+            walk_index_q           <= '0;
+            walk_index_order_q     <= '0;
+            walk_index_sequence0_q <= '0;
+            walk_index_sequence1_q <= '0;
         end else if (walk_q) begin
-            walk_index_q <= walk_index_q + 6'd1;
+            walk_index_q           <= walk_index_q + 6'd1;
+            walk_index_order_q     <= walk_index_order_q + 6'd1;
+            walk_index_sequence0_q <= walk_index_sequence0_q + 6'd1;
+            walk_index_sequence1_q <= walk_index_sequence1_q + 6'd1;
             if (walk_index_q == 6'(ENTRIES - 1)) begin
                 walk_q <= 1'b0;
             end
         end else if (replay_start) begin
-            walk_q       <= 1'b1;
-            walk_lane_q  <= replay_lane;
-            walk_index_q <= '0;
+            walk_q                 <= 1'b1;
+            walk_lane_q            <= replay_lane;
+            walk_index_q           <= '0;
+            walk_index_order_q     <= '0;
+            walk_index_sequence0_q <= '0;
+            walk_index_sequence1_q <= '0;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            assert (walk_index_order_q == walk_index_q
+                    && walk_index_sequence0_q == walk_index_q
+                    && walk_index_sequence1_q == walk_index_q)
+                else $error("queue: a copy of the walk index disagrees with it");
         end
     end
 
     assign replay_busy   = walk_q;
     assign drop_valid    = |dropping;
-    assign drop_port     = port_q[walk_index_q[INDEX_WIDTH-1:0]];
-    assign drop_position = position_q[walk_index_q[INDEX_WIDTH-1:0]];
-    assign drop_other_slot = walk_lane_q ? sequence0_q[walk_index_q[INDEX_WIDTH-1:0]][5:0]
-                                         : sequence1_q[walk_index_q[INDEX_WIDTH-1:0]][5:0];
+    assign drop_port     = port_q[walk_index_order_q[INDEX_WIDTH-1:0]];
+    assign drop_position = position_q[walk_index_order_q[INDEX_WIDTH-1:0]];
+    assign drop_other_slot = walk_lane_q ? sequence0_q[walk_index_sequence0_q[INDEX_WIDTH-1:0]][5:0]
+                                         : sequence1_q[walk_index_sequence1_q[INDEX_WIDTH-1:0]][5:0];
 
     // ------------------------------------------------------------------------
     // Entry registers
