@@ -263,7 +263,9 @@ reset-xcheck:
 # The RTL's checks of registered copies, each seen to fail on an RTL copy:
 # the ports' read-out condition on a copy that ignores the advancing request
 # line, the queue's per-entry command flags on a copy whose read flag is also
-# set by a write.
+# set by a write, the walk index copies on a copy that does not count, the
+# write pending flag on a copy taken from the count, and the spare valid
+# copies on a copy that misses incoming data.
 bench-cases:
 	rm -rf build/port_copy_stale
 	mkdir -p build/port_copy_stale
@@ -279,6 +281,27 @@ bench-cases:
 	RTL_SOURCES=build/queue_flag_stale/rtl tb/run_bench.sh test=workload \
 	    > build/queue_flag_stale.log 2>&1 && exit 1; \
 	grep -q 'read flag of entry' build/queue_flag_stale.log
+	rm -rf build/queue_walk_copy_stale
+	mkdir -p build/queue_walk_copy_stale
+	cp -r rtl build/queue_walk_copy_stale/rtl
+	patch -d build/queue_walk_copy_stale -p1 < tests/cases/queue_walk_copy_stale.patch
+	RTL_SOURCES=build/queue_walk_copy_stale/rtl tb/run_bench.sh test=lane_reset \
+	    > build/queue_walk_copy_stale.log 2>&1 && exit 1; \
+	grep -q 'copy of the walk index' build/queue_walk_copy_stale.log
+	rm -rf build/port_pending_stale
+	mkdir -p build/port_pending_stale
+	cp -r rtl build/port_pending_stale/rtl
+	patch -d build/port_pending_stale -p1 < tests/cases/port_pending_stale.patch
+	RTL_SOURCES=build/port_pending_stale/rtl tb/run_bench.sh test=workload \
+	    > build/port_pending_stale.log 2>&1 && exit 1; \
+	grep -q 'write pending flag' build/port_pending_stale.log
+	rm -rf build/port_spare_copy_stale
+	mkdir -p build/port_spare_copy_stale
+	cp -r rtl build/port_spare_copy_stale/rtl
+	patch -d build/port_spare_copy_stale -p1 < tests/cases/port_spare_copy_stale.patch
+	RTL_SOURCES=build/port_spare_copy_stale/rtl tb/run_bench.sh test=workload \
+	    > build/port_spare_copy_stale.log 2>&1 && exit 1; \
+	grep -q 'copy of the spare valid flag' build/port_spare_copy_stale.log
 
 reset-xcheck-cases:
 	mkdir -p build
