@@ -112,6 +112,40 @@ set wide_master  [[ord::get_db] findMaster fakeregfile_128x64]
 set macro_width  [expr {double([$wide_master getWidth]) / $dbu}]
 set macro_height [expr {double([$wide_master getHeight]) / $dbu}]
 
+# Band widths from the same synthesis (port band at 55% of its own cells,
+# three macro columns with their channels, the PHY band's registers)
+set port_width       45.792
+set scheduler_width  59.076
+set macro_width_band 44.604
+set phy_width         7.992
+if {abs($port_width + $scheduler_width + $macro_width_band + $phy_width - $width) > 1e-6} {
+    error "outline: the bands do not fill the core width"
+}
+
+set band_edges [list \
+    port      [expr {$core_margin + $port_width}] \
+    scheduler [expr {$core_margin + $port_width + $scheduler_width}] \
+    macro     [expr {$core_margin + $port_width + $scheduler_width + $macro_width_band}] \
+    phy       [expr {$core_margin + $width}]]
+
+# Later steps and the floorplan check read the band edges from the database.
+foreach {band edge} $band_edges {
+    odb::dbDoubleProperty_create $block ksch_band_$band $edge
+}
+odb::dbDoubleProperty_create $block ksch_channel $channel
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+# The write and read data units fill the macro band's channels and the PHY
+# band, the rest of the logic goes to the scheduler band.
+set lane_area 0.0
+foreach unit {u_wdata u_rdata} {
+    if {[dict exists $unit_area $unit]} {
+        set lane_area [expr {$lane_area + [dict get $unit_area $unit]}]
+    }
+}
 set scheduler_area [expr {$cell_total - $port_area - $lane_area}]
 set narrow_area    [expr {2 * double([[[ord::get_db] findMaster fakeregfile_64x64] getWidth]) \
     * [[[ord::get_db] findMaster fakeregfile_64x64] getHeight] / $dbu / $dbu}]
