@@ -263,7 +263,8 @@ reset-xcheck:
 # The RTL's checks of registered copies, each seen to fail on an RTL copy:
 # the ports' read-out condition on a copy that ignores the advancing request
 # line, the queue's per-entry command flags on a copy whose read flag is also
-# set by a write.
+# set by a write. The bench's drain bound fails on a copy whose ports see the
+# client's ready one cycle late, which adds one idle cycle to the refill.
 bench-cases:
 	rm -rf build/port_copy_stale
 	mkdir -p build/port_copy_stale
@@ -279,6 +280,13 @@ bench-cases:
 	RTL_SOURCES=build/queue_flag_stale/rtl tb/run_bench.sh test=workload \
 	    > build/queue_flag_stale.log 2>&1 && exit 1; \
 	grep -q 'read flag of entry' build/queue_flag_stale.log
+	rm -rf build/port_ready_late
+	mkdir -p build/port_ready_late
+	cp -r rtl build/port_ready_late/rtl
+	patch -d build/port_ready_late -p1 < tests/cases/port_ready_late.patch
+	RTL_SOURCES=build/port_ready_late/rtl tb/run_bench.sh test=backpressure \
+	    > build/port_ready_late.log 2>&1 && exit 1; \
+	grep -q '64 held read beats of port 3 took 66 cycles, more than 65' build/port_ready_late.log
 
 reset-xcheck-cases:
 	mkdir -p build

@@ -1028,6 +1028,7 @@ module ksch_tb;
         int          streamed;
         int          drain_from;
         longint      drain_start;
+        longint      drain_cycles;
 
         program_timing();
         enable();
@@ -1069,7 +1070,8 @@ module ksch_tb;
 
         // One port alone holds rsp_ready low while its 16 reads land, then drains. A port streams one
         // beat a cycle, the next read's beats asked for right behind the head's (specification 3.3),
-        // so the 64 beats leave within 64 cycles once the read-out has refilled.
+        // so the 64 beats leave within 64 cycles plus the refill. The cycles are counted from the
+        // first edge at which rsp_ready is high to the edge that takes the last beat, both included.
         set_ready(3, READY_LOW);
         row_stream(3, 1, 16, 0, 0, 44, 0);
         wait_cycles(400);
@@ -1079,10 +1081,12 @@ module ksch_tb;
         while (done_lines(3) - drain_from < 64 && cycle - drain_start < 1000) begin
             @(posedge core_clk);
         end
-        note($sformatf("64 held read beats of port 3 left in %0d cycles", cycle - drain_start));
-        if (cycle - drain_start > 64 + DRAIN_REFILL) begin
+        drain_cycles = (done_lines(3) - drain_from < 64) ? cycle - drain_start :
+                       beat_cycle[3][(drain_from + 63) % 256] - ready_rise_cycle[3] + 1;
+        note($sformatf("64 held read beats of port 3 left in %0d cycles", drain_cycles));
+        if (drain_cycles > 64 + DRAIN_REFILL) begin
             fail($sformatf("64 held read beats of port 3 took %0d cycles, more than %0d: the port does not stream",
-                           cycle - drain_start, 64 + DRAIN_REFILL));
+                           drain_cycles, 64 + DRAIN_REFILL));
         end
         wait_idle(2000, "one port draining alone");
 
@@ -1168,7 +1172,7 @@ module ksch_tb;
         set_ready(port, READY_ALWAYS);
         wait_idle(1000, "refill after a hold");
         remaining = 32 - taken;
-        bound     = remaining + taken % 2;
+        bound     = remaining - 1 + DRAIN_REFILL + taken % 2;
         span      = beat_cycle[port][(first + remaining - 1) % 256] - beat_cycle[port][first % 256];
         if (span > bound) begin
             fail($sformatf("port %0d: %0d beats after a hold at beat %0d took %0d cycles from the first, bound %0d",
@@ -1200,7 +1204,8 @@ module ksch_tb;
 
     // Several ports hold rsp_ready low while their lines land, then take beats again in the same
     // cycle. Two ports stream at a time, one on each lane group (specification 7.2), so the lines
-    // leave at one every two cycles after the refill, and the last port is done within that.
+    // leave at one every two cycles after the refill, and the last port is done within that. The
+    // cycles are counted as in the drain of one port.
     task automatic drain_together(int ports, int lines);
         logic [33:0] addresses [$];
         longint      start;
@@ -1235,7 +1240,7 @@ module ksch_tb;
                 int p;
                 p = (rotation + k) % PORTS;
                 if (finish[p] == 0 && done_lines(p) - first[p] >= 4 * lines) begin
-                    finish[p] = cycle - start;
+                    finish[p] = beat_cycle[p][(first[p] + 4 * lines - 1) % 256] - ready_rise_cycle[p] + 1;
                 end
                 all = all && finish[p] != 0;
             end

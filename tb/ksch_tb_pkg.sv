@@ -40,10 +40,11 @@ package ksch_tb_pkg;
     // Outputs are low from the second core_clk edge after core_rst_n falls
     localparam int CORE_RESET_EDGES = 2;
 
-    // Cycles a port's read-out takes to refill after rsp_ready rises again: the pin and skid
-    // registers leave in two cycles, and a beat reaches the response registers two cycles after
-    // its request
-    localparam int DRAIN_REFILL = 4;
+    // Idle cycles of a port's read-out after rsp_ready rises again (specification 3.3). The pin
+    // and skid registers hold two beats, which leave in the first two cycles. The port asks for
+    // the next beat in the cycle after the first is taken, and the beat reaches the response
+    // registers two cycles after its grant, so one cycle stays idle.
+    localparam int DRAIN_REFILL = 1;
 
     // ------------------------------------------------------------------------
     // Port stimulus
@@ -61,6 +62,7 @@ package ksch_tb_pkg;
     longint  beats_taken [PORTS];
     longint  ready_limit [PORTS];
     longint  beat_cycle [PORTS][256];
+    longint  ready_rise_cycle [PORTS];
 
     // ------------------------------------------------------------------------
     // Read return bound

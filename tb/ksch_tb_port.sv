@@ -40,6 +40,7 @@ module ksch_tb_port #(
     bit           held;
     logic [172:0] held_value;
     realtime      ready_low_time;
+    bit           ready_was_high;
     realtime      last_done_time;
     int           resets_seen;
 
@@ -61,6 +62,7 @@ module ksch_tb_port #(
         held           = 0;
         held_value     = '0;
         ready_low_time = 0;
+        ready_was_high = 0;
         last_done_time = 0;
         resets_seen    = 0;
     end
@@ -219,6 +221,13 @@ module ksch_tb_port #(
         if (!rsp_ready) begin
             ready_low_time = $realtime;
         end
+
+        // First edge of a stretch of rsp_ready high, the first at which a beat can be taken
+        if (rsp_ready && !ready_was_high) begin
+            ready_rise_cycle[PORT] = cycle;
+        end
+        ready_was_high = rsp_ready;
+
         if (req_valid && req_ready) begin
             model.transfer(presented);
             presented = null;

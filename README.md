@@ -104,7 +104,7 @@ tests/cases/.
 | `make reset-xcheck` | scripts/reset_xcheck.sh | Four-state Icarus simulation of the RTL through each reset alone and all together: no control output unknown, and an access in the first cycle after each reset |
 | `make targets` | scripts/targets.sh | core_clk skew and insertion, each read lane's clock spread, insertion and hold, each write lane's pin skew and window margin, SLVT share and utilization, at SS and FF, from the SPEF of the final database (`TARGETS_SPEF` names another, such as sign-off's) |
 | `make check-floorplan` | scripts/check_floorplan.tcl | The placed design against the floorplan and scan targets |
-| `make bench-cases` | tb/run_bench.sh | The RTL assertions on the ports' registered read-out copies and on the queue's per-entry command flags fail on tests/cases/port_copy_stale.patch and tests/cases/queue_flag_stale.patch |
+| `make bench-cases` | tb/run_bench.sh | The RTL assertions on the ports' registered read-out copies and on the queue's per-entry command flags fail on tests/cases/port_copy_stale.patch and tests/cases/queue_flag_stale.patch, and the bench's drain bound on tests/cases/port_ready_late.patch |
 
 ## Tools
 
