@@ -2233,6 +2233,7 @@ module ksch_tb;
 
     initial begin
         logic [31:0] info;
+        int          fixed_latency;
 
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
@@ -2263,6 +2264,11 @@ module ksch_tb;
         rx_realign_ps[1] = 0;
         read_latency    = $urandom_range(8, 40);
         latency_jitter  = 1;
+
+        // A fixed read latency replaces the drawn one, with the rest of the seed's draws unchanged
+        if ($value$plusargs("read_latency=%d", fixed_latency)) begin
+            read_latency = fixed_latency;
+        end
         lane_one_extra  = 0;
         latency_report  = $test$plusargs("latency_report");
         cycle_limit     = 60000;
