@@ -40,7 +40,7 @@ Bench, mutant and coverage figures come from that sign-off run, whose RTL and be
 | Write rate, between refresh windows | 2.0 cycles per line at most | 2.000 | bench `test=workload`, seed 1 |
 | Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1 |
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1 |
-| Read rate at the longest read latency (48 cycles) | 2.0 at most | 2.001, open | runs/001_sizing.rst |
+| Read rate near the longest read latency (48 cycles) | 2.0 at most | 2.001 at 44 and 45 cycles, two cycles lost after a refresh round at 32 entries, open | bench `test=workload,read_latency=44` (runs/014_read_rate_latency.rst) |
 | Coverage | 90% of lines and branches | 100% and 100% | run 012, sign-off `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors change no output (runs/012_mutant_survivors.rst) | run 012 with the second ECO round, sign-off `mutants` |
 | Cells | about 50,000 (locked 100,000) | 109,589 at synthesis (units' sum; 109,776 with the register files), open | runs 010c, 012 (rtl7) |
