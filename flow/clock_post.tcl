@@ -152,6 +152,50 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Trunk from the clock pin
+# ----------------------------------------------------------------------------
+
+# The core_clk pin is on the north edge and the root buffers of its trees
+# (the clock gates' tree and, with the fork gone, the register tree) near
+# the centre, so the pin's driving cell (BUFx4 in the constraints) drove the
+# whole wire between them: the gate tree's root buffer input came 52.8 ps
+# after the pin at SS on run 012's placement. A buffer of the trunk at the
+# pin drives that wire instead.
+proc pin_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "clock: no clock arrival at $name"
+    }
+    return $arrival
+}
+
+set clock_port [$block findBTerm core_clk]
+set root_pins  {}
+foreach iterm [[$clock_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend root_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+if {![llength $root_pins]} {
+    error "clock: the core_clk pin drives no root buffer"
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set roots_before [lmap name $root_pins {format %.1f [pin_arrival $name]}]
+
+set pin_box [$clock_port getBBox]
+set core    [$block getCoreArea]
+set trunk_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+set trunk_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [get_pins $root_pins] \
+    -buffer_name clock_core_clk_trunk -net_name clock_core_clk_trunk_net -location [list $trunk_x $trunk_y]
+set trunk_net [[[$block findInst [lindex [split [lindex $root_pins 0] /] 0]] findITerm A] getNet]
+$trunk_net setSigType CLOCK
+estimate_parasitics -placement
+puts [format "clock: trunk buffer %s at the core_clk pin, root buffer inputs %s ps after the pin, %s before" \
+    [[driver_instance $trunk_net] getName] [lmap name $root_pins {format %.1f [pin_arrival $name]}] $roots_before]
+
+# ----------------------------------------------------------------------------
 # Delay chains above the clock gates
 # ----------------------------------------------------------------------------
 
@@ -164,17 +208,6 @@ foreach inst [$block getInsts] {
 # brings the mean arrival of the registers below the load closer to the
 # mean of the ungated registers, timed at SS on placement parasitics. A
 # delay buffer left without loads goes.
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc pin_arrival {name} {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        error "clock: no clock arrival at $name"
-    }
-    return $arrival
-}
 
 # The cells that drive a clock pin's path back to the port, nearest first.
 proc clock_path {iterm} {
@@ -352,6 +385,71 @@ for {set round 0} {$round < 2} {incr round} {
     }
     estimate_parasitics -placement
     if {!$moved} break
+}
+
+# ----------------------------------------------------------------------------
+# Read-lane register files against the lane's spread
+# ----------------------------------------------------------------------------
+
+# A read lane's spread counts its register files' write clocks with its
+# capture registers. On run 012's placement two of lane 1's write clocks came
+# 3 ps after its latest capture register at SS and set a spread of 25.7 ps.
+# Each write clock outside the range of its lane's registers is tried on its
+# buffer's net and on the net one stage higher, with each buffer of the
+# tree, and keeps the choice that gives the smallest spread.
+proc lane_arrivals {clock_name} {
+    set arrivals [lmap sink [clock_sink_arrivals $clock_name] {lindex $sink 1}]
+    set pins {}
+    foreach entry $::register_file_clocks {
+        lassign $entry inst_name pin
+        if {$clock_name in [lmap clock [get_property [get_pins $inst_name/$pin] clocks] {get_name $clock}]} {
+            lappend pins [pin_arrival $inst_name/$pin]
+        }
+    }
+    return [list $arrivals $pins]
+}
+
+proc lane_spread {clock_name} {
+    set all [concat {*}[lane_arrivals $clock_name]]
+    return [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+}
+
+foreach entry $register_file_clocks {
+    lassign $entry inst_name pin
+    set clock_name [lindex [lmap clock [get_property [get_pins $inst_name/$pin] clocks] {get_name $clock}] 0]
+    if {$clock_name ni {rx_clk0 rx_clk1}} continue
+    set registers [lindex [lane_arrivals $clock_name] 0]
+    set arrival   [pin_arrival $inst_name/$pin]
+    if {$arrival >= [tcl::mathfunc::min {*}$registers] && $arrival <= [tcl::mathfunc::max {*}$registers]} continue
+
+    set buffer [$block findInst clock_${inst_name}_$pin]
+    set input  [$buffer findITerm A]
+    set nets   [list [$input getNet]]
+    set upper  [driver_instance [$input getNet]]
+    if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} {
+        lappend nets [[$upper findITerm A] getNet]
+    }
+    set before [lane_spread $clock_name]
+    set best   [list $before [$input getNet] [$buffer getMaster]]
+    foreach net $nets {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        foreach master_name $::env(CTS_BUF_LIST) {
+            $buffer swapMaster [[ord::get_db] findMaster $master_name]
+            set spread [lane_spread $clock_name]
+            if {$spread < [lindex $best 0] - 0.1} {
+                set best [list $spread $net [$buffer getMaster]]
+            }
+        }
+    }
+    lassign $best spread net master
+    $input disconnect
+    $input connect $net
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    puts [format "clock: %-40s %-4s %5.1f ps, outside %s's registers, on %s from %s: spread %.1f to %.1f ps" \
+        $inst_name $pin $arrival $clock_name [$master getName] [$net getName] $before [lane_spread $clock_name]]
 }
 
 # ----------------------------------------------------------------------------
