@@ -4,16 +4,16 @@
 
 # Each lane's clock gate is hung on the leaf that clocks most of the lane's
 # launch registers and placed among them, so that clock and data share the
-# tree up to that leaf. Delay buffers after the gate then bring the clock to
-# the pins 12 ps ahead of the median data pin, inside the window of -50 to
-# +25 ps that the output delays and uncertainty leave, which is a setup
-# slack of 13 ps at that pin. The tree stage loads the slow corner alone,
-# since with both corners loaded a generated clock's latency mixes them.
+# tree up to that leaf. Delay buffers after the gate then centre the lane's
+# pins in the window of -50 to +25 ps that the output delays and uncertainty
+# leave, with equal worst setup and worst hold slack at SS. The tree stage
+# loads the slow corner alone, since with both corners loaded a generated
+# clock's latency mixes them.
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
-set aim        13.0
-set delay_cell BUFx2_ASAP7_75t_R
+set delay_cell  BUFx2_ASAP7_75t_R
+set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -45,28 +45,34 @@ proc launch_register {bterm} {
     return ""
 }
 
-proc port_slack {port_name} {
-    set paths [find_timing_paths -to [get_ports $port_name] -path_delay max -corner slow]
-    if {![llength $paths]} {
-        error "forward: no timed path to $port_name"
-    }
-    return [get_property [lindex $paths 0] slack]
-}
-
-proc median_slack {ports} {
+# Worst setup and worst hold slack over a lane's pins, slow corner.
+proc lane_slacks {ports} {
     set slacks {}
-    foreach port_name $ports {
-        lappend slacks [port_slack $port_name]
+    foreach delay {max min} {
+        set paths [find_timing_paths -to [get_ports $ports] -path_delay $delay -corner slow]
+        if {![llength $paths]} {
+            error "forward: no timed $delay path to the lane's pins"
+        }
+        lappend slacks [get_property [lindex $paths 0] slack]
     }
-    set slacks [lsort -real $slacks]
-    return [list [lindex $slacks [expr {[llength $slacks] / 2}]] [lindex $slacks 0] [lindex $slacks end]]
+    return $slacks
 }
 
-proc median {values} {
-    set sorted [lsort -real $values]
-    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+# The cells from a pin's net back to its launch register, register last.
+proc pin_path {net} {
+    set cells {}
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        lappend cells $inst
+        if {[[$inst getMaster] isSequential]} break
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $cells
 }
-
 
 # The loads of a launch register's output other than the way to its pin,
 # behind one buffer placed at the register. Returns 1 if it moved any.
@@ -285,6 +291,28 @@ foreach lane {0 1} {
     }
     puts "forward: lane $lane $isolated launch outputs with loads inside put behind a buffer"
 
+    # Placement repair left the lane's pin paths in mixed threshold voltages:
+    # on run 012's placement 64 of lane 0's 199 pins came from LVT launch
+    # registers and RVT inverters, and reached their pins 23 ps after the
+    # SLVT rest at SS, which alone took a third of the window. Every cell
+    # from a launch register to its pin takes the SLVT cell of its size.
+    set swapped 0
+    foreach bterm [$block getBTerms] {
+        if {![string match tx${lane}_* [$bterm getName]]} continue
+        foreach inst [pin_path [$bterm getNet]] {
+            set master_name [[$inst getMaster] getName]
+            set fast_name [regsub {_ASAP7_75t_(L|R|SL)$} $master_name _ASAP7_75t_SL]
+            if {$fast_name eq $master_name} continue
+            set fast [[ord::get_db] findMaster $fast_name]
+            if {$fast eq "NULL"} {
+                error "forward: no SLVT cell $fast_name for [$inst getName]"
+            }
+            $inst swapMaster $fast
+            incr swapped
+        }
+    }
+    puts "forward: lane $lane $swapped cells between the launch registers and the pins made SLVT"
+
     # ------------------------------------------------------------------------
     # Launch sub-tree
     # ------------------------------------------------------------------------
@@ -332,38 +360,58 @@ foreach lane {0 1} {
     # Delay after the gate
     # ------------------------------------------------------------------------
 
-    # One buffer shows what a buffer adds, and the rest follow together.
+    # Each delay buffer moves the clock later, which adds its delay to the
+    # setup slack of every pin and takes it from the hold slack. Buffers go
+    # in one at a time, each in the threshold voltage that leaves the larger
+    # of the lane's worst setup and worst hold slack at SS, and the last one
+    # goes again if it made that margin smaller. The lane's pins are then
+    # centred in the window whatever their spread.
     estimate_parasitics -placement
-    lassign [median_slack $data_ports] slack worst best
+    lassign [lane_slacks $data_ports] setup hold
+    set margin [expr {min($setup, $hold)}]
     set inserted 0
     lassign [$gate getLocation] gate_x gate_y
-    set step 0.0
-    while {$slack < $aim - 6.0 && $inserted < 40} {
-        if {$step > 1.0} {
-            set count [expr {min(40 - $inserted, int(ceil(($aim - $slack) / $step)))}]
-        } else {
-            set count 1
-        }
-        for {set index 0} {$index < $count} {incr index} {
-            set load_pin "[[$first_load getInst] getName]/[[$first_load getMTerm] getName]"
-            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $load_pin] \
-                -buffer_name tx_clk${lane}_delay$inserted -net_name tx_clk${lane}_delay_net$inserted \
-                -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
-            # The tool may add a number to the given name, so the new buffer
-            # is found as the driver of the load it was put in front of.
-            set first_load [[[net_driver [$first_load getNet]] getInst] findITerm A]
-            incr inserted
-        }
+    while {$inserted < 40 && $hold > $setup} {
+        set load_pin "[[$first_load getInst] getName]/[[$first_load getMTerm] getName]"
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $load_pin] \
+            -buffer_name tx_clk${lane}_delay$inserted -net_name tx_clk${lane}_delay_net$inserted \
+            -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]
+        # The tool may add a number to the given name, so the new buffer is
+        # found as the driver of the load it was put in front of.
+        set buffer [[net_driver [$first_load getNet]] getInst]
         estimate_parasitics -placement
-        set before $slack
-        lassign [median_slack $data_ports] slack worst best
-        set step [expr {($slack - $before) / $count}]
-        if {$step <= 1.0 && $count > 1} {
+        set best_master ""
+        set best_margin $margin
+        foreach master_name $delay_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $master_name]
+            lassign [lane_slacks $data_ports] trial_setup trial_hold
+            if {min($trial_setup, $trial_hold) > $best_margin} {
+                set best_master $master_name
+                set best_margin [expr {min($trial_setup, $trial_hold)}]
+            }
+        }
+        if {$best_master eq ""} {
+            set input  [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            $first_load disconnect
+            $first_load connect $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            estimate_parasitics -placement
+            lassign [lane_slacks $data_ports] setup hold
             break
         }
+        # The next insertion fails on stale parasitics (EST-0104) unless
+        # they are estimated again after the swap.
+        $buffer swapMaster [[ord::get_db] findMaster $best_master]
+        estimate_parasitics -placement
+        lassign [lane_slacks $data_ports] setup hold
+        set margin [expr {min($setup, $hold)}]
+        set first_load [$buffer findITerm A]
+        incr inserted
     }
-    puts [format "forward: lane %d setup slack at the pins %.1f ps median, %.1f to %.1f, after %d delay buffers" \
-        $lane $slack $worst $best $inserted]
+    puts [format "forward: lane %d worst setup slack at the pins %.1f ps, worst hold slack %.1f ps, after %d delay buffers" \
+        $lane $setup $hold $inserted]
 }
 
 # ----------------------------------------------------------------------------
