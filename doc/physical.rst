@@ -192,25 +192,29 @@ as follows.
 
 - ``core_clk`` is rooted at the north pin at the centre of the block. Its wires are estimated on M5
   (``set_wire_rc -clock -layer M5``) with a BUFx12 trunk, because stock settings gave up to 480 ps
-  of insertion at this size against the target of 350 ps and 80 ps of skew. The register files'
-  clock pins are taken off before the tree is built and joined to the register tree after it, so
-  no separate macro tree runs ahead of the flops.
+  of insertion at this size against the target of 350 ps and 80 ps of skew. A BUFx12 is placed at
+  the pin after the tree is built and drives the wire to the root buffers, which the input's
+  driving cell drove before. The register files' clock pins are taken off before the tree is built
+  and joined to the register tree after it, so no separate macro tree runs ahead of the flops.
 - Each read lane has a small tree beside its pins, capped near 80 ps of insertion, so that
-  120 + 0.95 d >= 1.05 L + 10 + t_hold holds at SS with about 25 ps to spare before t_hold.
+  120 + 0.95 d >= 1.05 L + 10 + t_hold holds at SS with about 25 ps to spare before t_hold. A
+  register file's write clock that lands outside the range of its lane's capture registers is
+  tried one stage higher and with each tree buffer, and keeps the choice with the smallest spread.
 - Each forwarded clock leaves through its clock gate among the lane's launch registers, on their
   branch, enabled by a register. Delay cells after the gate make up the difference between the
   gate (36 ps at SS) and the launch flop's clock to output (98 ps at SS, 61 ps of difference at SS
-  and 29 ps at FF), and the data are aimed about 12 ps ahead of the clock, inside -50 to +25 ps
-  once the uncertainty is counted. If the credit of the shared tree does not show in the timing
+  and 29 ps at FF), and the lane's pins are centred inside -50 to +25 ps once the uncertainty is
+  counted. Every cell from a launch register to its pin is SLVT, so that the pins of a lane do not
+  spread by threshold voltage. If the credit of the shared tree does not show in the timing
   report, each lane's launch registers go on an early branch kept within about 250 ps of the
   ``core_clk`` pin, listed as registers clocked apart for pin timing.
 
 The clock stage runs in two sessions. The first holds the slow corner alone: it builds the tree,
 hangs the register files on it, reads the constraints again, so that the port budgets count from
 the built tree, and aims the forwarded clocks. Each gate is hung on the leaf that clocks most of
-its lane's launch registers and placed at their centroid, and BUFx2 delay cells are added after it
-until the median write-lane pin has 13 ps of setup slack at SS, which puts the clock 12 ps ahead
-of that pin's data. With both corners loaded the timer mixes the corners in a generated clock's
+its lane's launch registers and placed at their centroid. BUFx2 delay cells are then added after it
+one at a time, each in the threshold voltage that gives the larger of the lane's worst setup and
+worst hold slack at SS, and the last one is taken out again if it made that smaller. With both corners loaded the timer mixes the corners in a generated clock's
 latency, and in run 005 the pins read 400 to 640 ps off once judged one corner at a time; aimed
 with the slow corner alone they lie around their clocks (run 007).
 
