@@ -334,7 +334,17 @@ model:
 function:
 	signoff run signoff/ksch.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-ci: function bench-cases reset-xcheck reset-xcheck-cases flow-ci early
+# CI runs the flow to global placement beside the function checks, the bench
+# cases and the reset checks, and early beside the flow's own checks. Each
+# make that calls ORFS runs with -j 1, because ORFS builds the stage goals of
+# one call in their order only without a job server.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow function bench-cases reset-xcheck reset-xcheck-cases
+
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 global-place
+	$(MAKE) --no-print-directory -j 2 flow-ci early
 
 # ----------------------------------------------------------------------------
 # Cleaning
