@@ -201,8 +201,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/ecoroute2.done
 # Layout picture
 # ----------------------------------------------------------------------------
 
-picture: $(STAMPS)/place.done
-	$(ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture
+# PICTURE_ODB draws another placed database, such as an earlier run's,
+# without building the place stage: make picture PICTURE_ODB=FILE
+PICTURE_ODB ?=
+
+picture: $(if $(PICTURE_ODB),,$(STAMPS)/place.done)
+	$(ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture \
+	    KSCH_PICTURE_ODB=$(or $(PICTURE_ODB),$(RESULTS)/3_place.odb)
 	klayout -zz -rd def=build/ksch_placed.def -rd png=build/ksch_placed.png \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/layout_picture.py
 	test -s build/ksch_placed.png

@@ -3,5 +3,5 @@
 # ============================================================================
 
 # OpenROAD's save_image fails here (GUI-0078), so KLayout draws the DEF
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(KSCH_PICTURE_ODB)
 write_def [file normalize build/ksch_placed.def]
