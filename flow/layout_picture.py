@@ -90,7 +90,7 @@ for layer in placed.layer_indexes():
 shapes(die_layer).insert(die)
 
 
-# Scalable sans-serif font (font 2), centered on its position
+# Scalable sans-serif text (font 2), centered vertically on its position
 def add_text(text, size, x, y, rotation=pya.Trans.R0, centered=False):
     label = pya.Text(text, pya.Trans(rotation, x, y))
     label.size = round(size * um)
@@ -103,13 +103,16 @@ def add_text(text, size, x, y, rotation=pya.Trans.R0, centered=False):
     shapes(text_layer).insert(label)
 
 
-# Cells and macros
+# Cells and macros. A cell without LEF geometry would leave a gap, so the
+# picture is not drawn then.
 macros = []
 for instance in placed_top.each_inst():
     name = instance.property(1)
-    box = instance.bbox()
-    if name is None or box.empty():
+    if name is None:
         continue
+    box = instance.bbox()
+    if box.empty():
+        raise RuntimeError("no LEF geometry for %s (%s)" % (instance.cell.name, name))
     unit = unit_of(name)
     if instance.cell.name.startswith("fakeregfile"):
         shapes(unit + 1, 1).insert(box)
