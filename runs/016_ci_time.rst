@@ -1,0 +1,105 @@
+.. ============================================================================
+.. 016_ci_time.rst : time of make ci, step by step
+.. ============================================================================
+
+==================================
+Run 016: time of make ci by step
+==================================
+
+1. Steps
+========
+
+CI (``.ci/run``) calls ``make ci``, which ran its six prerequisites one after another: the
+``function`` checks of sign-off (``lock``, ``design``, ``bench``, ``mutants``, ``coverage``), the
+two bench cases, the reset check and its case, ``flow-ci`` (synthesis, floorplan and global
+placement, then ``scripts/check_flow.tcl`` in each mode and ``scripts/check_floorplan.tcl``) and
+``early`` (``signoff run --early`` on the global placement). A CI rehearsal of commit ``29ad8dd``
+(``.ci/run`` from a clean clone with an empty HOME, ``nice -n 10``, ``NUM_CORES`` 8, the bench's
+own four threads, no CPU pinning on this 15-core machine) took 2,754 s against the aim of 20
+minutes. Its steps are timed below from the file times of its build folder and the tools' own
+elapsed lines.
+
+=============================================== ======= ==========================================
+Step                                            Time, s Note
+=============================================== ======= ==========================================
+``function``                                        296 sign-off's checks side by side: design 8 s,
+                                                        bench 86 s, coverage 130 s, mutants 296 s
+``bench-cases``, port_copy_stale                    380 bench build and one run
+``bench-cases``, queue_flag_stale                   424 of which 396 s compile one C++ file
+``reset-xcheck``                                      5
+``reset-xcheck-cases``                               18
+Synthesis                                           492 Yosys 470.5 s at 107% CPU
+Floorplan                                           111
+Global placement (3_1 to 3_3)                       702 ``3_3_place_gp`` 665.5 s at 225% CPU
+``check_flow.tcl``, func and shift                   78
+``check_floorplan.tcl``                              15
+``early``                                           231 placement 21 s, timing checks 231 s
+Total                                             2,754
+=============================================== ======= ==========================================
+
+The flow's own path (synthesis, floorplan, global placement, then ``early``) is 1,536 s of the
+total. The other steps need neither the flow nor each other, and take 1,123 s in series. The bench
+cases build the whole bench twice on patched copies of the RTL, and the second build spent 396 s
+of its 424 s compiling one C++ file on one thread.
+
+2. Change
+=========
+
+``make ci`` now calls one make at three jobs. The flow runs as one job (``ci-flow``), and the
+function checks, the bench cases and the reset checks take the other two. Once global placement is
+done, ``flow-ci``'s checks and ``early`` run side by side, since both only read
+``3_3_place_gp.odb``. No check changes, and every step of the old target still runs.
+
+Each make that calls ORFS runs with ``-j 1``. ORFS's Makefile has no ``.NOTPARALLEL``, so with a
+job server it would start the goals of one call (``do-yosys do-1_synth``, the floorplan and the
+global placement steps) at once. The ``--output-sync`` option keeps the output of each step in one
+piece, so each step's lines now appear in the CI log when it ends, in the order the steps end.
+
+3. Runs at three CPUs
+=====================
+
+Both runs were made from a clean clone in a folder of their own, as ``HOME=$(mktemp -d)
+.ci/run`` with ``CI=true``, ``NUM_CORES=3``, ``BENCH_JOBS=3``, ``nice -n 10`` and
+``taskset -c 12-14``, on this machine beside other work. The run before the change is commit
+``29ad8dd``, the one after it commit ``85e815a``. The table gives each step's time and the time of
+the whole run, which after the change is less than the sum because the steps overlap.
+
+=============================================== =========== ===========
+Step                                            Before, s   After, s
+=============================================== =========== ===========
+``function``                                    935         1,584
+``bench-cases``, both                           759         1,741
+``reset-xcheck`` and its case                   24          81
+Synthesis                                       529         941
+Floorplan                                       104         187
+Global placement                                782         987
+``check_flow.tcl`` and ``check_floorplan.tcl``  96          211
+``early``                                       489         598
+Total                                           3,719       2,714
+=============================================== =========== ===========
+
+The change took 1,005 s (27%) off the run at three CPUs. After it, the flow and early set the
+total: global placement ended 2,115 s after the start and early 598 s later, while the side steps
+had ended at 1,741 s. Three CPUs are short for three jobs, so every step after the change took
+longer than the same step alone before it (Yosys 898.8 s at 59% CPU against 505.1 s at 104%,
+global placement's ``3_3_place_gp`` 939.1 s against 755.0 s). Both runs passed every step, with
+``SIGNOFF PARTIAL`` and four checks passed in each sign-off call.
+
+4. Estimate at full size
+========================
+
+On the CI machine the side steps (296 s and 23 s for the function and reset checks, 804 s for the
+bench cases, in the rehearsal) end well before global placement (1,305 s), so ``make ci`` should
+take about the flow's path, 1,536 s, plus what the side steps cost the flow in CPU. This is an
+estimate from the rehearsal's step times: the change was not run at full size, and a CI run on it
+is the first measurement.
+
+5. What is left
+===============
+
+The flow's path is still over 20 minutes. Its long steps are synthesis (Yosys 470 s, one thread)
+and global placement (666 s), which is timing driven and routability driven and ran 11
+routability iterations without reaching its congestion target (``GPL-0089``). Both are settings of
+the flow, not of the CI target, and are unchanged here. The figures vary with the machine's load:
+the same global placement took 923 s in an earlier rehearsal of another commit and 1,107 s in run
+012's own flow.
