@@ -221,8 +221,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/ecoroute2.done
 # Layout picture
 # ----------------------------------------------------------------------------
 
-picture: $(STAMPS)/place.done
-	$(ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture
+# PICTURE_ODB draws another placed database, such as an earlier run's,
+# without building the place stage: make picture PICTURE_ODB=FILE
+PICTURE_ODB ?=
+
+picture: $(if $(PICTURE_ODB),,$(STAMPS)/place.done)
+	$(ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=picture \
+	    KSCH_PICTURE_ODB=$(or $(PICTURE_ODB),$(RESULTS)/3_place.odb)
 	klayout -zz -rd def=build/ksch_placed.def -rd png=build/ksch_placed.png \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/layout_picture.py
 	test -s build/ksch_placed.png
@@ -386,7 +391,17 @@ model:
 function:
 	signoff run signoff/ksch.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-ci: function bench-cases reset-xcheck reset-xcheck-cases flow-ci early
+# CI runs the flow to global placement beside the function checks, the bench
+# cases and the reset checks, and early beside the flow's own checks. Each
+# make that calls ORFS runs with -j 1, because ORFS builds the stage goals of
+# one call in their order only without a job server.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow function bench-cases reset-xcheck reset-xcheck-cases
+
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory -j 1 global-place
+	$(MAKE) --no-print-directory -j 2 flow-ci early
 
 # ----------------------------------------------------------------------------
 # Hand-off views and per-lane report
