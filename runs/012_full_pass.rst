@@ -68,8 +68,9 @@ Excerpt of run 012's ``timing_placed.txt`` (``flow/timing.tcl``)::
 
 The worst core_clk register paths with scan_en at 0 then run from the queue's entry flags into
 port 0's registered read-out condition (+2.5 ps) and into the issue loop's readiness (+2.8 ps).
-The placed picture, doc/ksch_placed.png, is drawn from this placement with the cells colored by unit
-(``make picture PICTURE_ODB=`` with this run's ``3_place.odb``).
+A placed picture of this placement with the cells colored by unit is drawn by
+``make picture PICTURE_ODB=`` with this run's ``3_place.odb``; doc/ksch_placed.png now shows run
+013's placement.
 
 4. Global routing
 =================

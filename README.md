@@ -14,7 +14,7 @@ The picture shows the signal routing of run 012 with the second ECO round (runs/
 section 10) on M2 (light blue) to M7 (teal) with cell and macro outlines, drawn by `make picture-routed`
 from that run's final DEF: the port band to the west, the scheduler band, the macro band with the two lane
 halves of the register files, and the PHY band to the east. The placed picture,
-doc/ksch_placed.png, is run 012's placement of rtl7 with the cells colored by unit. The design is
+doc/ksch_placed.png, is run 013's placement of rtl8 with the cells colored by unit. The design is
 **not signed off**.
 
 **RTL freeze.** The RTL is frozen at rtl7, the RTL of commit `66d51b2`, unchanged since, with
