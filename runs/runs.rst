@@ -52,7 +52,12 @@ Its rows at ``d14e00d`` are the first ECO round's routing, read with the flow's 
 ``make signoff`` on that result (section 9); their DRC column is the router's count, and hold in
 the sign-off row is the write-lane output hold at SS. The rows at ``73abc8e`` and ``e1bed5c`` are
 the second ECO round (section 10): its repair read before routing, its routing, and ``make
-signoff`` on it, where hold is the least of every mode and corner.
+signoff`` on it, where hold is the least of every mode and corner. Run 013t is the clock stage
+and the repair after global routing of commit ``8301802`` on run 012's placement, and run 013 is
+rtl8 from an empty build folder (runs/013_closure_pass.rst); their placement rows count scan_en's
+setup paths over the nine functional cycles of the flow's constraints, and their global-routing
+rows are read with both corners and global-route parasitics, before and after
+``flow/grt_repair.tcl``.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -94,14 +99,24 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 012    73abc8e  ECO repair          15.0      0          10.0   -        -     -             012_full_pass.rst
 012    73abc8e  ECO routing         -40.1     -0.52      9.3    -        0     -             012_full_pass.rst
 012    e1bed5c  GDS, sign-off       -40.1     -0.52      5.0    -        0     15,815        012_full_pass.rst
+013t   8301802  clock-stage repair  -0.0      -          9.8    -        -     -             013_closure_pass.rst
+013t   8301802  global routing      -63.1     -1.48      1.5    0        -     -             013_closure_pass.rst
+013t   8301802  global-route repair 20.2      0          14.4   0        -     -             013_closure_pass.rst
+013    08181bc  detailed placement  2.3       0.00       -      -        -     -             013_closure_pass.rst
+013    8da1002  clock-stage repair  1.2       -          9.1    -        -     -             013_closure_pass.rst
+013    8da1002  global routing      -74.6     -1.03      -4.6   0        -     -             013_closure_pass.rst
+013    8da1002  global-route repair 20.1      0          14.4   0        -     -             013_closure_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 2. RTL freeze
 =============
 
-The RTL is frozen at rtl7, the RTL of commit ``66d51b2``, unchanged since. The runs that called
-for RTL changes ended with it: the worst routed setup path of run 009g lies in the issue loop
-(-126.0 ps), which the ECO stage's sizing repaired to +5.3 ps before routing (run 011c), and the
-rtl check's failure was mended in synthesis (run 010c). Coverage stands at 100% of lines and
-branches in CI (sign-off's coverage check in runs 009g and 012). The floorplan outline of rtl7, 159.73 x
-223.02 um, is a goal on ``die_area_um2`` (at most 35,624.0 um2) in ``signoff/ksch.toml``.
+The RTL was frozen at rtl7, the RTL of commit ``66d51b2``. The runs that called for RTL changes
+ended with it: the worst routed setup path of run 009g lies in the issue loop (-126.0 ps), which
+the ECO stage's sizing repaired to +5.3 ps before routing (run 011c), and the rtl check's failure
+was mended in synthesis (run 010c). rtl8 (commit ``e329a35``) is the one change since, made for
+run 012's sign-off timing: registered copies of the queue's walk index, a registered write-pending
+flag and per-slice copies of each port's spare valid flag, each checked against its original by
+an assertion in its unit that the bench runs (runs/013_closure_pass.rst, section 2). Coverage stands at 100% of lines
+and branches in CI. The floorplan outline, 159.62 x 223.02 um (35,598.5 um2), is fixed in
+``flow/outline.tcl`` and stays under the specification's 35,624 um2, a goal of the locked limits.

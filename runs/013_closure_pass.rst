@@ -1,0 +1,188 @@
+.. ============================================================================
+.. 013_closure_pass.rst : rtl8 from synthesis with the closure changes
+.. ============================================================================
+
+======================================================
+Run 013: rtl8 from synthesis with the closure changes
+======================================================
+
+1. Runs
+=======
+
+* 013t, a trial of the new clock stage and the new repair after global routing on run 012's
+  placement (rtl7), with the flow of commit ``8301802``: the clock stage with the slow corner,
+  its repair with both corners, global routing and ``flow/grt_repair.tcl``, at six threads, in a
+  build folder of its own. It was not routed.
+* 013, variant ``base``: ``make place NUM_CORES=8`` from an empty build folder at commit
+  ``08181bc`` (synthesis at ``b4a8a03``, with the same RTL, constraints and synthesis script),
+  then ``make grt NUM_CORES=8`` and ``make route NUM_CORES=10`` at commit ``8da1002``, whose
+  clock-stage changes came from studies on trial 013t's tree. A first clock stage at ``d4f231f``
+  was stopped after six minutes to take them. The machine also ran the trial, studies in build
+  folders of their own and a CI rehearsal.
+
+2. What changed against run 012
+===============================
+
+The table lists every change that run 013 carries, with its reason and the stage from which it
+acts.
+
+=================================== ============================================ ===============
+Change                              Reason (run 012)                             First stage
+=================================== ============================================ ===============
+rtl8: copies of the walk index,     ``walk_index_q[1]`` reached                  synthesis
+a registered write-pending flag     ``slot_next_free_q`` through a BUFx24 of 91
+and per-slice copies of the spare   loads (setup -40.1 ps); one AND gate of each
+valid flag in each port             port drove 306 data-select loads, and its
+                                    136-load buffer missed slew at sign-off
+scan_en timed in shift at 10 ns,    scan_en was held by case analysis in both
+nine functional cycles in the       modes, so no mode timed its buffer tree; the
+flow                                flow hid its setup paths by session false
+                                    paths
+Clock stage SDC written before its  every later SDC, 6_final.sdc included,       clock tree
+session-only false path             carried the false paths to the write-lane
+                                    pins and from scan_en
+Outline and bands frozen            a later synthesis would have moved them      floorplan
+Register-file power grid (run 015)  drop 2.85/2.95% at sign-off, worst at one    floorplan
+                                    macro node; one M5 strap fed a 3 mW macro
+scan-out gates behind scan_en's     with scan_en timed in shift, sign-off's port global placement
+port buffer                         check found scan_en meeting logic unbuffered
+Register-tree fork removed, delay   core_clk insertion 366.9 ps against 350      clock tree
+buffers above gated registers       ps; read-lane 0 spread 42.5 ps, behind its
+trimmed, late register-file pins    register files' late clock pins
+fed a stage higher
+A BUFx12 at the core_clk pin, the   the constraints' BUFx4 driving cell drove    clock tree
+read-lane register-file write       the wire to both root buffers; lane 1's
+clocks placed by lane spread        spread 25.9 ps at SS
+SLVT write-lane launch paths, the   lane 0's LVT and SLVT launch paths arrived   clock tree
+forwarded clock centred between     23 ps apart; the median-pin aim left lane 1
+worst setup and hold slack          off centre (margins -0.1 and -4.2 ps)
+Repair after global routing on its  detailed routing started at -68.2 ps and     global routing
+own parasitics, to a 20 ps margin,  ended at -79.8 ps
+with a gate at 12 ps
+=================================== ============================================ ===============
+
+3. Trial 013t on run 012's placement
+====================================
+
+The clock stage read these estimates on placement parasitics at SS (``scripts/targets.sh``
+without a SPEF, on the repaired clock-stage database):
+
+============================================ ==================== ==================== ============
+Figure                                       Run 012, extracted   013t, estimate       Target
+============================================ ==================== ==================== ============
+core_clk insertion (latest sink)             366.9 ps             354.4 ps             350 ps
+core_clk skew                                77.5 ps              53.9 ps              80 ps
+Ungated registers' mean arrival              354.0 ps (estimate)  333.2 ps             -
+Read lane 0 spread                           42.5 ps              12.2 ps              25 ps
+Read lane 1 spread                           25.9 ps              25.7 ps              25 ps
+Write lane 0 / lane 1 margin, SS             -0.1 / -4.2 ps       -0.4 / -7.8 ps       0 or more
+Write lane 0 / lane 1 margin, FF             +9.9 / +11.4 ps      +13.7 / +20.0 ps     0 or more
+============================================ ==================== ==================== ============
+
+The clock stage's repair ended at -0.0 ps of setup and +9.8 ps of hold (11,238 hold buffers from
+repair, 600 from the hold fix). Global routing ended with no overflow. ``flow/grt_repair.tcl``
+(22 minutes) read:
+
+============================================ ============================ =====================
+Figure (global-route parasitics)             Before                       After
+============================================ ============================ =====================
+Worst setup, SS                              -63.1 ps                     +20.2 ps
+Total negative setup                         -1.48 ns                     0
+Worst hold, SS and FF                        +1.5 ps                      +14.4 ps
+Slew or capacitance violations, SS / FF      3 / 0                        0 / 0
+============================================ ============================ =====================
+
+The slew step inserted 32 buffers in 24 nets, the first setup round 60 buffers, 349 resized cells
+(268 to a faster threshold voltage), 11 pin swaps and 4 clones, the second round 3 more buffers,
+and hold repair 888 buffers. No overflow was reported after any step's incremental route. The gap
+between this figure and the routed result is what run 013 measures next.
+
+4. Placement
+============
+
+Synthesis of rtl8 gave 108,327 cells with 14,687 flip-flops (run 012's rtl7: 109,589 and
+14,618), since the copies replaced one 320-load gate in each port. The frozen outline gives 51.6%
+utilization at floorplan. The placement reads:
+
+============================================ ==================== ====================
+Figure                                       Run 012              Run 013
+============================================ ==================== ====================
+Worst setup, SS, ideal clocks                -165.4 ps (scan_en   +2.3 ps, no endpoint
+                                             at the functional    under 0, scan_en's
+                                             period)              setup paths over nine
+                                                                  cycles
+Worst setup with scan_en held at 0           0.0 ps               0.0 ps
+Static drop estimate, VDD / VSS              3.43% / 3.42%        1.95% / 2.03%
+============================================ ==================== ====================
+
+Run 015's calibration (0.85 times the estimate at the register files) puts sign-off's drop near
+1.7%. doc/ksch_placed.png (``make picture``) shows this placement with the cells colored by unit.
+Parts of each port's logic sit between the macro columns and the scheduler band, east of the
+planned port band, and most of u_rdata sits at the south end of the scheduler band. No region or
+fence holds a unit to its band.
+
+5. Clock stage
+==============
+
+The clock stage (15 min 34 s for the tree step, which now times each change on placement
+parasitics) put a BUFx12 trunk buffer at the core_clk pin, removed the register tree's fork
+buffer, moved 23 loads of 91 delay buffers up and removed 11, and hung the six read-lane
+register-file write clocks where the lane spread is least. The write-lane launch paths became SLVT
+(327 cells on lane 0, 483 on lane 1) and each forwarded clock took two delay buffers:
+
+=========================================== ========================== ====================
+Log line (``4_1_cts.log``)                  Before the step            After
+=========================================== ========================== ====================
+Ungated registers' mean, SS                 322.3 ps                   -
+Gated registers, SS                         283.0 to 381.4 ps          286.9 to 349.6 ps
+Read lane 0 spread, SS (session)            19.9 ps                    16.1 ps
+Read lane 1 spread, SS (session)            13.0 ps                    9.0 ps
+Write lane 0, worst setup / hold at pins    -                          9.6 / 19.8 ps
+Write lane 1, worst setup / hold at pins    -                          10.3 / 20.7 ps
+=========================================== ========================== ====================
+
+The repair with both corners inserted 14 buffers for slew, 11,927 hold buffers and 691 more from
+the hold fix, and ended at +1.2 ps of setup and +9.1 ps of hold. ``scripts/targets.sh`` on the
+repaired database without a SPEF (placement parasitics, one corner a session) read every target
+met:
+
+============================================ ============== ============== ==============
+Figure                                       SS             FF             Target
+============================================ ============== ============== ==============
+core_clk insertion                           349.6 ps       224.8 ps       350 ps
+core_clk skew                                62.7 ps        35.2 ps        80 ps
+Read lane 0 spread / insertion               14.7 / 106.9   12.5 / 65.9    25 / 150 ps
+Read lane 1 spread / insertion               9.3 / 108.7    8.7 / 66.1     25 / 150 ps
+Write lane 0 margin in the window            13.7 ps        18.3 ps        0 or more
+Write lane 1 margin in the window            11.6 ps        17.0 ps        0 or more
+Read-lane input hold, lane 0 / lane 1        57.7 / 46.6    71.6 / 64.0    0 or more
+Register-file write hold, lane 0 / lane 1    89.9 / 83.6    9.1 / 9.3      0 or more
+SLVT share                                   12.07%         -              28% at most
+============================================ ============== ============== ==============
+
+The insertion at SS is 0.4 ps inside its target on the estimate. How far the extracted figure
+lies from this estimate has not been measured on this clock stage, so the extracted figure of the
+routed run may miss.
+
+6. Global routing and its repair
+================================
+
+Global routing (10 min 26 s at eight threads) ended with no overflow and 1,137,444 um of wire
+(run 012: 1,206,973 um), with M2 at 54.3% and M3 at 55.6% of their reduced capacity and M4 to M7
+at 16 to 33%. ``flow/grt_repair.tcl`` then took 13.5 minutes:
+
+============================================ ============== ============== ==============
+Figure (global-route parasitics)             Before         After setup    After hold
+============================================ ============== ============== ==============
+Worst setup, SS                              -74.6 ps       +20.1 ps       +20.1 ps
+Total negative setup                         -1.03 ns       0              0
+Worst hold, SS and FF                        -4.6 ps        -23.6 ps       +14.4 ps
+Slew or capacitance violations, SS / FF      0 / 0          0 / 0          0 / 0
+============================================ ============== ============== ==============
+
+The slew step inserted 13 buffers in 8 nets; the slew split found no net over the limit. Setup
+repair found 85 endpoints under the 20 ps margin, inserted 37 buffers, resized 232 cells (184 to
+a faster threshold voltage), swapped pins on 9 and cloned one, then resized 3 more in its second
+round. The faster cells took hold to -23.6 ps, and hold repair inserted 809 buffers; the hold fix
+found no endpoint left under 10 ps. No incremental route overflowed. The stage passed its gate
+(``grt repair: worst setup 20.1 ps, gate 12.0 ps``), and detailed routing started at ten threads.
