@@ -114,9 +114,10 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 The RTL was frozen at rtl7, the RTL of commit ``66d51b2``. The runs that called for RTL changes
 ended with it: the worst routed setup path of run 009g lies in the issue loop (-126.0 ps), which
 the ECO stage's sizing repaired to +5.3 ps before routing (run 011c), and the rtl check's failure
-was mended in synthesis (run 010c). rtl8 (commit ``e329a35``) is the one change since, made for
-run 012's sign-off timing: registered copies of the queue's walk index, a registered write-pending
-flag and per-slice copies of each port's spare valid flag, each checked against its original by
-an assertion in its unit that the bench runs (runs/013_closure_pass.rst, section 2). Coverage stands at 100% of lines
-and branches in CI. The floorplan outline, 159.62 x 223.02 um (35,598.5 um2), is fixed in
-``flow/outline.tcl`` and stays under the specification's 35,624 um2, a goal of the locked limits.
+was mended in synthesis (run 010c). rtl8 (commit ``e329a35``) is the one change since, made for run
+012's sign-off timing: registered copies of the queue's walk index, a registered write-pending flag
+and per-slice copies of each port's spare valid flag, each checked against its original by an
+assertion in its unit that the bench runs (runs/013_closure_pass.rst, section 2). Coverage stands
+at 100% of lines and branches in CI. The floorplan outline, 159.62 x 223.02 um (35,598.5 um2), is
+fixed in ``flow/outline.tcl`` and stays under the specification's 35,624 um2, a goal of the locked
+limits.
