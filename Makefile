@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) KSCH_ENTRIES=$(ENTRIES) DONT_USE_CELLS='$(DONT_USE)'
 
 
-.PHONY: all synth floorplan global-place place cts grt route eco eco-route eco2 eco-route2 final picture picture-routed flow-ci check-floorplan early clean FORCE
+.PHONY: all synth floorplan global-place place cts grt route eco eco-route final picture picture-routed flow-ci check-floorplan early clean FORCE
 .PHONY: test model function ci scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases bench-cases feeds targets signoff
 
 all: place
@@ -48,14 +48,10 @@ KEY_INPUTS_cts       = $(STAMPS)/place.key flow/config_route.mk flow/clock.tcl f
 KEY_INPUTS_grt       = $(STAMPS)/cts.key flow/grt_layers.tcl flow/grt_repair.tcl flow/via_rc.tcl \
                        flow/slew_split.tcl flow/hold_fix.tcl
 KEY_INPUTS_route     = $(STAMPS)/grt.key
-KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco_spef.tcl flow/eco.tcl flow/eco_figures.tcl flow/via_rc.tcl \
-                       flow/hold_fix.tcl flow/slew_split.tcl flow/grt_layers.tcl
-KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route.tcl flow/eco_access.tcl flow/eco_figures.tcl flow/via_rc.tcl
-KEY_INPUTS_eco2      = $(STAMPS)/ecoroute.key flow/eco_tx_hold.tcl flow/eco_round.tcl flow/eco_nets.tcl flow/eco_figures.tcl \
+KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_figures.tcl flow/eco_nets.tcl \
                        flow/via_rc.tcl flow/hold_fix.tcl flow/slew_split.tcl flow/grt_layers.tcl
-KEY_INPUTS_ecoroute2 = $(STAMPS)/eco2.key flow/eco_route_round.tcl flow/eco_access.tcl flow/eco_figures.tcl \
-                       flow/via_rc.tcl
-KEY_INPUTS_final     = $(STAMPS)/ecoroute2.key flow/final_pre.tcl flow/via_rc.tcl
+KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route_round.tcl flow/eco_access.tcl flow/eco_figures.tcl flow/via_rc.tcl
+KEY_INPUTS_final     = $(STAMPS)/ecoroute.key flow/final_pre.tcl flow/via_rc.tcl
 
 KEY_SETTINGS = ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
 
@@ -67,9 +63,7 @@ $(STAMPS)/grt.key: $(STAMPS)/cts.key
 $(STAMPS)/route.key: $(STAMPS)/grt.key
 $(STAMPS)/eco.key: $(STAMPS)/route.key
 $(STAMPS)/ecoroute.key: $(STAMPS)/eco.key
-$(STAMPS)/eco2.key: $(STAMPS)/ecoroute.key
-$(STAMPS)/ecoroute2.key: $(STAMPS)/eco2.key
-$(STAMPS)/final.key: $(STAMPS)/ecoroute2.key
+$(STAMPS)/final.key: $(STAMPS)/ecoroute.key
 
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(STAMPS)
@@ -116,8 +110,6 @@ grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 eco-route: $(STAMPS)/ecoroute.done
-eco2: $(STAMPS)/eco2.done
-eco-route2: $(STAMPS)/ecoroute2.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
@@ -147,17 +139,24 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
 	$(ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The ECO is two stages. The first (flow/eco.tcl) repairs slew, setup and
-# hold on the routed database's extracted parasitics, legalizes the changed
-# cells and takes the wires off the nets whose pins changed. It reads the
-# router's database (5_2_route.odb), so it can run again alone. The second
-# (flow/eco_route.tcl) routes those nets again, fills and extracts; its
-# result takes the place of the route stage's.
+# The ECO is two stages. The first extracts the router's database
+# (5_2_route.odb, before fill) in a session of its own, then repairs it with
+# flow/eco_repair.tcl: the write-lane pins with the slow corner alone, then
+# slew, setup and hold with both corners, each step's changed nets judged on
+# their incremental global routes. The second routes the changed nets
+# (flow/eco_route_round.tcl), fills and extracts; its result takes the place
+# of the route stage's.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
-	rm -f $@ $(RESULTS)/5_4_eco_repaired.odb $(RESULTS)/5_4_eco_repaired.sdc $(RESULTS)/5_4_eco.spef
+	rm -f $@ $(RESULTS)/5_4_eco.spef $(RESULTS)/5_4_eco_tx.odb $(RESULTS)/5_4_eco_tx.sdc \
+	    $(RESULTS)/5_4_eco_repaired.odb $(RESULTS)/5_4_eco_repaired.sdc
 	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
 	test -s $(RESULTS)/5_4_eco.spef
-	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_2_route.sdc
+	$(ORFS_SLOW) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_tx KSCH_ECO_STEP=lanes \
+	    KSCH_ECO_IN=5_2_route KSCH_ECO_SPEF=5_4_eco.spef KSCH_ECO_OUT=5_4_eco_tx
+	test -s $(RESULTS)/5_4_eco_tx.odb
+	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco KSCH_ECO_STEP=repair \
+	    KSCH_ECO_IN=5_4_eco_tx KSCH_ECO_SPEF=5_4_eco.spef KSCH_ECO_OUT=5_4_eco_repaired
 	test -s $(RESULTS)/5_4_eco_repaired.odb
 	test -s $(RESULTS)/5_4_eco_repaired.sdc
 	touch $@
@@ -177,42 +176,14 @@ endef
 
 $(STAMPS)/ecoroute.done: $(STAMPS)/ecoroute.key $(STAMPS)/eco.done
 	rm -f $@ $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_5_eco_route_access.txt
-	$(call eco_route_attempts,5_5_eco_route,flow/eco_route.tcl,)
+	$(call eco_route_attempts,5_5_eco_route,flow/eco_route_round.tcl,KSCH_ECO_IN=5_4_eco_repaired KSCH_ECO_OUT=5_5_eco_route)
 	test -s $(RESULTS)/5_5_eco_route.odb
 	test -s $(RESULTS)/5_5_eco_route.sdc
 	cp $(RESULTS)/5_5_eco_route.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_5_eco_route.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
-# The second ECO round repairs the first round's routed result on its own
-# extraction and routes its changes (flow/eco_route_round.tcl); its result
-# takes the place of the route stage's for the final stage. The repair has
-# two steps: delay at the write-lane pins that miss output hold, with the
-# slow corner alone (flow/eco_tx_hold.tcl), then slew, setup and hold with
-# both corners (flow/eco_round.tcl).
-$(STAMPS)/eco2.done: $(STAMPS)/eco2.key $(STAMPS)/ecoroute.done
-	rm -f $@ $(RESULTS)/5_6_eco2_tx.odb $(RESULTS)/5_6_eco2_tx.sdc \
-	    $(RESULTS)/5_6_eco2_repaired.odb $(RESULTS)/5_6_eco2_repaired.sdc
-	test -s $(RESULTS)/5_5_eco_route.spef
-	$(ORFS_SLOW) run RUN_SCRIPT=flow/eco_tx_hold.tcl RUN_LOG_NAME_STEM=5_6_eco2_tx \
-	    KSCH_ECO_IN=5_5_eco_route KSCH_ECO_SPEF=5_5_eco_route.spef KSCH_ECO_OUT=5_6_eco2_tx
-	test -s $(RESULTS)/5_6_eco2_tx.odb
-	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco2 \
-	    KSCH_ECO_IN=5_6_eco2_tx KSCH_ECO_SPEF=5_5_eco_route.spef KSCH_ECO_OUT=5_6_eco2_repaired
-	test -s $(RESULTS)/5_6_eco2_repaired.odb
-	test -s $(RESULTS)/5_6_eco2_repaired.sdc
-	touch $@
-
-$(STAMPS)/ecoroute2.done: $(STAMPS)/ecoroute2.key $(STAMPS)/eco2.done
-	rm -f $@ $(RESULTS)/5_7_eco2_route.odb $(RESULTS)/5_7_eco2_route.sdc $(RESULTS)/5_7_eco2_route_access.txt
-	$(call eco_route_attempts,5_7_eco2_route,flow/eco_route_round.tcl,KSCH_ECO_IN=5_6_eco2_repaired KSCH_ECO_OUT=5_7_eco2_route)
-	test -s $(RESULTS)/5_7_eco2_route.odb
-	test -s $(RESULTS)/5_7_eco2_route.sdc
-	cp $(RESULTS)/5_7_eco2_route.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_7_eco2_route.sdc $(RESULTS)/5_route.sdc
-	touch $@
-
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/ecoroute2.done
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/ecoroute.done
 	rm -f $@
 	$(ORFS_CORNERS) PRE_FINAL_REPORT_TCL=flow/final_pre.tcl do-finish do-gds
 	touch $@

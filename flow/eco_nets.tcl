@@ -4,9 +4,7 @@
 
 # A net's signature lists its pins with their cells' masters, locations and
 # orientations; a net whose signature changes in a round loses its wires,
-# so that the round's routing stage routes it again from new guides. The
-# first round (flow/eco.tcl) holds the same procedures inline; it runs
-# unchanged so that its stage key, and its routed result, stand.
+# so that the round's routing stage routes it again from new guides.
 
 proc eco_net_signature {net} {
     set pins {}

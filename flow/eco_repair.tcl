@@ -37,9 +37,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/via_rc.tcl
 ksch_via_resistance
 
-# The clock stage's session-only false path to the write-lane pins reached
-# its SDC and every later one (flow/eco_tx_hold.tcl); the flow's
-# constraints set the pins' own exceptions again.
+# Up to run 012 the clock stage's session-only false path to the write-lane
+# pins reached its SDC and every later one. The pins' exceptions are taken
+# off, and the flow's constraints set their own again.
 unset_path_exceptions -to [get_ports {tx0_* tx1_*}]
 
 set ::clock_tree_built 1
@@ -336,7 +336,7 @@ proc eco_driver_of {net} {
 }
 
 # Each pin whose setup or output hold slack is under the margin gets the
-# threshold voltage of its delay buffer (flow/eco_tx_hold.tcl) that leaves
+# threshold voltage of its delay buffer that leaves
 # the larger of the two slacks' minimum. A pin without a delay buffer
 # whose hold is short gets one when its setup side has room for it. A
 # margin of 10 ps trims every pin near either edge of the window, not only
@@ -499,8 +499,9 @@ if {$step eq "repair"} {
     source flow/slew_split.tcl
     source flow/hold_fix.tcl
 
-    # The read-lane inputs' minimum input delay of the shift mode, for hold
-    # (flow/eco_round.tcl).
+    # The read-lane inputs' minimum input delay of the shift mode, for hold:
+    # run 012's sign-off read -7.5 ps in shift on rx1_data paths that the
+    # functional minimum of 120 ps hid from repair.
     foreach lane {0 1} {
         set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0 -add_delay \
             [get_ports [list rx${lane}_valid rx${lane}_data*]]

@@ -1,10 +1,10 @@
 # ============================================================================
-# eco_route_round.tcl : detailed routing of a further ECO round, fill, figures
+# eco_route_round.tcl : detailed routing of the ECO's changes, fill, figures
 # ============================================================================
 
-# The routing stage of a further ECO round (flow/eco_round.tcl), as
-# flow/eco_route.tcl is for the first: the detailed router keeps the wires
-# of every net whose pins stayed as they were and routes the rest. It reads
+# The routing stage of the ECO (flow/eco_repair.tcl): the detailed router
+# keeps the wires of every net whose pins stayed as they were and routes
+# the rest. It reads
 # KSCH_ECO_IN (the repaired database and its SDC), takes off the wires of
 # the nets of pins that stopped an earlier attempt (flow/eco_access.tcl),
 # and writes KSCH_ECO_OUT with its SDC and, after the database is written,
@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 source $::env(KSCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The session-only exception of flow/eco.tcl, for the figures.
+# The session-only exception of the clock stage (flow/repair.tcl), for the figures.
 set_false_path -to [get_ports {tx0_* tx1_*}]
 
 source flow/eco_figures.tcl

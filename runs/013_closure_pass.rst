@@ -186,3 +186,17 @@ a faster threshold voltage), swapped pins on 9 and cloned one, then resized 3 mo
 round. The faster cells took hold to -23.6 ps, and hold repair inserted 809 buffers; the hold fix
 found no endpoint left under 10 ps. No incremental route overflowed. The stage passed its gate
 (``grt repair: worst setup 20.1 ps, gate 12.0 ps``), and detailed routing started at ten threads.
+
+7. Function on rtl8
+===================
+
+The bench passes on rtl8 with the tightened drain bound: sign-off's bench check in CI on a clean
+clone of ``d4f231f`` passed 17 of 17 items (read and write 2.000 cycles per line, request 0.933,
+return 5.21 cycles). ``make bench-cases`` at that commit passes: each new copy check fails on its
+bad RTL copy (a walk-index copy that does not count, a write-pending flag taken from the count,
+spare valid copies that miss incoming data), as do the two older cases and the bench's tighter
+drain bound (runs/014_read_rate_latency.rst gives its figure). That CI run, with an empty HOME,
+passed (``CI_RC=0 4449 s``, beside this run's placement and clock stage), with sign-off's mutants
+check at 27 of 30 and 18 of 20. Its five survivors are run 012's, renumbered
+by the new RTL: mutant 21 is run 012's mutant 22, the reset value of ``u_port1.read_sequence_q``,
+which no output reads before it is written (runs/012_mutant_survivors.rst).
