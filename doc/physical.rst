@@ -298,66 +298,49 @@ judged after the clock tree.
 11. Routing and the ECO stages
 ==============================
 
-Global routing uses M2 to M7 with reduced M2 and M3 capacity (``flow/grt_layers.tcl``), and
-detailed routing runs the platform's settings. The ECO then works on the router's database before
-fill, in two stages, so that a stopped routing run starts again from the repaired database:
-``make eco`` (``flow/eco.tcl``) repairs and writes ``5_4_eco_repaired.odb``; ``make eco-route``
-(``flow/eco_route.tcl``) routes and writes ``5_5_eco_route.odb``.
+Global routing uses M2 to M7 with reduced M2 and M3 capacity (``flow/grt_layers.tcl``). The
+flow's own repair after global routing is off, and ``flow/grt_repair.tcl`` repairs the global
+router's database in its place, with both corners and the write-lane pins left out as in the
+clock stage. Each step is followed by legalization and an incremental route of the nets it
+changed, and parasitics are estimated again from the global routes before the next step judges
+them:
 
-1. Parasitics are extracted from the routed wires, with each cut layer given the platform's via
-   resistance (``flow/via_rc.tcl``), and read into the timer through a SPEF. On run 008 this read
-   the same setup and slew figures as sign-off (runs/011_eco_stage.rst). Extraction rewrites the
-   wire of every net in its session's database, and the detailed router reads the rewritten wires
-   as broken (34,631 markers in a 20 x 20 um box of run 012's first repaired database, against 11
-   in the same box before extraction; runs/012_full_pass.rst, section 7). So the extraction runs
-   in a session of its own that writes only the SPEF (``flow/eco_spef.tcl``), and the routing
-   stage writes its database before it extracts its figures.
-2. Each net with 8 or more loads and a load pin over the slew limit on those parasitics has its
-   loads cut into groups of at most 16, by halving along the longer side of each group's box, and
-   each group gets a BUFx4f at its centre (``flow/slew_split.tcl``). On run 009g's routed database
-   these were scan_en's nets into the queue's registers: three nets of 69 to 99 loads, 24
-   buffers. The resizer's own slew repair judges new buffering on its wire estimate and had left
-   28 of those pins over the limit at FF (run 011c).
-3. Slew and capacitance are repaired with 20% margins, setup by sizing and pin swaps only (the
-   resizer's buffering fails on nets that detailed routing holds), hold by repair and then by a
-   delay buffer at each endpoint still under 5 ps (``flow/hold_fix.tcl``). The write-lane ports
-   and scan_en's setup paths are left out, as in the clock stage's repair.
-4. Cells placed before the ECO whose master is unchanged are locked; new and resized cells are
-   legalized around them. Each net whose pins, masters, places or orientations changed loses its
-   wires, and incremental global routing gives it a guide.
-5. The second stage routes the nets without wires. The router starts from the wires of the
-   others, and in its first three passes leaves every net that came with wires alone (its
-   incremental mode, read in OpenROAD's source, not measured here). With no net left without wires, it is not
-   run. Fill goes in, supplies are
-   connected, and the result is extracted and timed again. It becomes the route stage's result
-   (``5_route.odb``), from which the final stage writes the views.
+1. Nets whose far loads miss the slew limit are split by location (``flow/slew_split.tcl``), then
+   slew and capacitance are repaired with 20% margins.
+2. Setup is repaired to a margin of 20 ps, in up to two rounds.
+3. Hold is repaired to the flow's 15 ps margin, then by a delay buffer at each endpoint still
+   under 10 ps (``flow/hold_fix.tcl``).
 
-A second ECO round then works on the first round's routed result, since the nets that the first
-round routed again read other parasitics than its estimate (run 012: +5.0 ps of setup before
-routing, -36.0 ps after, the same in sign-off). ``make eco2`` repairs and writes
-``5_6_eco2_repaired.odb``; ``make eco-route2`` (``flow/eco_route_round.tcl``) routes as in step 5,
-after taking off the wires of the nets listed in ``flow/eco_route2_nets.txt``, and its result
-becomes ``5_route.odb``. The repair has two steps:
+Run 012's worst setup read 11.6 ps worse once routed and extracted than on global-route
+parasitics, so detailed routing starts only when setup reads 12 ps or more, with no overflow; the
+stage stops otherwise. On run 013 it took setup from -74.6 to +20.1 ps and hold to +14.4 ps
+(runs/013_closure_pass.rst, section 6). Detailed routing then runs the platform's settings.
 
-6. With the slow corner alone, as the clock stage aims the forwarded clocks, each write-lane data
-   or command pin whose output hold slack is under 5 ps gets a delay buffer (BUFx2) in front of
-   its output buffer, where its setup slack leaves the buffer's delay (about 13 ps at SS) and the
-   margin (``flow/eco_tx_hold.tcl``). The clock stage's repair session writes its SDC after setting
-   its false path to these pins, so that exception reaches the SDC of every later stage; this step
-   takes it off before it times the pins. On run 012's first ECO result the step found 215 pins
-   under 5 ps (worst -8.4 ps on tx1_data[86], as sign-off read), each with 22.5 to 35.1 ps of
-   setup slack, and put one buffer at each.
-7. Steps 2 to 4 run again (``flow/eco_round.tcl``, with the procedures of ``flow/eco_nets.tcl``)
-   with three changes, each from sign-off of the first round: setup is repaired with a 15 ps
-   margin in place of 5; hold at the read-lane inputs is repaired against the shift mode's
-   minimum input delay (0 ps after the lane clock's mean arrival, against 120 ps in the functional
-   mode), since sign-off read -7.5 ps of hold at FF in shift on 79 rx1_data paths; and slew is
-   split and repaired against 0.30 ns, since sign-off's extraction read 0.3217 ns at FF on eight
-   loads of one net that the flow's extraction read under 0.32 ns. The first round's script
-   (``flow/eco.tcl``) holds the same procedures inline and is left as it ran, so that its stage
-   key and routed result stand.
+The ECO works on the router's database before fill, in two stages, so that a stopped routing run
+starts again from the repaired database. ``make eco`` extracts the routed wires with each cut
+layer given the platform's via resistance (``flow/via_rc.tcl``) in a session that writes only the
+SPEF (``flow/eco_spef.tcl``), since extraction rewrites every wire of its session's database and
+the router then reads them as broken (runs/012_full_pass.rst, section 7). ``flow/eco_repair.tcl``
+then repairs in two sessions:
 
-On run 012 the second round's routed result read -40.1 ps of setup and 91 slew violations on one
-net that step 7's ``repair_design`` had buffered: the repair times the nets that its edits create
-without parasitics (EST-0027), so its estimate (+15.0 ps, no slew violation) missed again
-(runs/012_full_pass.rst, section 10.1). The rounds are not yet a converging closure method.
+4. With the slow corner alone, as the clock stage aims the forwarded clocks, each write-lane pin
+   under a 10 ps margin on either side of its window gets the threshold voltage of its delay
+   buffer that leaves the larger of its two slacks, or a delay buffer where hold is short and
+   setup has room.
+5. With both corners, slew, setup and hold are repaired as in steps 1 to 3, and every net over
+   40 loads with setup slack under the margin is split by location first. After each step the
+   changed nets lose their wires and are routed again incrementally, every net is estimated from
+   its global route, and the extraction is read again, one SPEF a corner, without the changed
+   nets. OpenROAD's global-route estimate replaces the parasitics of every net, extracted ones
+   too, and the extraction read again without the changed nets restored the others' slacks to
+   0.1 ps on run 012's routed result. So the changed nets are judged on their own global routes
+   and the rest on their wires. The earlier ECO rounds judged their new nets without parasitics
+   (EST-0027) and missed by 41 and 55 ps once routed.
+
+``make eco-route`` (``flow/eco_route_round.tcl``) routes the nets without wires, keeping the
+others' wires, fills, connects the supplies and extracts; its result becomes the route stage's
+(``5_route.odb``). The router can stop with DRT-1231 at a pin of a net that kept its wires
+(twice on run 012); the stage then lists the pin from its log and starts again with that net's
+wires taken off (``flow/eco_access.tcl``), up to three attempts. On run 012's second-round result
+the repair read +15.2 ps of setup and no slew violation before routing; that ECO was not
+routed.
