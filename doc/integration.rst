@@ -384,7 +384,7 @@ The views are listed below.
 File                                   Contents
 ====================================== ============================================================
 ``ksch.gds``                           Layout
-``ksch.lef``                           Abstract with the signal pins, obstructions on M1 to M7 and
+``ksch.lef``                           Abstract with the signal pins, obstructions on M1 to M8 and
                                        the M9 supply pins
 ``ksch_func_ss.lib``,                  Timing models of the functional mode at SS, FF and TT
 ``ksch_func_ff.lib``,
@@ -399,8 +399,28 @@ File                                   Contents
 
 ``make lane-report`` writes the per-lane table into ``runs/``, from extracted parasitics at SS
 and FF: each write lane's worst pin skew against its clock and each read lane's clock spread
-and insertion. No release run has been made yet, so no views exist. Views built from run 012's
-database would carry the open items of section 10.
+and insertion. No release run has been made yet. The views have been built from run 012's final
+database only, to prove the scripts, and carry the open items of section 10.
+
+The read-back of those views (``make views-check``) found these limits, which the chip must
+allow for:
+
+* Each model holds one clock-to-output table per arc, taken from the latest paths, so the
+  earliest arrival at an output is stated 12 to 20 ps late at SS and 5 to 11 ps late at FF
+  (``tx0_valid``: 395.4 against 381.9 ps at SS). This is optimistic for hold at the chip level.
+* The models carry no derate; the constraints' 5% derates add 19 to 24 ps to output arrivals at
+  SS and up to 31 ps to setup.
+* The models state the clock tree's delay in their arcs (core_clk 232 to 316 ps at SS), so the
+  chip must time the block with propagated clocks.
+* ``write_timing_model`` gave each forwarded-clock pin a falling-edge table of about -552 ps at
+  SS, which the view script removes; the rising-edge table on the same pins (430 ps) is left as
+  written and was not checked against the database.
+* The supply pins appear as plain input pins, not as power pins.
+* The register port's inputs are bounded by a maximum delay without clock latency, which no model
+  arc can state; the chip takes that bound from ``ksch_func.sdc``.
+
+Against the database at the same corner, the models' setup and hold arcs of ten inputs read
+within 0.0 ps and their latest clock-to-output of twelve outputs within +0.2 to +5.2 ps at SS.
 
 9. Register-file models
 =======================
