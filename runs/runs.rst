@@ -108,6 +108,19 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 013    8da1002  global-route repair 20.1      0          14.4   0        -     -             013_closure_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
+Records that ran no flow stage are listed in the table below.
+
+=============================== ===========================================================================
+Record                          Contents
+=============================== ===========================================================================
+012_mutant_survivors.rst        Run 012's mutant survivors, the bench checks added for four of them, and
+                                why five change no output
+014_read_rate_latency.rst       The read rate at read latencies of 43 to 45 cycles, and its cause
+015_register_file_grid.rst      The register-file power grid: strap counts, four trial grids, the drop
+                                estimate's calibration against sign-off's ir check
+016_ci_time.rst                 The time of each step of ``make ci``, and the concurrent ci target
+=============================== ===========================================================================
+
 2. RTL freeze
 =============
 
