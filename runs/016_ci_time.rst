@@ -85,7 +85,21 @@ longer than the same step alone before it (Yosys 898.8 s at 59% CPU against 505.
 global placement's ``3_3_place_gp`` 939.1 s against 755.0 s). Both runs passed every step, with
 ``SIGNOFF PARTIAL`` and four checks passed in each sign-off call.
 
-4. Estimate at full size
+4. Rehearsals of later commits
+==============================
+
+The concurrent ci target then ran twice on clean clones with an empty HOME, each beside other
+work, so neither time is the CI machine's. The bench cases grew from two to six, with the bad RTL
+copies of the register copies and the drain bound.
+
+=========== ======================== ============ =========================================
+Commit      Ci target                Time, s      Beside it
+=========== ======================== ============ =========================================
+``d4f231f`` in series                4,449        run 013's placement and clock stage
+``cc1b8e7`` three jobs               3,116        run 013's detailed routing at ten threads
+=========== ======================== ============ =========================================
+
+5. Estimate at full size
 ========================
 
 On the CI machine the side steps (296 s and 23 s for the function and reset checks, 804 s for the
@@ -94,7 +108,7 @@ take about the flow's path, 1,536 s, plus what the side steps cost the flow in C
 estimate from the rehearsal's step times: the change was not run at full size, and a CI run on it
 is the first measurement.
 
-5. What is left
+6. What is left
 ===============
 
 The flow's path is still over 20 minutes. Its long steps are synthesis (Yosys 470 s, one thread)
