@@ -200,3 +200,44 @@ passed (``CI_RC=0 4449 s``, beside this run's placement and clock stage), with s
 check at 27 of 30 and 18 of 20. Its five survivors are run 012's, renumbered
 by the new RTL: mutant 21 is run 012's mutant 22, the reset value of ``u_port1.read_sequence_q``,
 which no output reads before it is written (runs/012_mutant_survivors.rst).
+
+8. Detailed routing
+===================
+
+Detailed routing at ten threads took 2 h 16 min (run 012: 2 h 24 min) and peaked at 40.6 GB.
+The passes left 38,328, 5,763, 4,773, 128, 2, 1 and 1 violations (run 012: 38,243, 5,446,
+4,249, 92, 7, 7), and the router reached 0 violations and 0 antenna violations with 923,919 um
+of wire (run 012: 986,335 um) and 1,321,891 vias.
+
+9. Routed timing on the flow's extraction
+=========================================
+
+The router's database was extracted with the flow's rules and via resistance
+(``flow/eco_spef.tcl``) and timed with the SPEF read into each corner and the write-lane pins
+aside, since both corners were loaded (a session outside the flow, run by hand):
+
+============================================ ==================== ====================
+Figure                                       After global-route   Routed, extracted
+                                             repair (estimate)
+============================================ ==================== ====================
+Worst setup, SS                              +20.1 ps             -29.4 ps
+Total negative setup                         0                    -0.41 ns
+Worst hold, SS and FF                        +14.4 ps             +5.2 ps
+Slew or capacitance violations, SS / FF      0 / 0                6 / 3
+============================================ ==================== ====================
+
+The routed result read 49.5 ps worse than the stage's estimate, where run 012's worst path had
+read 11.6 ps worse. The gate took the gap from run 012's worst path before any repair; after the
+repair, many endpoints stand at the margin and the worst of them sets the routed figure, so the
+gap of a repaired design is wider. The worst path runs from ``u_issue.loop_older_bank_q[2]``
+through the issue loop into ``u_issue.command_op[0]``. Its launch clock arrives at 322.0 ps (late,
+with the derate) and its capture clock at 263.5 ps (early), and with the 12.5 ps of common-path
+credit the clocks take 46 ps of the cycle from this path.
+
+::
+
+    u_issue.command_op[0]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1327.46 1356.90  -29.45 (VIOLATED)
+    u_wdata.stage_data_q[0][42]$_SDFFCE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1327.63 1356.43  -28.81 (VIOLATED)
+    u_issue.command_key[19]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1326.04 1352.30  -26.27 (VIOLATED)
+
+The ECO stage (``make eco``) repairs this database next.

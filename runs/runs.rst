@@ -57,7 +57,8 @@ and the repair after global routing of commit ``8301802`` on run 012's placement
 rtl8 from an empty build folder (runs/013_closure_pass.rst); their placement rows count scan_en's
 setup paths over the nine functional cycles of the flow's constraints, and their global-routing
 rows are read with both corners and global-route parasitics, before and after
-``flow/grt_repair.tcl``.
+``flow/grt_repair.tcl``; run 013's detailed-routing row with the flow's extraction, one SPEF a
+corner, the write-lane pins aside.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -106,6 +107,7 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 013    8da1002  clock-stage repair  1.2       -          9.1    -        -     -             013_closure_pass.rst
 013    8da1002  global routing      -74.6     -1.03      -4.6   0        -     -             013_closure_pass.rst
 013    8da1002  global-route repair 20.1      0          14.4   0        -     -             013_closure_pass.rst
+013    8da1002  detailed routing    -29.4     -0.41      5.2    0        0     -             013_closure_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.

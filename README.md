@@ -29,8 +29,9 @@ Every figure names the run that produced it; runs are recorded in runs/. Run 012
 empty build folder, routed with two ECO rounds; `make signoff` on a clean checkout of `e1bed5c`
 gives its routed and extracted figures (runs/012_full_pass.rst, section 10). Run 013 is rtl8 from
 an empty build folder with the closure changes of runs/013_closure_pass.rst (commits `08181bc` to
-placement and `8da1002` from the clock stage on); its figures below are estimates from placement
-and global routing, and its detailed routing is recorded in that file. Bench, mutant and coverage
+placement and `8da1002` from the clock stage on); it is routed, and its figures below are
+estimates from placement and global routing and the flow's own extraction of the routed database,
+before its ECO stage. Bench, mutant and coverage
 figures come from the RTL and bench of this commit.
 
 | Target | Specification | Result | Run |
@@ -52,6 +53,8 @@ figures come from the RTL and bench of this commit.
 | Read lanes: clock spread, insertion, estimate | 25 ps, 150 ps | lane 0: 14.7 ps, 106.9 ps; lane 1: 9.3 ps, 108.7 ps at SS | run 013, clock stage |
 | Write lanes: window margin at the pins, estimate | 0 or more | +13.7 and +11.6 ps at SS, +18.3 and +17.0 ps at FF | run 013, clock stage |
 | Setup at global routing, SS, estimate | slack 0 | -74.6 ps before the stage's repair, +20.1 ps after it (hold +14.4 ps), no overflow | run 013 |
+| Detailed routing, M2 to M7 | no violation | 0 violations, 0 antenna violations, 923,919 um of wire, 2 h 16 min at ten threads, 40.6 GB | run 013 |
+| Setup, routed, flow's extraction, SS | slack 0 | -29.4 ps, -0.41 ns (issue loop into u_issue.command_op), hold +5.2 ps, 6 and 3 slew violations at SS and FF, write-lane pins aside; before the ECO stage, open | run 013 |
 | Setup, routed, extracted, SS | slack 0 | -40.1 ps, 43 endpoints (u_queue.walk_index_q into u_rdata.slot_next_free_q); write-lane output setup -4.2 ps, open | run 012 with the second ECO round, sign-off `slack` |
 | Hold, routed, extracted | slack 0 | pass in both modes at SS, TT and FF (least +5.0 ps) | run 012 with the second ECO round, sign-off `slack` |
 | core_clk insertion, lanes, extracted | as above | insertion 366.9 ps at SS, lane spreads 42.5 and 25.9 ps, write-lane margins -0.1 and -4.2 ps at SS, open | run 012 with the second ECO round, `make targets` |
@@ -75,10 +78,12 @@ no router violation and DRC and LVS passing (runs 006, 008, 009g, 012).
 
 Open, each listed in signoff/pending with its figure:
 
-- Run 013 is not yet signed off. Its estimates meet every clock, lane and drop target; the
-  routed, extracted figures still come from run 012 (setup -40.1 ps, write-lane output setup
-  -4.2 ps, slew on one u_port1 net, drop 2.95%, core_clk insertion 366.9 ps, read-lane spreads
-  42.5 and 25.9 ps, write-lane margins -0.1 and -4.2 ps).
+- Run 013 is routed with no violation but not yet signed off. Its estimates meet every clock,
+  lane and drop target. Its routed setup reads -29.4 ps on the flow's extraction, 49.5 ps under
+  the global-route repair's estimate, before the ECO stage. The sign-off figures still come from
+  run 012 (setup -40.1 ps, write-lane output setup -4.2 ps, slew on one u_port1 net, drop 2.95%,
+  core_clk insertion 366.9 ps, read-lane spreads 42.5 and 25.9 ps, write-lane margins -0.1 and
+  -4.2 ps).
 - The ECO stage on run 013's routed database, the final stage, `make signoff`, the views from that
   run and release 1.0.
 - The read rate at the longest read latencies (2.001 at 44 and 45 cycles), a shortfall of 32
