@@ -178,12 +178,15 @@ proc eco_estimate_figures {label names} {
     set empty 0
     set total 0.0
     foreach name $names {
-        sta::redirect_string_begin
-        if {![string match {*\\*} $name]} {
-            set name [string map {[ \\[ ] \\]} $name]
+        # A port's net is found by its plain name (scan_in[14]), an
+        # internal net of a bus register by its escaped one.
+        set failed 1
+        foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+            sta::redirect_string_begin
+            set failed [catch {report_net -scene slow -digits 4 $candidate} message]
+            set text [sta::redirect_string_end]
+            if {!$failed} break
         }
-        set failed [catch {report_net -scene slow -digits 4 $name} message]
-        set text [sta::redirect_string_end]
         if {$failed} {
             error "eco repair: report_net $name: $message"
         }

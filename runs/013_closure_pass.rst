@@ -241,3 +241,32 @@ credit the clocks take 46 ps of the cycle from this path.
     u_issue.command_key[19]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1326.04 1352.30  -26.27 (VIOLATED)
 
 The ECO stage (``make eco``) repairs this database next.
+
+10. ECO stage, first attempt
+============================
+
+``make eco NUM_CORES=8`` at commit ``2fbf32e`` (``flow/eco_repair.tcl``) extracted the router's
+database again and ran its two sessions. The write-lane step, with the slow corner alone, found
+nothing to trim on the extraction: worst write-lane setup 10.4 ps and output hold 12.1 ps at SS
+(``eco repair lanes: worst write-lane setup 10.4 ps, output hold 12.1 ps, SS``). The repair step
+read, after each step's incremental routes and estimates:
+
+============================================ ============== ============== ==============
+Figure                                       Extraction     After slew     After setup
+============================================ ============== ============== ==============
+Worst setup, SS                              -29.4 ps       -29.4 ps       +9.2 ps
+Total negative setup                         -0.41 ns       -0.33 ns       0
+Worst hold, SS and FF                        -3.4 ps        -3.4 ps        -3.4 ps
+Slew or capacitance violations, SS / FF      6 / 3          0 / 0          0 / 0
+============================================ ============== ============== ==============
+
+Hold is read here with the shift mode's minimum input delay at the read-lane inputs, which the
+repair step adds for hold repair (+5.2 ps without it). The slew step split two nets of 32 loads and two changed nets of 72 and 59 loads (16 buffers);
+the setup step split five nets over 40 loads under the margin (23 buffers), then resized 91 cells
+(45 to a faster threshold voltage), and its 213 changed nets were routed again and estimated
+(358 nets on estimates, 2 without wire capacitance). Hold repair then inserted 42 buffers, and the
+stage stopped on its figures of the estimated nets: ``Error: eco_repair.tcl, 623 eco repair:
+report_net scan_in\\[14\\]: STA-0232``. The script escaped the brackets of every net name that had
+no backslash, and a port's net is found only by its plain name. The script now tries the plain
+name first and the escaped one after it (the commit that carries this section). The stage is to
+run again; no repaired database stands.

@@ -51,7 +51,7 @@ figures come from the RTL and bench of this commit.
 | Setup after the tree and repair, SS, estimate | slack 0 | +1.2 ps, hold +9.1 ps, placement parasitics | run 013 |
 | core_clk skew and insertion, estimate | 80 ps, 350 ps | 62.7 ps, 349.6 ps at SS; 35.2 ps, 224.8 ps at FF; placement parasitics | run 013, clock stage |
 | Read lanes: clock spread, insertion, estimate | 25 ps, 150 ps | lane 0: 14.7 ps, 106.9 ps; lane 1: 9.3 ps, 108.7 ps at SS | run 013, clock stage |
-| Write lanes: window margin at the pins, estimate | 0 or more | +13.7 and +11.6 ps at SS, +18.3 and +17.0 ps at FF | run 013, clock stage |
+| Write lanes: window margin at the pins | 0 or more | estimate +13.7 and +11.6 ps at SS, +18.3 and +17.0 ps at FF; routed on the flow's extraction at SS, worst setup 10.4 ps and output hold 12.1 ps | run 013, clock stage and ECO stage |
 | Setup at global routing, SS, estimate | slack 0 | -74.6 ps before the stage's repair, +20.1 ps after it (hold +14.4 ps), no overflow | run 013 |
 | Detailed routing, M2 to M7 | no violation | 0 violations, 0 antenna violations, 923,919 um of wire, 2 h 16 min at ten threads, 40.6 GB | run 013 |
 | Setup, routed, flow's extraction, SS | slack 0 | -29.4 ps, -0.41 ns (issue loop into u_issue.command_op), hold +5.2 ps, 6 and 3 slew violations at SS and FF, write-lane pins aside; before the ECO stage, open | run 013 |
@@ -84,8 +84,10 @@ Open, each listed in signoff/pending with its figure:
   run 012 (setup -40.1 ps, write-lane output setup -4.2 ps, slew on one u_port1 net, drop 2.95%,
   core_clk insertion 366.9 ps, read-lane spreads 42.5 and 25.9 ps, write-lane margins -0.1 and
   -4.2 ps).
-- The ECO stage on run 013's routed database, the final stage, `make signoff`, the views from that
-  run and release 1.0.
+- The ECO stage on run 013's routed database: its first attempt read +9.2 ps of setup after its
+  setup step and stopped on a net-name lookup in its figures, which is mended; it is to run again
+  (runs/013_closure_pass.rst, section 10). Then the final stage, `make signoff`, the views from
+  that run and release 1.0.
 - The read rate at the longest read latencies (2.001 at 44 and 45 cycles), a shortfall of 32
   entries that 34 would mend at about 2,800 cells (runs/014_read_rate_latency.rst).
 - Mutant survivors: five (9, 18, 21, 92, 94 on rtl8) change only register values that no output
