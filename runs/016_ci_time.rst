@@ -88,8 +88,8 @@ global placement's ``3_3_place_gp`` 939.1 s against 755.0 s). Both runs passed e
 4. Rehearsals of later commits
 ==============================
 
-The concurrent ci target then ran twice on clean clones with an empty HOME, each beside other
-work, so neither time is the CI machine's. The bench cases grew from two to six, with the bad RTL
+The ci target then ran three times on clean clones with an empty HOME, each beside other
+work, so none of the times is the CI machine's. The bench cases grew from two to six, with the bad RTL
 copies of the register copies and the drain bound.
 
 =========== ======================== ============ =========================================
@@ -97,6 +97,7 @@ Commit      Ci target                Time, s      Beside it
 =========== ======================== ============ =========================================
 ``d4f231f`` in series                4,449        run 013's placement and clock stage
 ``cc1b8e7`` three jobs               3,116        run 013's detailed routing at ten threads
+``2fbf32e`` three jobs               1,925        run 013's ECO stage for its first half
 =========== ======================== ============ =========================================
 
 5. Estimate at full size
