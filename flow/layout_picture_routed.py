@@ -14,13 +14,17 @@ lef_names = [
     "fakeregfile_64x64.lef",
 ]
 
+# The reader options are copies, so the changed set is assigned back.
+# Signal routing goes on datatype 0 and the grid's special wires on
+# datatype 1, so that the grid can be left out of the picture.
 options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = [platform + "/lef/" + name for name in lef_names]
-options.lefdef_config.read_lef_with_def = False
-# Signal routing on datatype 0, the grid's special wires on datatype 1, so
-# that the grid can be left out of the picture.
-options.lefdef_config.routing_datatype = 0
-options.lefdef_config.special_routing_datatype = 1
+lefdef = options.lefdef_config
+lefdef.lef_files = [platform + "/lef/" + name for name in lef_names]
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 1
+lefdef.routing_datatype = 0
+lefdef.special_routing_datatype = 1
+options.lefdef_config = lefdef
 
 view = pya.LayoutView()
 view.load_layout(globals()["def"], options, True)
