@@ -109,7 +109,25 @@ take about the flow's path, 1,536 s, plus what the side steps cost the flow in C
 estimate from the rehearsal's step times: the change was not run at full size, and a CI run on it
 is the first measurement.
 
-6. What is left
+6. CI's own runs
+================
+
+CI ran ``.ci/run`` at each landing on a clean checkout on this machine, with no flow run beside it.
+The last landing before the change of section 2 and the first after it give:
+
+=========== ======================== ============
+Commit      Ci target                Time, s
+=========== ======================== ============
+``29ad8dd`` in series                2,572
+``d8047c0`` three jobs               2,254
+=========== ======================== ============
+
+The three jobs took 318 s (12%) off CI's own run, less than the rehearsals at three CPUs showed,
+and the run is still 1,054 s over the aim of 20 minutes. The flow's path alone was estimated at
+1,536 s, and the run took 718 s more than that. The side jobs' share of the machine is the likely
+cause, but CI keeps no log of a passing run, so the split by step was not measured there.
+
+7. What is left
 ===============
 
 The flow's path is still over 20 minutes. Its long steps are synthesis (Yosys 470 s, one thread)
