@@ -270,3 +270,29 @@ report_net scan_in\\[14\\]: STA-0232``. The script escaped the brackets of every
 no backslash, and a port's net is found only by its plain name. The script now tries the plain
 name first and the escaped one after it (the commit that carries this section). The stage is to
 run again; no repaired database stands.
+
+11. ECO stage, second attempt
+=============================
+
+``make eco NUM_CORES=8`` at commit ``d8047c0`` ran the stage again from the routed database in 38
+minutes. The extraction, the write-lane step and the slew and setup steps gave the same figures
+as the first attempt. Hold repair inserted the same 42 buffers (``RSZ-0032``), and the stage then
+went on to its last setup step and wrote the repaired database.
+
+============================================ ============== ============== ============== ==============
+Figure                                       Extraction     After setup    After hold     After final
+============================================ ============== ============== ============== ==============
+Worst setup, SS                              -29.4 ps       +9.2 ps        +9.2 ps        +15.3 ps
+Total negative setup                         -0.41 ns       0              0              0
+Worst hold, SS and FF                        -3.4 ps        -3.4 ps        +9.5 ps        +9.5 ps
+Slew or capacitance violations, SS / FF      6 / 3          0 / 0          0 / 0          0 / 0
+Nets on global-route estimates               0              358            821            823
+============================================ ============== ============== ============== ==============
+
+The hold step's worst endpoint before repair was a read-lane capture register
+(``u_rdata.g_lane[1].capture_data_q[93]``, -3.4 ps with the shift mode's minimum input delay).
+The last setup step found three endpoints of the issue loop under the 15 ps margin
+(``u_issue.loop_ready_q``) and sized one gate up. The 823 nets changed by the stage carry no
+wires into the ECO's routing. The figures above are on the flow's extraction for unchanged nets
+and on incremental global routes for changed ones; they are estimates until the routed database
+is extracted again.
