@@ -36,3 +36,35 @@ proc eco_access_unwire {file} {
     }
     return $count
 }
+
+# Run 013's ECO routing stopped so in three attempts, each time at the scan
+# input or scan enable of an SDFHx1 flop in a port unit, and the pins of one
+# attempt did not stop the next once their nets had lost their wires. The
+# scan inputs and enables of every scan flop are therefore routed again with
+# the ECO's nets.
+proc eco_access_unwire_scan {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        foreach pin {SI SE} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "eco access: [$inst getName] has no $pin"
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    puts "eco access: wires of $count scan input and enable nets taken off ([dict size $nets] nets)"
+    return $count
+}

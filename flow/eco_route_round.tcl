@@ -35,6 +35,7 @@ set block [ord::get_db_block]
 # Nets of pins that stopped an earlier attempt lose their wires first.
 source flow/eco_access.tcl
 eco_access_unwire $::env(RESULTS_DIR)/$::env(KSCH_ECO_OUT)_access.txt
+eco_access_unwire_scan
 
 set unrouted 0
 foreach net [$block getNets] {
