@@ -296,3 +296,38 @@ The last setup step found three endpoints of the issue loop under the 15 ps marg
 wires into the ECO's routing. The figures above are on the flow's extraction for unchanged nets
 and on incremental global routes for changed ones; they are estimates until the routed database
 is extracted again.
+
+12. ECO routing
+===============
+
+``make eco-route NUM_CORES=12`` at commit ``404358c`` routed the 823 changed nets of the repaired
+database with the wires of every other net kept. Each attempt took about 7 minutes for pin access
+and 20 minutes for each of the first two iterations, which work over the whole die. Both
+attempts stopped in the third iteration:
+
+============ ================================ ============================================
+Attempt      Violations after iterations 0, 1 Stop in iteration 2
+============ ================================ ============================================
+1            3,357 and 982                    ``DRT-1231`` at ``u_port4.rsp_data[76]/SI``
+                                              and ``u_port4.flight_valid_q/SI``
+2            3,357 and 978                    ``DRT-1231`` at ``u_port0.data_spare_q[14]/SI``
+                                              and ``u_port1.write_line_q[10][5]/SE``
+============ ================================ ============================================
+
+The router reported ``[ERROR DRT-1231] Pin u_port4.rsp_data\[76\]$_SDFF_PN0_/SI does not have
+access point``. The second attempt ran with the nets of the first attempt's pins unwired
+(``flow/eco_access.tcl``), passed the region where the first had stopped, and stopped further on
+at two other pins. A third attempt with all four nets unwired was stopped by hand in its first
+iteration, since each attempt costs about an hour and a new pair of pins per attempt would not
+finish within the session.
+
+Every pin named so far, here and in run 012 (two more), is the scan input or scan enable of an
+SDFHx1 flop in a port unit. In the router's source, this error is raised when none of a pin's
+access points lies inside the routing window of the worker that holds the pin. Pin access itself was run on the
+repaired database (``pin_access`` in a separate session, 5 min 29 s): every standard-cell pin,
+the four named ones included, has one preferred access point, so the access points exist and the
+failure depends on where the third iteration's windows fall. That iteration worked over the whole
+die like the first two (its progress lines reach 90%), so a net that keeps its old wires can meet
+this at any such pin. The stage
+now takes the wires off every scan input and scan enable net of the scan flops, 15,093 nets, and
+routes them with the ECO's 823 (commit ``67b700f``).
