@@ -58,9 +58,10 @@ rtl8 from an empty build folder (runs/013_closure_pass.rst); their placement row
 setup paths over the nine functional cycles of the flow's constraints, and their global-routing
 rows are read with both corners and global-route parasitics, before and after
 ``flow/grt_repair.tcl``; run 013's detailed-routing row with the flow's extraction, one SPEF a
-corner, the write-lane pins aside; its ECO row is the repair step's figures after setup repair,
-where the stage stopped, with hold read against the shift mode's minimum input delay at the read
-lanes.
+corner, the write-lane pins aside; its first ECO row is the repair step's figures after setup repair,
+where the stage stopped, and its second the whole stage run again, both with hold read against
+the shift mode's minimum input delay at the read lanes and changed nets on incremental global
+routes.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -111,6 +112,7 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 013    8da1002  global-route repair 20.1      0          14.4   0        -     -             013_closure_pass.rst
 013    8da1002  detailed routing    -29.4     -0.41      5.2    0        0     -             013_closure_pass.rst
 013    2fbf32e  ECO repair, stopped 9.2       0          -3.4   -        -     -             013_closure_pass.rst
+013    d8047c0  ECO repair          15.3      0          9.5    -        -     -             013_closure_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.
