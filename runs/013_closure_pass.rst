@@ -331,3 +331,26 @@ die like the first two (its progress lines reach 90%), so a net that keeps its o
 this at any such pin. The stage
 now takes the wires off every scan input and scan enable net of the scan flops, 15,093 nets, and
 routes them with the ECO's 823 (commit ``67b700f``).
+
+``make eco-route NUM_CORES=12`` at commit ``67b700f`` then routed 15,916 nets without wires
+(15,093 scan nets, the ECO's 823) in 1 h 11 min, with no stop:
+
+============================================ ==================== ====================
+Figure                                       ECO repair, estimate Routed, extracted
+============================================ ==================== ====================
+Router violations after iterations 0, 1, 2   -                    21,536, 2,457, 1,644
+Router violations at the end                 -                    0 (iteration 6)
+Antenna violations                           -                    0
+Wire length                                  -                    924,240 um
+Worst setup, SS                              +15.3 ps             -8.9 ps
+Total negative setup                         0                    -18.2 ps
+Worst hold, SS and FF                        +9.5 ps              +6.6 ps
+Slew or capacitance violations, SS and FF    0                    0
+Peak memory                                  -                    41.2 GB
+============================================ ==================== ====================
+
+The routed figures are the stage's own (``eco routed: 0 slew or capacitance violations at SS and
+FF``, ``worst slack max -8.9``), on the flow's extraction, one SPEF for both corners, with the
+write-lane pins aside. Setup read 24.2 ps worse routed than on the repair's incremental global
+routes. The gap after the global-route repair was 49.5 ps (section 9), so judging the changed
+nets on their own global routes narrowed it but did not close it.
