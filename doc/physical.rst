@@ -340,7 +340,10 @@ then repairs in two sessions:
 ``make eco-route`` (``flow/eco_route_round.tcl``) routes the nets without wires, keeping the
 others' wires, fills, connects the supplies and extracts; its result becomes the route stage's
 (``5_route.odb``). The router can stop with DRT-1231 at a pin of a net that kept its wires
-(twice on run 012); the stage then lists the pin from its log and starts again with that net's
-wires taken off (``flow/eco_access.tcl``), up to three attempts. On run 012's second-round result
-the repair read +15.2 ps of setup and no slew violation before routing; that ECO was not
-routed.
+(twice on run 012 and twice on run 013, each time at the scan input or scan enable of an SDFHx1
+flop in a port unit). The stage therefore takes the wires off the scan input and scan enable nets
+of every scan flop (15,093 nets on run 013) and routes them with the ECO's nets. Should the router
+still stop, the stage lists the pin from its log and starts again with that net's wires taken off
+as well (``flow/eco_access.tcl``), up to three attempts. On run 013 the stage routed 15,916 nets
+with no violation in 1 h 11 min at twelve threads, and setup read 24.2 ps worse than the repair's
+estimate (runs/013_closure_pass.rst, section 12).
