@@ -78,9 +78,13 @@ from   = ["core_rst_n", "rx0_rst_n", "rx1_rst_n"]
 modes  = ["func"]
 reason = "asynchronous at the pins, each synchronized by a three-flop reset synchronizer in every domain it clears"
 
-# Mode shift only shifts the chains and is not searched for crossings, so
-# the resets need no entry there; the tester holds them released while the
-# chains shift.
+# Shift mode times scan_en without case analysis, so its crossings are
+# searched too, and the same reset synchronizers stand there.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx0_rst_n", "rx1_rst_n"]
+modes  = ["shift"]
+reason = "the same three-flop reset synchronizers as in func; the tester holds the resets released while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
