@@ -37,10 +37,17 @@ proc views_slack {paths} {
 }
 
 # One line per port and figure: group, port, clock, figure, value in ps.
-# Outputs are taken first, before any input has a clocked arrival.
+# Outputs are taken first, with the constraints' input delays taken off,
+# since a clock-to-output arc counts only paths that the clock launches
+# inside the block. A path from an input to an output is an arc of its own
+# (scan_en to scan_out in shift).
 proc views_port_figures {} {
     set rows {}
     set_clock_uncertainty 0 [all_clocks]
+    foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_input_delay -clock $clock -clock_fall [all_inputs]
+    }
     foreach direction {output input} {
         foreach {group clock names} $::views_samples {
             lappend rows {*}[views_group_figures $direction $group $clock $names]
