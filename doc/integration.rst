@@ -20,7 +20,10 @@ Unless another source is named, the figures below come from run 012 with its sec
 judged by ``make signoff`` at commit ``e1bed5c`` (the record of run 012, section 10.2). Pin and
 strap coordinates, in um, were read for this document from the terminal and supply wire boxes of
 run 012's final database in OpenROAD. The design is not signed off. Run 012's verdict is SIGNOFF
-OPEN, and the open items that concern integration are listed in section 10.
+OPEN, and the open items that concern integration are listed in section 10. Run 013, routed later and
+judged by ``make signoff`` at commit ``4f684b0``, meets the clock insertion, write-lane and drop
+targets that run 012 missed; its figures are in the record of run 013, sections 13 to 15, and
+this document is to take them from the release run.
 
 2. Pins
 =======

@@ -354,3 +354,126 @@ FF``, ``worst slack max -8.9``), on the flow's extraction, one SPEF for both cor
 write-lane pins aside. Setup read 24.2 ps worse routed than on the repair's incremental global
 routes. The gap after the global-route repair was 49.5 ps (section 9), so judging the changed
 nets on their own global routes narrowed it but did not close it.
+
+13. Sign-off
+============
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=10`` ran the final stage (fill, the final report and
+the GDS merge) and then sign-off. A first call at commit ``35062d9`` was stopped after its
+crossings check failed in shift mode: ``fail unlisted/shift: 15 crossings with no [[crossing]]
+entry: core_rst_n (asynchronous) to u_core_reset_sync.stage_q[1] (core_clk), ...``. Shift mode
+now times scan_en without case analysis (item 8), so its crossings are searched, and the reset
+crossings were listed for ``func`` alone. They are now listed for ``shift`` too, with the same
+synchronizers as the reason. The second call, at commit ``4f684b0``, ended so:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ksch (not signed off): 25 passed; failed: ir, electrical; open: slack; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both failures are pending rows with nothing left under them (``fail pending/*: nothing fails
+under the pending row ksch:electrical: remove the row``, and the same for ``ksch:ir``). Every
+other item of both checks passed, and the rows are removed. The one open item is setup in the
+functional mode at SS:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.008857 ns (at least 0), u_issue.loop_older_bank_q[2]$_SDFF_PN0_/QN to
+   u_issue.command_key[15]$_SDFF_PN0_/D; 3 of 30458 endpoints miss, by 0.01819 ns in all
+
+The path is the issue loop. Its launch clock arrives at 322.5 ps and its capture clock at
+267.8 ps, so 54.7 ps of the period go to skew between two leaves of the register tree, less
+12.5 ps of reconvergence credit.
+
+============================================ ========================== ==========================
+Figure                                       Run 012, second ECO round  Run 013
+============================================ ========================== ==========================
+Worst setup, SS, func                        -40.1 ps, 43 endpoints     -8.9 ps, 3 endpoints
+Total negative setup                         -0.52 ns                   -18.2 ps
+Write-lane output setup, SS                  -4.2 ps, 21 pins           passes
+Worst hold, every mode and corner            +5.0 ps                    +6.4 ps
+Static drop, VDD / VSS                       2.85% / 2.95%              1.65% / 1.70%
+Slew, capacitance                            75 pins over at FF         pass
+Power, workload activity, TT                 155.56 mW                  155.22 mW
+Standard-cell area                           15,815 um2                 15,707 um2
+Wire length                                  986,064 um                 924,241 um
+Checks passed                                25                         25, and 2 with only a
+                                                                        stale pending row
+============================================ ========================== ==========================
+
+The own scripts of ``make signoff`` followed: ``SCAN SHIFT PASS  20 chains, 860 cycles per
+clock`` on the final netlist (14,687 scan flip-flops, all on chains), ``RESET XCHECK PASS``, and
+``TARGETS FAIL: 1`` (section 14). With the two stale rows removed, sign-off's ``electrical``,
+``ir`` and ``slack`` checks were run again alone (``--only``, its own output folder), as section 16
+records.
+
+14. Clock and lane targets
+==========================
+
+``make targets`` read the final database with the flow's extraction at SS and FF. Run 012's
+figures are those of its second ECO round, from the same script.
+
+============================================ ============== ============== ==============
+Figure, SS (ps)                              Specification  Run 012        Run 013
+============================================ ============== ============== ==============
+core_clk insertion, 14,345 sinks             350            366.9          345.0
+core_clk skew                                80             77.5           68.0
+Read lane 0 spread / insertion               25 / 150       42.5 / 133.3   25.7 / 103.6
+Read lane 1 spread / insertion               25 / 150       25.9 / 131.6   9.0 / 94.9
+Write lane 0 margin, SS / FF                 0              -0.1 / +9.9    +12.0 / +19.4
+Write lane 1 margin, SS / FF                 0              -4.2 / +11.4   +10.5 / +16.0
+Read-lane input hold, least, SS / FF         0              +64.7 / +71.6  +79.8 / +80.0
+Register-file write hold, least, SS / FF     0              +71.0 / +11.5  +74.3 / +10.1
+============================================ ============== ============== ==============
+
+At FF the core_clk tree reads 224.3 ps of insertion and 42.8 ps of skew, and read lane 0's
+spread 24.1 ps. Every target is met but read lane 0's spread at SS, which misses by 0.7 ps
+(``rx_clk0_spread_slow <=25.0 25.7 FAIL``). The clock stage had estimated 14.7 ps for it on
+placement parasitics, so the ECO stage's buffers and the routed wires of that tree added about
+11 ps. SLVT cells are 12.12% of the routed design. ``make lane-report LANE_RUN=013`` wrote the
+per-lane table, runs/lane_report.rst, and failed on the same figure, as it must.
+
+15. Hand-off views
+==================
+
+``make views`` built the 14 views of the final database at commit ``e518481`` (sessions 491 s,
+every step status 0): GDS, LEF abstract, Liberty models of func at SS, FF and TT and of shift at
+SS and FF, netlists with and without supply pins, SPEF for SS, FF and TT (one rule set) and the
+constraints of both modes. The read-back gave ``LEF PASS`` (3,106 pin shapes, none missing or
+extra), ``NETLIST PASS`` three times, ``LIBERTY PASS`` for func at FF and TT and shift at FF,
+and ``LIBERTY FAIL: 1`` for func and shift at SS: ``p0_req_ready`` reads 421.6 ps in the models'
+clock-to-output arc against 412.5 ps in the database, +9.1 ps against the check's limit of 2%
+(8.3 ps). The model is the later of the two, and the cause was not found in this session; the
+row ``ksch_views`` holds it. ``make views-cases`` passed: the read-back failed on a model with
+one arc 40 ps late and on one with a negative arc.
+
+A first build of the views, at commit ``4f684b0``, had also failed on ``scan_out[0]`` in shift:
+396.3 ps in the model against 628.1 ps in the database. The database figure counted scan_en's
+path through the scan-out gate from its input delay, which the model holds as a separate
+combinational arc (``related_pin : "scan_en"``), so the check compared two different paths. The
+database's output figures are now taken with the constraints' input delays off, and scan_out
+passes at both corners.
+
+16. Stale rows and what is left
+===============================
+
+``signoff run signoff/ksch.toml -D variant=base --only electrical,ir,slack --out
+build/signoff/rows``, with ``ksch:electrical`` and ``ksch:ir`` removed from signoff/pending, gave
+``PASS electrical 13 of 13 items passed`` and ``OPEN slack 35 of 36 items passed`` with the same
+path. Its ir check had not ended when this record was written; the full run had passed every ir
+item at 1.65% and 1.70% (section 13).
+
+Open after this run, each in signoff/pending:
+
+- Setup -8.9 ps on three issue-loop endpoints. The path spends 54.7 ps on skew between two
+  leaves of the register tree. The next step is one more ECO round on the routed database as a
+  stage of its own, with a margin that allows for the 24.2 ps by which the repair's estimate
+  missed (section 12), or useful skew on the capture leaf where hold allows.
+- Read lane 0's spread, 25.7 ps at SS against 25 ps, where the clock stage estimated 14.7 ps.
+- The views' read-back on ``p0_req_ready`` at SS (+9.1 ps).
+- The global-route repair's gate of 12 ps came from run 012's unrepaired worst path. Run 013's
+  routed gap was 49.5 ps, so a run that repairs at global routing needs a gate and margin of about
+  50 ps; they were not changed here, since that would restart this run from the clock stage.
+- The comment in ``flow/eco_access.tcl`` counts three stopped attempts on run 013; two stopped
+  with DRT-1231 and the third was stopped by hand. It is a stage input, so it is to be corrected
+  with the next change to that stage.

@@ -61,7 +61,8 @@ rows are read with both corners and global-route parasitics, before and after
 corner, the write-lane pins aside; its first ECO row is the repair step's figures after setup repair,
 where the stage stopped, and its second the whole stage run again, both with hold read against
 the shift mode's minimum input delay at the read lanes and changed nets on incremental global
-routes.
+routes. Its ECO-routing row is read with the flow's extraction, and its sign-off row
+is ``make signoff`` on that result, where hold is the least of every mode and corner.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -113,6 +114,8 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 013    8da1002  detailed routing    -29.4     -0.41      5.2    0        0     -             013_closure_pass.rst
 013    2fbf32e  ECO repair, stopped 9.2       0          -3.4   -        -     -             013_closure_pass.rst
 013    d8047c0  ECO repair          15.3      0          9.5    -        -     -             013_closure_pass.rst
+013    67b700f  ECO routing         -8.9      -0.02      6.6    -        0     -             013_closure_pass.rst
+013    4f684b0  GDS, sign-off       -8.9      -0.02      6.4    -        0     15,707        013_closure_pass.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.

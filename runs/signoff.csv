@@ -10,17 +10,17 @@ ksch,bench_return_latency_lines,2103
 ksch,bench_write_cycles_per_line,2
 ksch,bench_write_cycles_per_line_whole_run,2.186
 ksch,bench_write_refresh_overhead_percent,9.67
-ksch,cell_area_um2,15815.4
+ksch,cell_area_um2,15706.6
 ksch,core_area_um2,34777.5
 ksch,die_area_um2,35599.3
 ksch,excepted_endpoints,1928
-ksch,exceptions,14
-ksch,hold_slack_ns,0.005015
+ksch,exceptions,13
+ksch,hold_slack_ns,0.006418
 ksch,max_delays_ns,1.3
 ksch,multicycles,-1
 ksch,period_ns,1.111
-ksch,power_mw,155.558
-ksch,setup_slack_ns,-0.040073
-ksch,synth_cells,109799
-ksch,timed_endpoints,63474
-ksch,wire_length_um,986064
+ksch,power_mw,155.22
+ksch,setup_slack_ns,-0.008857
+ksch,synth_cells,108537
+ksch,timed_endpoints,78654
+ksch,wire_length_um,924241

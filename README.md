@@ -10,12 +10,12 @@ with 14 register-file macros.
 
 ![Routed layout](doc/ksch_routed.png)
 
-The picture shows the signal routing of run 012 with the second ECO round (runs/012_full_pass.rst,
-section 10) on M2 (light blue) to M7 (teal) with cell and macro outlines, drawn by `make picture-routed`
-from that run's final DEF: the port band to the west, the scheduler band, the macro band with the two lane
-halves of the register files, and the PHY band to the east. The placed picture,
-doc/ksch_placed.png, is run 013's placement of rtl8 with the cells colored by unit. The design is
-**not signed off**.
+The picture shows the signal routing of run 013 after its ECO stage (runs/013_closure_pass.rst,
+section 12) on M2 (light blue) to M7 (teal) with cell and macro outlines, drawn by `make
+picture-routed` from that run's final DEF: the port band to the west, the scheduler band, the macro
+band with the two lane halves of the register files, and the PHY band to the east. The placed
+picture, doc/ksch_placed.png, is the same run's placement with the cells colored by unit. The
+design is **not signed off**.
 
 **RTL freeze.** The RTL was frozen at rtl7 (commit `66d51b2`). rtl8 (commit `e329a35`) adds
 registered copies of three registers whose loads run 012's sign-off timing named, each checked
@@ -25,14 +25,13 @@ within the 35,624 um2 of the locked limits.
 
 ## Targets and results
 
-Every figure names the run that produced it; runs are recorded in runs/. Run 012 is rtl7 from an
-empty build folder, routed with two ECO rounds; `make signoff` on a clean checkout of `e1bed5c`
-gives its routed and extracted figures (runs/012_full_pass.rst, section 10). Run 013 is rtl8 from
-an empty build folder with the closure changes of runs/013_closure_pass.rst (commits `08181bc` to
-placement and `8da1002` from the clock stage on); it is routed, and its figures below are
-estimates from placement and global routing and the flow's own extraction of the routed database,
-before its ECO stage. Bench, mutant and coverage
-figures come from the RTL and bench of this commit.
+Every figure names the run that produced it; runs are recorded in runs/. Run 013 is rtl8 from an
+empty build folder with the closure changes of runs/013_closure_pass.rst, built stage by stage in
+one build folder: placement at `08181bc`, the clock stage to detailed routing at `8da1002`, the
+ECO's repair at `d8047c0` and its routing at `67b700f`, each stage's inputs unchanged since (the
+flow's content keys match at this commit). `make signoff SIGNOFF_ARGS=--record` at `4f684b0` gives
+the routed and extracted figures. Bench, mutant and coverage figures come from the RTL and bench
+of this commit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -43,27 +42,22 @@ figures come from the RTL and bench of this commit.
 | Read rate near the longest read latency (48 cycles) | 2.0 at most | 2.001 at 44 and 45 cycles, two cycles lost after a refresh round at 32 entries, open; 2.000 with 34 entries | bench `test=workload,read_latency=44` (runs/014_read_rate_latency.rst) |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, sign-off `coverage` on rtl8 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 18, 21, 92, 94) change only reset values that no output reads (runs/012_mutant_survivors.rst, runs/013_closure_pass.rst) | CI rehearsal of `d4f231f` (rtl8), sign-off `mutants` |
-| Cells | about 110,000 (locked 220,000) | 108,327 at synthesis (units' sum) | run 013 (rtl8) |
-| Utilization at floorplan | 52% | 51.73% (die 159.62 x 223.02 um) | run 013, `scripts/targets.sh` |
-| Setup at 900 MHz, SS, placed | this stage: -55 ps | +2.3 ps, scan_en's setup paths timed over one shift period | run 013 |
-| Static IR drop, placement estimate | 2.5% per rail | 1.95% on VDD, 2.03% on VSS at activity 0.1 (run 012: 3.43%, 3.42%) | run 013 |
-| Static IR drop, sign-off | 2.5% per rail | 2.85% on VDD, 2.95% on VSS, open; 1.69% and 1.77% with run 013's register-file grid rebuilt on run 012's database | run 012, sign-off `ir`; runs/015_register_file_grid.rst |
-| Setup after the tree and repair, SS, estimate | slack 0 | +1.2 ps, hold +9.1 ps, placement parasitics | run 013 |
-| core_clk skew and insertion, estimate | 80 ps, 350 ps | 62.7 ps, 349.6 ps at SS; 35.2 ps, 224.8 ps at FF; placement parasitics | run 013, clock stage |
-| Read lanes: clock spread, insertion, estimate | 25 ps, 150 ps | lane 0: 14.7 ps, 106.9 ps; lane 1: 9.3 ps, 108.7 ps at SS | run 013, clock stage |
-| Write lanes: window margin at the pins | 0 or more | estimate +13.7 and +11.6 ps at SS, +18.3 and +17.0 ps at FF; routed on the flow's extraction at SS, worst setup 10.4 ps and output hold 12.1 ps | run 013, clock stage and ECO stage |
-| Setup at global routing, SS, estimate | slack 0 | -74.6 ps before the stage's repair, +20.1 ps after it (hold +14.4 ps), no overflow | run 013 |
-| Detailed routing, M2 to M7 | no violation | 0 violations, 0 antenna violations, 923,919 um of wire, 2 h 16 min at ten threads, 40.6 GB | run 013 |
-| Setup, routed, flow's extraction, SS | slack 0 | -29.4 ps, -0.41 ns (issue loop into u_issue.command_op), hold +5.2 ps, 6 and 3 slew violations at SS and FF, write-lane pins aside; before the ECO stage, open | run 013 |
-| Setup, routed, extracted, SS | slack 0 | -40.1 ps, 43 endpoints (u_queue.walk_index_q into u_rdata.slot_next_free_q); write-lane output setup -4.2 ps, open | run 012 with the second ECO round, sign-off `slack` |
-| Hold, routed, extracted | slack 0 | pass in both modes at SS, TT and FF (least +5.0 ps) | run 012 with the second ECO round, sign-off `slack` |
-| core_clk insertion, lanes, extracted | as above | insertion 366.9 ps at SS, lane spreads 42.5 and 25.9 ps, write-lane margins -0.1 and -4.2 ps at SS, open | run 012 with the second ECO round, `make targets` |
-| Slew, extracted | 0.32 ns | 75 pins over at FF on one net in u_port1, open | run 012 with the second ECO round, sign-off `electrical` |
-| SLVT share | 28% at most | 12.07% (run 012 routed: 11.33%) | run 013, clock stage |
-| Power, workload activity, TT | - | 155.56 mW (register files 110.01 mW, clock 20.37 mW) | run 012 with the second ECO round, sign-off `power` |
-| DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 012, sign-off `drc`, `lvs` |
-| Scan shift through the 20 chains | pass | pass on the final netlist | run 012 with the second ECO round, scripts/scan_shift.sh |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; ir, slack and electrical open under their pending rows | run 012 with the second ECO round, `make signoff` at `e1bed5c` |
+| Cells | about 110,000 (locked 220,000) | 108,327 at synthesis (units' sum); 124,024 standard cells in the final database | run 013, `make targets` |
+| Utilization at floorplan | 52% | 51.73% (die 159.62 x 223.02 um) | run 013, `make targets` |
+| Setup at 900 MHz, SS, routed and extracted | slack 0 | -8.9 ps on 3 of 30,458 endpoints (-18.2 ps in all), the issue loop with 54.7 ps of clock skew, open; write-lane outputs pass | run 013, sign-off `slack` |
+| Hold, routed and extracted | slack 0 | pass in both modes at SS, TT and FF (least +6.4 ps) | run 013, sign-off `slack` |
+| core_clk skew and insertion | 80 ps, 350 ps | 68.0 ps, 345.0 ps at SS; 42.8 ps, 224.3 ps at FF | run 013, `make targets` |
+| Read lanes: capture-clock spread, insertion | 25 ps, 150 ps | lane 0: 25.7 ps (open), 103.6 ps; lane 1: 9.0 ps, 94.9 ps at SS; 24.1 and 8.8 ps spread at FF | run 013, `make targets`, runs/lane_report.rst |
+| Write lanes: ±60 ps to tx_clk at the pins | margin 0 or more after uncertainty | +12.0 and +10.5 ps at SS, +19.4 and +16.0 ps at FF | run 013, `make targets`, runs/lane_report.rst |
+| Static IR drop | 2.5% per rail | 1.65% on VDD, 1.70% on VSS | run 013, sign-off `ir` |
+| Slew and capacitance | 0.32 ns | pass at every corner | run 013, sign-off `electrical` |
+| Signals on M1 to M7 | M7 at most | pass, 0 router and antenna violations, 924,241 um of wire | run 013, sign-off `routing` |
+| SLVT share | 28% at most | 12.12% | run 013, `make targets` |
+| Power, workload activity, TT | - | 155.22 mW | run 013, sign-off `power` |
+| DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 013, sign-off `drc`, `lvs` |
+| Scan shift through the 20 chains | pass | pass on the final netlist, 14,687 flops | run 013, `make scan-shift` |
+| Hand-off views read back | pass | LEF, netlists and four of six Liberty models pass; `p0_req_ready` reads 9.1 ps late in the SS models, open | run 013, `make views` at `e518481` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL at `4f684b0`: 25 checks pass, setup open, and ir and electrical failed only on their stale pending rows, now removed (both pass every item) | run 013, `make signoff` |
 
 ## What is closed and what is open
 
@@ -71,25 +65,21 @@ Closed: the interface specification (doc/interface.rst), the micro-architecture 
 (doc/spec.rst), the review record (doc/design_review.rst), two Murphi models of the ordering and
 issue rules (doc/protocol_models.rst), the reference model and the bench with twelve runs that all
 pass on the RTL, coverage and the mutant score at their bars, the flow from synthesis to GDS with
-its floorplan, grid, scan, constraint and early sign-off checks, the integration notes
-(doc/integration.rst), and the hand-off views and per-lane report as make targets (`make views`,
-`make lane-report`), run so far on run 012's final database only. Four databases were routed with
-no router violation and DRC and LVS passing (runs 006, 008, 009g, 012).
+its floorplan, grid, scan, constraint and early sign-off checks, repair after global routing and
+an ECO stage on the routed database, the integration notes (doc/integration.rst), and the hand-off
+views and per-lane report as make targets (`make views`, `make lane-report`). On run 013 every
+clock and lane target but one, the drop, slew, DRC, LVS, hold and scan shift are met.
 
 Open, each listed in signoff/pending with its figure:
 
-- Run 013 is routed with no violation but not yet signed off. Its estimates meet every clock,
-  lane and drop target. Its routed setup reads -29.4 ps on the flow's extraction, 49.5 ps under
-  the global-route repair's estimate, before the ECO stage. The sign-off figures still come from
-  run 012 (setup -40.1 ps, write-lane output setup -4.2 ps, slew on one u_port1 net, drop 2.95%,
-  core_clk insertion 366.9 ps, read-lane spreads 42.5 and 25.9 ps, write-lane margins -0.1 and
-  -4.2 ps).
-- The ECO stage on run 013's routed database: its first attempt read +9.2 ps of setup after its
-  setup step and stopped on a net-name lookup in its figures, which is mended; it is to run again
-  (runs/013_closure_pass.rst, section 10). Then the final stage, `make signoff`, the views from
-  that run and release 1.0.
+- Setup -8.9 ps on three issue-loop endpoints of run 013 (runs/013_closure_pass.rst, section 13).
+  One more ECO round on the routed database is the next step.
+- Read lane 0's capture-clock spread, 25.7 ps against 25 ps at SS.
+- The views' read-back on `p0_req_ready` at SS, 9.1 ps late in the model.
 - The read rate at the longest read latencies (2.001 at 44 and 45 cycles), a shortfall of 32
   entries that 34 would mend at about 2,800 cells (runs/014_read_rate_latency.rst).
+- Release 1.0 waits for the setup round above. doc/integration.rst still gives run 012's figures
+  where it names no other run.
 - Mutant survivors: five (9, 18, 21, 92, 94 on rtl8) change only register values that no output
   depends on (runs/012_mutant_survivors.rst, runs/013_closure_pass.rst).
 
