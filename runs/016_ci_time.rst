@@ -113,17 +113,25 @@ is the first measurement.
 ================
 
 CI ran ``.ci/run`` at each landing on a clean checkout on this machine, with no flow run beside it.
-The last landing before the change of section 2 and the first after it give:
+The last landing before the change of section 2, the first after it and the two landings after
+that give:
 
 =========== ======================== ============
 Commit      Ci target                Time, s
 =========== ======================== ============
 ``29ad8dd`` in series                2,572
 ``d8047c0`` three jobs               2,254
+``f5a9cac`` three jobs               2,613
+``4ed8a48`` three jobs               1,892
 =========== ======================== ============
 
-The three jobs took 318 s (12%) off CI's own run, less than the rehearsals at three CPUs showed,
-and the run is still 1,054 s over the aim of 20 minutes. The flow's path alone was estimated at
+Between ``d8047c0`` and ``4ed8a48`` no step of the ci target changed: the Makefile's changes
+there touch only the ECO stages, and the sign-off configuration gained one crossing entry. Yet the
+same target took 2,613 s at one of those landings and 1,892 s at the next, so one CI run does not
+measure a change of a few minutes, and the figures above differ by more than the change of
+section 2 explains. Read against each other, the first two rows show the three jobs taking 318 s
+(12%) off CI's own run, less than the rehearsals at three CPUs showed, and the run still 1,054 s
+over the aim of 20 minutes; the last row is 692 s over it. The flow's path alone was estimated at
 1,536 s, and the run took 718 s more than that. The side jobs' share of the machine is the likely
 cause, but CI keeps no log of a passing run, so the split by step was not measured there.
 
