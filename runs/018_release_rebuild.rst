@@ -9,18 +9,22 @@ Run 018: rebuild of release 1.0 from an empty folder
 1. Run
 ======
 
-Run 018 is ``make signoff NUM_CORES=8`` in a clean clone of the repository at tag ``v1.0``
-(commit ``2b09bfb``), with an empty build folder of its own. It started at 16:06 UTC on
-2026-12-26, finished global routing with its repair at 17:35 UTC and was stopped in detailed
-routing when this work landed. It resumes with the same command in the same clone and build folder, where
-the stage keys let the finished stages stand, and this record is to be completed then. Run 013,
-the release's design, was built stage by stage at several commits with 8 to 12 threads; run 018
-is the release recipe run at one commit with 8 threads throughout.
+Run 018 is ``make signoff`` in a clean clone of the repository at tag ``v1.0`` (commit
+``2b09bfb``), with an empty build folder of its own. It started at 16:06 UTC on 2026-12-26 as
+``make signoff NUM_CORES=8``, finished global routing with its repair at 17:35 UTC, and was
+stopped in detailed routing when the work of that session landed. The next session resumed it
+with the same command in the same clone and build folder, where the stage keys let the finished
+stages stand, stopped that call after six minutes of pin access, and resumed it at 18:50 UTC as
+``make signoff NUM_CORES=12``: detailed routing and every later stage ran at 12 threads, the
+count that run 013's detailed routing used, to finish the run within that session. The thread
+count is no stage key, so nothing before detailed routing ran again. Run 013, the release's
+design, was built stage by stage at several commits with 8 to 12 threads; run 018 is the release
+recipe run at one commit, with 8 threads up to global routing and 12 from detailed routing on.
 
-2. Figures so far
-=================
+2. Figures by stage
+===================
 
-The table compares run 018 with run 013 at the stages it has reached. The figures are read as the
+The table compares run 018 with run 013 at each stage. The figures are read as the
 runs table reads run 013's.
 
 ============================================ ==================== ====================
@@ -33,6 +37,8 @@ Setup / hold after the clock stage's repair  +1.2 / +9.1 ps       +0.8 / +8.3 ps
 Setup / TNS after global routing             -74.6 ps / -1.03 ns  -41.6 ps / -0.76 ns
 Global-route overflow                        0                    0
 Setup / hold after the global-route repair   +20.1 / +14.4 ps     +20.0 / +14.7 ps
+Setup / TNS, routed, flow's extraction       -29.4 ps / -0.41 ns  -17.5 ps / -94.6 ps
+Setup / hold after the ECO's repair          +15.3 / +9.5 ps      +15.3 / +10.0 ps
 ============================================ ==================== ====================
 
 The global-route repair passed its gate (``grt repair: worst setup 20.0 ps, gate 12.0 ps``), so
@@ -48,3 +54,41 @@ The numbering decides the order in which later stages meet the instances, so run
 its own and not a copy of run 013's. Its sign-off is therefore a test of the recipe, not of one
 database. So far its setup after each repair stays within 0.5 ps of run 013's, and its hold
 within 0.8 ps.
+
+4. Detailed routing
+===================
+
+Detailed routing at 12 threads took 1 h 41 min (run 013: 2 h 16 min) and peaked at 40.8 GB. Pin
+access took 5 min. The passes left 38,983, 5,777, 4,462, 126, 2 and 0 violations (run 013:
+38,328, 5,763, 4,773, 128, 2, 1, 1, 0), and the router ended with 0 violations and 0 antenna
+violations (``ANT-0002 Found 0 net violations``), 941,440 um of wire (run 013: 923,919 um) and
+1,325,973 vias.
+
+5. ECO stage
+============
+
+``make eco`` (part of the same ``make signoff``) took 28 minutes. The write-lane step found
+nothing to trim: ``eco repair lanes: worst write-lane setup 8.5 ps, output hold 18.4 ps, SS``
+(run 013: 10.4 and 12.1 ps). The repair step read, on the flow's extraction for unchanged nets
+and on incremental global routes for changed ones:
+
+============================================ ============== ============== ============== ==============
+Figure                                       Extraction     After slew     After hold     After final
+                                                            and setup
+============================================ ============== ============== ============== ==============
+Worst setup, SS                              -17.5 ps       +7.8 ps        +7.8 ps        +15.3 ps
+Total negative setup                         -94.6 ps       0              0              0
+Worst hold, SS and FF                        -1.1 ps        -1.1 ps        +10.0 ps       +10.0 ps
+Slew or capacitance violations, SS / FF      0 / 27         0 / 0          0 / 0          0 / 0
+Nets on global-route estimates               0              181            887            889
+============================================ ============== ============== ============== ==============
+
+Hold is read with the shift mode's minimum input delay at the read-lane inputs, as in run 013
+(+3.2 ps without it). The routed database read 17.5 ps of setup under zero against run 013's
+29.4 ps, and its 27 slew misses lay at FF on the loads of one net of 160 loads, which the slew
+step split into 16 groups; a changed net of 81 loads got 8 more buffers. The setup step split
+five nets of 42 to 65 loads under the margin (21 buffers), sized 27 cells up and swapped the pins
+of 12. Hold repair found 364 endpoints under its margin, the worst a read-lane capture register
+(``u_rdata.g_lane[0].capture_data_q[145]``, -1.1 ps), and inserted 353 buffers (run 013: 224 endpoints, 42 buffers); why this layout needed so many
+more buffers was not looked into. The last setup step sized one cell up. 889 nets lost their
+wires for the ECO's routing (run 013: 823).

@@ -65,8 +65,10 @@ routes. Its ECO-routing row is read with the flow's extraction, and its sign-off
 is ``make signoff`` on that result, where hold is the least of every mode and corner. Its
 ECO-flavour row is ``flow/eco_vt.tcl`` on the routed database with the flow's extraction, one SPEF
 a corner, and the sign-off row after it is ``make signoff`` on that stage's result, the first
-SIGNOFF PASS. Run 018 rebuilds the tag ``v1.0`` from an empty build folder at eight
-threads (runs/018_release_rebuild.rst); its rows are read as run 013's.
+SIGNOFF PASS. Run 018 rebuilds the tag ``v1.0`` from an empty build folder, at 8 threads
+to global routing and 12 from detailed routing on (runs/018_release_rebuild.rst); its rows are
+read as run 013's, its detailed-routing row with the ECO stage's own extraction of the router's
+database.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -126,6 +128,8 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 018    2b09bfb  clock-stage repair  0.8       -          8.3    -        -     -             018_release_rebuild.rst
 018    2b09bfb  global routing      -41.6     -0.76      1.9    0        -     -             018_release_rebuild.rst
 018    2b09bfb  global-route repair 20.0      0          14.7   0        -     -             018_release_rebuild.rst
+018    2b09bfb  detailed routing    -17.5     -0.09      3.2    0        0     -             018_release_rebuild.rst
+018    2b09bfb  ECO repair          15.3      0          10.0   -        -     -             018_release_rebuild.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.
