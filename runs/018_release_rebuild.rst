@@ -39,6 +39,9 @@ Global-route overflow                        0                    0
 Setup / hold after the global-route repair   +20.1 / +14.4 ps     +20.0 / +14.7 ps
 Setup / TNS, routed, flow's extraction       -29.4 ps / -0.41 ns  -17.5 ps / -94.6 ps
 Setup / hold after the ECO's repair          +15.3 / +9.5 ps      +15.3 / +10.0 ps
+Setup / hold after ECO routing               -8.9 / +6.6 ps       -17.7 / +7.3 ps
+Setup / hold after the ECO flavour stage     +10.3 / +8.3 ps      +10.6 / +8.7 ps
+rx_clk0 spread after the ECO flavour stage   21.3 ps              21.5 ps
 ============================================ ==================== ====================
 
 The global-route repair passed its gate (``grt repair: worst setup 20.0 ps, gate 12.0 ps``), so
@@ -92,3 +95,45 @@ of 12. Hold repair found 364 endpoints under its margin, the worst a read-lane c
 (``u_rdata.g_lane[0].capture_data_q[145]``, -1.1 ps), and inserted 353 buffers (run 013: 224 endpoints, 42 buffers); why this layout needed so many
 more buffers was not looked into. The last setup step sized one cell up. 889 nets lost their
 wires for the ECO's routing (run 013: 823).
+
+6. ECO routing
+==============
+
+``make eco-route`` took the wires off the ECO's 889 changed nets and the 15,111 scan-input and
+scan-enable nets (16,000 nets) and routed them with every other wire kept. The first attempt
+left 20,811 and 2,053 violations after iterations 0 and 1 and stopped 54 minutes in, in
+iteration 2, with ``[ERROR DRT-1231] Pin u_port1.beat_data\[90\]$_SDFF_PN0_/D does not have
+access point``. This time the pin was a flop's data input, not a scan pin, on a net that had kept
+its wires. The stage's own retry wrote the pin to its access list and started again, with that
+net's wires taken off as well (``eco access: wires of u_port1.cell_1931 taken off``, 16,001 nets
+without wires). The second attempt ran through: 20,808, 2,053 and 1,434 violations after
+iterations 0 to 2, then 52, 8 and 2, and 0 in iteration 17, in 1 h 10 min at a peak of 41.6 GB,
+with 0 antenna violations and 941,803 um of wire. The stage took 2 h 15 min in all.
+
+============================================ ==================== ==================== ====================
+Figure                                       ECO repair, estimate Routed, run 018      Routed, run 013
+============================================ ==================== ==================== ====================
+Worst setup, SS                              +15.3 ps             -17.7 ps             -8.9 ps
+Total negative setup                         0                    -37.0 ps             -18.2 ps
+Worst hold, SS and FF                        +10.0 ps             +7.3 ps              +6.6 ps
+Slew or capacitance violations, SS and FF    0                    0                    0
+============================================ ==================== ==================== ====================
+
+The routed figures are the stage's own (``eco routed: 0 slew or capacitance violations at SS and
+FF``, ``worst slack max -17.7``), on the flow's extraction, one SPEF for both corners, with the
+write-lane pins aside. Setup read 33.0 ps worse routed than on the repair's incremental global
+routes (run 013: 24.2 ps).
+
+7. ECO flavour stage
+====================
+
+``make eco-vt`` took about 7 minutes on the routed database and its own extraction. It read
+``eco vt routed: setup -17.7 ps, hold 8.7 ps`` (hold here with the read lanes' minimum input
+delay), found 17 endpoints under its 10 ps margin and changed 9 cells on their paths to SL, the
+first three on the path into ``u_issue.command_position[3]`` (shortfall summed over the endpoints
+from 140.4 to 45.9, 32.6 and 25.6 ps). It then read ``eco vt setup: setup 10.6 ps, hold 8.7 ps,
+0 slew or capacitance violations``. For the read lanes it read an rx_clk0 spread of 23.4 ps, over
+its aim of 22 ps, and changed the buffer of one register file's write clock
+(``clock_u_rdata.u_rdb_lane0_2.u_macro_wclk``) from SL to L, which took the spread to 21.5 ps;
+rx_clk1 read 14.2 ps and was left alone. Run 013's stage changed 15 cells on setup paths and two
+register leaves of rx_clk0, for +10.3 ps and a spread of 21.3 ps.

@@ -130,6 +130,8 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 018    2b09bfb  global-route repair 20.0      0          14.7   0        -     -             018_release_rebuild.rst
 018    2b09bfb  detailed routing    -17.5     -0.09      3.2    0        0     -             018_release_rebuild.rst
 018    2b09bfb  ECO repair          15.3      0          10.0   -        -     -             018_release_rebuild.rst
+018    2b09bfb  ECO routing         -17.7     -0.04      7.3    -        0     -             018_release_rebuild.rst
+018    2b09bfb  ECO flavour         10.6      0          8.7    -        -     -             018_release_rebuild.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.
