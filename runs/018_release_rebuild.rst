@@ -137,3 +137,71 @@ its aim of 22 ps, and changed the buffer of one register file's write clock
 (``clock_u_rdata.u_rdb_lane0_2.u_macro_wclk``) from SL to L, which took the spread to 21.5 ps;
 rx_clk1 read 14.2 ps and was left alone. Run 013's stage changed 15 cells on setup paths and two
 register leaves of rx_clk0, for +10.3 ps and a spread of 21.3 ps.
+
+8. Final stage
+==============
+
+``make final`` (fill, the final report with one SPEF a corner, the GDS merge) took 10 minutes and
+wrote the final database, its SPEF and GDS at 23:32 UTC. ``make signoff`` then started
+``signoff run`` on them. Beside that call, and to fit the session, the own scripts that the
+target runs after sign-off (``make scan-shift SCAN_ODB=...6_final.odb``, ``make reset-xcheck``,
+``make targets``), then ``make lane-report LANE_RUN=018`` and ``make views``, were started by hand
+in the same clone on the same final database: the same commands as the target's, side by side
+with sign-off instead of after it. The layout pictures (doc/ksch_placed.png, doc/ksch_routed.png)
+were drawn from the same run's placement and final DEF by ``make picture`` and ``make
+picture-routed``.
+
+9. Own scripts
+==============
+
+``make scan-shift`` on the final netlist: ``SCAN SHIFT PASS  20 chains, 860 cycles per clock``,
+with all 14,687 scan flip-flops on chains. ``make reset-xcheck``: ``RESET XCHECK PASS``.
+
+``make targets`` ended ``TARGETS FAIL: 1``. The one miss is the insertion of core_clk at SS:
+
+.. code-block:: text
+
+   core_clk_insertion_slow        <=350.0    352.7      FAIL    core_clk insertion over 14345 sinks, SS
+   core_clk_skew_slow             <=80.0     77.2       PASS    core_clk skew over 14345 sinks, SS
+
+Its latest sinks are the same group as in run 013, the spare data registers of port 2 behind
+their clock gate (``u_port2.data_spare_q[91]`` at 352.7 ps, against ``u_port2.data_spare_q[143]``
+at 345.0 ps in run 013). The mean late arrival rose from 311.4 to 315.7 ps and the earliest early
+arrival stayed at 240.6 ps (240.7), so the whole tree came out a little slower on this placement,
+and the 5 ps that run 013 left under the specification's 350 ps did not cover the difference
+between two placements of the same netlist. Every other target passes:
+
+============================================ ============== ============== ==============
+Figure (ps)                                  Specification  Run 013        Run 018
+============================================ ============== ============== ==============
+core_clk insertion, SS / FF                  350            345.0 / 224.3  352.7 / 233.5
+core_clk skew, SS / FF                       80             68.0 / 42.8    77.2 / 49.6
+rx_clk0 spread / insertion, SS               25 / 150       21.3 / 103.6   21.5 / 109.3
+rx_clk1 spread / insertion, SS               25 / 150       9.0 / 94.9     14.2 / 113.1
+rx_clk0 / rx_clk1 spread, FF                 25             21.6 / 8.8     14.0 / 12.1
+Write-lane margin, lane 0 / lane 1, SS       0 or more      +12.0 / +10.5  +8.5 / +10.7
+Write-lane margin, lane 0 / lane 1, FF       0 or more      +19.4 / +16.0  +15.0 / +17.1
+Read-lane input hold, lane 0 / lane 1, SS    0 or more      +72.5 / +82.2  +65.7 / +62.0
+SLVT share of standard cells                 28% at most    12.13%         12.01%
+Standard cells in the final database         -              124,024        124,561
+============================================ ============== ============== ==============
+
+The miss stands in signoff/pending as ``ksch_core_clk``.
+
+10. Hand-off views
+==================
+
+``make views`` built the 14 views of the final database and read them back in 7.5 minutes:
+``LEF PASS`` (3,106 pin shapes in the LEF and in the database, none missing or extra),
+``NETLIST PASS`` three times, ``LIBERTY PASS`` for ``ksch_func_ss``, ``ksch_func_ff``,
+``ksch_func_tt``, ``ksch_shift_ss`` and ``ksch_shift_ff`` (each within 1.0 ps or 2% of the
+database's figure), and ``VIEWS CHECK PASS``. ``p0_req_ready`` reads 413.8 ps in the SS model
+against 412.5 ps in the database (+1.3 ps). The model correction zeroed 7,265 output pin
+capacitances and took the negative values out of 10 clock-to-output tables.
+
+11. Per-lane report
+===================
+
+``make lane-report LANE_RUN=018`` wrote runs/lane_report.rst from the figures of ``make
+targets`` above: ``LANES PASS``, all 16 figures within their targets. Its least margins are write
+lane 0's 8.5 ps at SS and read lane 0's spread, 21.5 ps against 25 ps at SS.
