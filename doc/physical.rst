@@ -346,7 +346,10 @@ of every scan flop (15,093 nets on run 013) and routes them with the ECO's nets.
 still stop, the stage lists the pin from its log and starts again with that net's wires taken off
 as well (``flow/eco_access.tcl``), up to three attempts. On run 013 the stage routed 15,916 nets
 with no violation in 1 h 11 min at twelve threads, and setup read 24.2 ps worse than the repair's
-estimate (runs/013_closure_pass.rst, section 12).
+estimate (runs/013_closure_pass.rst, section 12). On run 018 the first attempt stopped with
+DRT-1231 at a flop's data input, not a scan pin, and the second, with that net's wires taken off,
+routed 16,001 nets with no violation in 1 h 10 min; setup read 33.0 ps worse than the estimate
+(runs/018_release_rebuild.rst, section 6).
 
 ``make eco-vt`` (``flow/eco_vt.tcl``) is the last ECO stage. The R, L and SL flavours of a cell
 differ only in their implant layers, so a change of flavour keeps every wire, and the stage
@@ -358,4 +361,7 @@ earliest leaf buffer of a read-lane tree whose spread exceeds 22 ps then takes a
 one step at a time, under the same hold floor and without losing setup. On run 013 the stage
 changed 15 cells on setup paths and the two leaves nearest the root of rx_clk0, and took setup
 from -8.9 to +10.3 ps and rx_clk0's spread from 25.7 to 21.3 ps in 12 minutes, with hold
-unchanged at +8.3 ps (runs/013_closure_pass.rst, section 17).
+unchanged at +8.3 ps (runs/013_closure_pass.rst, section 17). On run 018 it changed 9 cells on
+setup paths and one register file's write-clock buffer of rx_clk0, and took setup from -17.7 to
++10.6 ps and rx_clk0's spread from 23.4 to 21.5 ps in 7 minutes, with hold at +8.7 ps
+(runs/018_release_rebuild.rst, section 7).
