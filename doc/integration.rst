@@ -17,14 +17,20 @@ from west to east. The outline and the bands are frozen in the flow. The port ba
 x = 46.872 um, the scheduler band at 105.948 um and the macro band at 150.552 um, and the PHY band
 runs on to the core edge at 158.544 um.
 
-Unless another source is named, the figures below come from run 013, the release run, with its
-last ECO stage, the threshold-voltage stage of ``flow/eco_vt.tcl`` (commit ``3ea7fb2``), judged
-by ``make signoff`` at commit ``da3a345`` (the record of run 013, sections 17 and 18). Pin and
-strap coordinates, in um, were read for this document from the terminal and supply wire boxes of
-run 013's final database in OpenROAD. Sign-off's verdict on that database is SIGNOFF PASS, with
-28 checks passed and 6 not applicable, and the scan shift, reset and target checks of
-``make signoff`` passed too. The one item left open is the read rate at the longest read latency
-(section 10).
+Unless another source is named, the figures below come from run 018, the release's clean run: a
+rebuild of tag ``v1.0`` (commit ``2b09bfb``) from an empty build folder, through its last ECO
+stage, the threshold-voltage stage of ``flow/eco_vt.tcl`` (the record of run 018, sections 1 and
+7). Run 018's sign-off has not finished, so every sign-off figure below (static drop, power, and
+the slacks of sign-off's timing) is run 013's and names run 013. Run 013 is the release's design,
+judged by ``make signoff`` at commit ``da3a345`` (the record of run 013, sections 17 and 18), and
+sign-off's verdict on its final database is SIGNOFF PASS, with 28 checks passed and 6 not
+applicable. Pin and strap coordinates, in um, were read for this document from the terminal and
+supply wire boxes of run 013's final database in OpenROAD. They come from fixed scripts of the
+flow, and in run 018's LEF abstract the straps and the clock and lane-chain pins sit at the same
+coordinates. In run 018 the scan shift on the final netlist and the reset check passed, and
+``make targets`` failed on one target, the ``core_clk`` insertion at SS (352.7 ps against the
+specification's 350 ps, section 3.2). The other item left open is the read rate at the longest
+read latency (section 10).
 
 2. Pins
 =======
@@ -138,23 +144,25 @@ The specification sets the block's ``core_clk`` insertion at 350 ps with 80 ps o
 the chip's tree can balance each scheduler with its neighbouring schedulers. The block's tree is
 rooted at the ``core_clk`` pin at the centre of the north edge.
 
-Run 013 measured the tree below with ``make targets``, on extracted parasitics over 14,345
-sinks, 22 of them register-file clock pins.
+Run 018 measured the tree below with ``make targets``, on extracted parasitics over 14,345
+sinks, 22 of them register-file clock pins. The last row is run 013's.
 
 =================================== =============== =========== ===========
 Figure (ps)                         Specification   SS          FF
 =================================== =============== =========== ===========
-Latest arrival (insertion)          350             345.0       224.3
-Mean late arrival                   -               311.4       204.3
-Earliest arrival                    -               240.7       159.0
-Skew                                80              68.0        42.8
+Latest arrival (insertion)          350             352.7       233.5
+Mean late arrival                   -               315.7       208.2
+Earliest arrival                    -               240.6       161.4
+Skew                                80              77.2        49.6
 Mean arrival at the port registers  -               291.6       191.9
 =================================== =============== =========== ===========
 
-The last row comes from sign-off's clocks check of the same run, over 3,709 port registers
-(227.0 ps at TT). The insertion and skew meet the specification at both corners, with 5.0 ps of
-insertion to spare at SS. The chip should balance against these figures and the block's Liberty
-views (section 8), which were built from the same database.
+The last row comes from sign-off's clocks check of run 013, over 3,709 port registers (227.0 ps
+at TT). The skew meets the specification at both corners and the insertion meets it at FF. The
+insertion at SS misses it: 352.7 ps against the specification's 350 ps, 2.7 ps over (run 013:
+345.0 ps), and ``make targets`` fails on it (``core_clk_insertion_slow``). The chip should
+balance against run 018's figures and the block's Liberty views (section 8), which were built
+from the same database.
 
 The client ports and the pins of chains 0 to 17 carry 500 ps of input and output delay against
 ``core_clk``, counted from its mean arrival at the port registers, with 0 ps for hold. An input
@@ -170,29 +178,32 @@ pins, and the lane's three read data macros take their write clock from the same
 must change ``rxL_data`` and ``rxL_valid`` between 120 and 480 ps after the rising edge of
 ``rx_clkL`` at the block's pins. The block captures them on the next rising edge.
 
-Run 013 measured the lane trees and the input checks below. The tree figures and the hold at
-the macros' write pins come from ``make targets``, and the slacks at the inputs from sign-off's
-timing of the functional mode. The insertion, the spread and the hold at the macros' write pins
-rest on the register files' typical-only models, so they are estimates (section 9).
+Run 018 measured the lane trees and the hold checks below with ``make targets``: the tree
+figures, the hold at the inputs and the hold at the macros' write pins. The setup slack at the
+inputs is run 013's, from sign-off's timing of the functional mode. The insertion, the spread and
+the hold at the macros' write pins rest on the register files' typical-only models, so they are
+estimates (section 9).
 
 ============================================ ============== ============== ==============
 Figure                                       Specification  SS             FF
 ============================================ ============== ============== ==============
-Insertion, lane 0 / lane 1 (ps)              150            103.6 / 94.9   69.3 / 59.4
-Spread, lane 0 / lane 1 (ps)                 25             21.3 / 9.0     21.6 / 8.8
-Setup slack at the inputs, least (ps)        0              +521.1         +569.2
-Hold slack at the inputs, least (ps)         0              +72.5          +80.0
-Hold slack at the macros' write pins (ps)    0              +74.3          +10.1
+Insertion, lane 0 / lane 1 (ps)              150            109.3 / 113.1  65.8 / 71.5
+Spread, lane 0 / lane 1 (ps)                 25             21.5 / 14.2    14.0 / 12.1
+Setup slack at the inputs, run 013 (ps)      0              +521.1         +569.2
+Hold slack at the inputs, least (ps)         0              +62.0          +70.8
+Hold slack at the macros' write pins (ps)    0              +66.5          +10.3
 ============================================ ============== ============== ==============
 
-The latest sinks of lane 0 are its three register files' write clock pins (101.5 to 103.6 ps at
-SS), and its earliest sink arrives at 82.2 ps. The last ECO stage gave the two leaf buffers of
-lane 0 nearest the root (``clkbuf_4_2_0_rx_clk0`` and ``clkbuf_4_3_0_rx_clk0``) a slower
-threshold voltage, so that its earliest sinks come closer to the register files. Both lanes now
-meet the specification's spread and insertion at SS and FF, and the input checks pass with the
-margins above. At SS the worst path that sign-off reports for 58 of the 322 capture registers
-starts at the lane's reset register (least +480.6 ps), not at an input, so the setup figure at SS
-covers the paths from the other 264 inputs.
+The latest sinks of lane 0 are its capture registers (109.3 ps at SS), and its earliest sink is
+the write clock pin of one of its three register files (``u_rdata.u_rdb_lane0_1``, 87.8 ps). The
+last ECO stage gave the buffer of one register file's write clock
+(``clock_u_rdata.u_rdb_lane0_2.u_macro_wclk``) a slower threshold voltage, so that this write
+clock comes closer to the capture registers, which took lane 0's spread at SS from 23.4 to
+21.5 ps (the record of run 018, section 7). Both lanes meet the specification's spread and
+insertion at SS and FF, and the input checks pass with the margins above. In run 013 the worst
+path that sign-off reports at SS for 58 of the 322 capture registers starts at the lane's reset
+register (least +480.6 ps), not at an input, so the setup figure at SS covers the paths from the
+other 264 inputs.
 
 3.4 Write lanes
 ---------------
@@ -206,19 +217,20 @@ between 50 ps before and 25 ps after the clock. The output delays of -60 ps and 
 same-edge multicycle paths that express this are explained in the physical design document,
 section 9.
 
-Run 013 measured the lanes below with ``make targets`` on extracted parasitics. Skew is the
+Run 018 measured the lanes below with ``make targets`` on extracted parasitics. Skew is the
 arrival of data at the pin after the clock at its pin.
 
 ========================= ========================= ========================= =====================
 Lane                      Latest pin (SS)           Earliest pin (SS)         Margin left, SS / FF
 ========================= ========================= ========================= =====================
-Lane 0, 199 pins          +8.8 ps (tx0_data[40])    -38.0 ps (tx0_data[103])  +12.0 / +19.4 ps
-Lane 1, 161 pins          +14.5 ps (tx1_data[141])  -30.1 ps (tx1_data[76])   +10.5 / +16.0 ps
+Lane 0, 199 pins          +16.5 ps (tx0_data[4])    -31.7 ps (tx0_data[113])  +8.5 / +15.0 ps
+Lane 1, 161 pins          +14.3 ps (tx1_data[30])   -31.8 ps (tx1_data[83])   +10.7 / +17.1 ps
 ========================= ========================= ========================= =====================
 
 Every pin of both lanes lies inside the window after the uncertainty, at SS and at FF, with
-10.5 ps to spare at the least. Sign-off reads the same margins at SS as output setup (+10.5 ps
-at ``tx1_data[141]``) and output hold (+12.0 ps at ``tx0_data[103]``).
+8.5 ps to spare at the least. On run 013's database sign-off read the same margins at SS as
+``make targets`` did, as output setup (+10.5 ps at ``tx1_data[141]``) and output hold (+12.0 ps
+at ``tx0_data[103]``).
 
 4. Resets
 =========
@@ -291,7 +303,7 @@ clock pins, which the PHY drives in functional mode. The clock gates take ``scan
 test input, so the forwarded clocks run during shift too. The constraints have two modes,
 functional and shift, and no other test mode is timed.
 
-The chains of run 013's final netlist are given below, as traced by ``make scan-shift``.
+The chains of run 018's final netlist are given below, as traced by ``make scan-shift``.
 
 =========== ============ ================================ ==========================
 Chains      Clock        Flip-flops                       Scan pins over
@@ -307,10 +319,10 @@ their chain's clock at its registers.
 
 Chains 1, 5, 9, 12 and 16 hold an odd number of flip-flops, so they invert their data from
 ``scan_in`` to ``scan_out``, because the scan flip-flop has only an inverted output. The other
-chains do not invert. The 14,687 scan flip-flops are all on chains. In run 013 a pattern was
+chains do not invert. The 14,687 scan flip-flops are all on chains. In run 018 a pattern was
 shifted through all 20 chains of the final netlist with the kit's cell models
-(``SCAN SHIFT PASS  20 chains, 860 cycles per clock``), and sign-off's timing of the shift mode
-passed at SS, TT and FF.
+(``SCAN SHIFT PASS  20 chains, 860 cycles per clock``). Sign-off's timing of the shift mode
+passed at SS, TT and FF in run 013.
 
 7. Power
 ========
@@ -342,8 +354,8 @@ VDD landings lie half a pitch from them. The drop of a uniformly loaded mesh gro
 square of the feed pitch, and over the macros the block's share of the drop limit needs 36 um
 at the most (the physical design document, section 6.1).
 
-On run 013's core this rule gives the landing centres below, on each of the seven straps of the
-rail. Landings at the ends of a strap cover what strap there is.
+On run 018's core, the same as run 013's, this rule gives the landing centres below, on each of
+the seven straps of the rail. Landings at the ends of a strap cover what strap there is.
 
 ====== ==================================================================
 Rail   Landing centres, y (um)
@@ -365,32 +377,34 @@ limit covers the whole drop from the chip's supply to the cells. In a hierarchy 
 chip grid and the block add, so the limit is shared between the levels. The block's grid is
 planned for about 2.0%, which leaves about 0.5% to the chip grid down to the landing points.
 
-Run 013 measured the drops below, with ideal supplies at the landing points.
+The drops below were measured with ideal supplies at the landing points: the sign-off figure by
+run 013, the flow's estimate after placement by run 018.
 
 ================================================ =============== ================ ================
 Analysis                                         Power           VDD              VSS
 ================================================ =============== ================ ================
-Sign-off, workload activity, TT, after the       155.22 mW       1.65%            1.70%
-last ECO stage (estimate)
-Flow's grid analysis after placement, input      SS, register    1.95%            2.03%
+Sign-off, run 013, workload activity, TT,        155.22 mW       1.65%            1.70%
+after the last ECO stage (estimate)
+Flow's grid analysis after placement, input      SS, register    1.97%            2.07%
 activity 0.1 (estimate)                          files at 3 and
                                                  2 mW
 ================================================ =============== ================ ================
 
-At sign-off the worst drop on VSS lies at ``u_wdata.u_wdb_lane0_2`` (x = 146.36 um,
+At run 013's sign-off the worst drop on VSS lies at ``u_wdata.u_wdb_lane0_2`` (x = 146.36 um,
 y = 204.77 um), 11.9 mV of the 0.7 V supply, and on VDD at the clock buffer that drives the read
 clock of ``u_wdata.u_wdb_lane0_1`` (x = 124.69 um, y = 220.05 um), both in the north row of write
-data macros. The block stays within its planned 2.0%, so the chip grid keeps its 0.5% down to the
-landing points.
+data macros. At sign-off run 013 stays within the block's planned 2.0%, so the chip grid keeps its
+0.5% down to the landing points.
 
 8. Views
 ========
 
 ``make views`` writes the hand-off views into ``build/views/``, all from the final database of
-the release run. The Liberty views are each written in a session with one corner loaded, because
-with both corners loaded the timer mixes the corners in a generated clock's latency (the physical
-design document, section 8). Their SDC leaves out the driving cell of the clock ports, so that
-each clock's latency in the view starts at the pin, where the chip's tree delivers it.
+the release run, run 018. The Liberty views are each written in a session with one corner
+loaded, because with both corners loaded the timer mixes the corners in a generated clock's
+latency (the physical design document, section 8). Their SDC leaves out the driving cell of the
+clock ports, so that each clock's latency in the view starts at the pin, where the chip's tree
+delivers it.
 
 The views are listed below.
 
@@ -413,25 +427,25 @@ File                                   Contents
 
 ``make lane-report`` writes the per-lane table into ``runs/``, from extracted parasitics at SS
 and FF: each write lane's worst pin skew against its clock and each read lane's clock spread
-and insertion. The per-lane report of run 013 was written from its final database after the last
-ECO stage, with all 16 figures within their targets, and they are those of section 3. The views
-were built by ``make views`` at commit ``27200a2`` from the same database.
+and insertion. The per-lane report of run 018 was written from its final database after the last
+ECO stage, with all 16 figures within their targets (``LANES PASS``), and they are those of
+section 3. The views were built by ``make views`` at commit ``2b09bfb`` from the same database.
 
 The read-back of these views (``make views-check``) passed the LEF, the three netlists and all
 five timing models (``VIEWS CHECK PASS``). It also shows these limits, which the chip must allow
 for:
 
 * Each model holds one clock-to-output table per arc, taken from the latest paths, so the
-  earliest arrival at an output is stated 11 to 19 ps late at SS and 6 to 10 ps late at FF
-  (``tx0_valid``: 374.7 against 363.3 ps at SS). This is optimistic for hold at the chip level.
-* The models carry no derate. The constraints' 5% derates add 19 to 26 ps to output arrivals at
-  SS and up to 31 ps to setup.
+  earliest arrival at an output is stated 11 to 20 ps late at SS and 6 to 11 ps late at FF
+  (``tx0_valid``: 381.4 against 370.0 ps at SS). This is optimistic for hold at the chip level.
+* The models carry no derate. The constraints' 5% derates add 19 to 24 ps to output arrivals at
+  SS and up to 30.5 ps to setup.
 * The models state the clock tree's delay in their arcs, so the chip must time the block with
   propagated clocks. The read-back does not measure that delay, and no figure for it is given
-  for run 013's models.
+  for run 018's models.
 * ``write_timing_model`` gave each forwarded-clock pin a falling-edge table with negative values,
   which the view script removes (ten tables in the five models). The tables left on those pins
-  read within 0.1 ps of the database's latest arrival and within 4.4 ps of its earliest at SS.
+  read within 0.0 ps of the database's latest arrival and within 4.4 ps of its earliest at SS.
 * The output pins carry no capacitance. Each clock-to-output table is indexed by the load
   outside the block and already holds the block's own net, so a timer that added the pin's
   capacitance would count that net twice.
@@ -440,8 +454,8 @@ for:
   arc can state. The chip takes that bound from ``ksch_func.sdc``.
 
 Against the database at the same corner, the models' setup and hold arcs of ten inputs read
-within 0.0 ps, and their latest clock-to-output of twelve outputs within +0.0 to +1.1 ps at SS
-(``p0_req_ready``: 413.6 against 412.5 ps).
+within 0.0 ps, and their latest clock-to-output of twelve outputs within +0.0 to +1.3 ps at SS
+(``p0_req_ready``: 413.8 against 412.5 ps).
 
 9. Register-file models
 =======================
@@ -451,8 +465,8 @@ model with a 10% derate on its cell delays, late and early. Their power is the s
 figures and what their Liberty states. Every figure that rests on these models is an estimate:
 
 - every timing path that starts or ends at a register file, including the read-lane hold at the
-  macros' write pins (+10.1 ps at FF) and the read return budget's macro access time
-- the read lanes' insertion and spread, whose latest sinks are the macros' write clock pins
+  macros' write pins (+10.3 ps at FF) and the read return budget's macro access time
+- the read lanes' insertion and spread, whose sinks include the macros' write clock pins
 - the power, 155.22 mW in run 013 from sign-off's power check, of which it counts 109.96 mW in
   the register files
 - both drop figures of section 7.3
@@ -461,8 +475,10 @@ figures and what their Liberty states. Every figure that rests on these models i
 ==============
 
 Sign-off, the scan shift, the reset check and ``make targets`` all passed on run 013's final
-database, and so did the read-back of its views. One item of the pending list stays open. It
-comes from the bench, not from the layout.
+database. In run 018 the scan shift on the final netlist, the reset check and the read-back of
+its views passed, and ``make targets`` failed on the ``core_clk`` insertion at SS (352.7 ps
+against the specification's 350 ps, section 3.2). Run 018's sign-off has not finished. One item
+of the pending list stays open. It comes from the bench, not from the layout.
 
 ============================ =============================================================
 Pending row                  Figure and consequence for the chip
