@@ -76,12 +76,16 @@ repair at ``d8047c0``, its routing at ``67b700f``, the flavour stage at ``3ea7fb
 threads by stage. A stage runs again when the content of its inputs changes, and at the tag every
 stage's inputs are those of its run. No run from an empty build folder at the tag itself has been
 made, and whether the router gives the same result at another thread count was not checked. Run
-018 rebuilds the tag from an empty build folder at eight threads (runs/018_release_rebuild.rst).
+018 rebuilds the tag from an empty build folder (runs/018_release_rebuild.rst). It reached the
+final database, where the scan shift, the reset check, the views' read-back and the per-lane report
+pass, and ``make targets`` misses core_clk insertion at SS (352.7 ps against 350 ps); its sign-off
+call is to be run again.
 
 5. Open
 =======
 
-One row stands in signoff/pending. ``ksch_read_rate_latency``: the bench reads 2.001 cycles per
+Two rows stand in signoff/pending. ``ksch_core_clk``: core_clk insertion 352.7 ps at SS in run
+018 against 350 ps (run 013: 345.0 ps). ``ksch_read_rate_latency``: the bench reads 2.001 cycles per
 line at read latencies of 44 and 45 cycles, against 2.0, because 32 entries leave no other read
 to issue after a refresh round. With 34 entries it reads 2.000 (runs/014_read_rate_latency.rst).
 CI takes about 44 minutes against an aim of 20 (runs/016_ci_time.rst).

@@ -205,3 +205,49 @@ capacitances and took the negative values out of 10 clock-to-output tables.
 ``make lane-report LANE_RUN=018`` wrote runs/lane_report.rst from the figures of ``make
 targets`` above: ``LANES PASS``, all 16 figures within their targets. Its least margins are write
 lane 0's 8.5 ps at SS and read lane 0's spread, 21.5 ps against 25 ps at SS.
+
+12. Sign-off
+============
+
+The sign-off call of ``make signoff``, ``signoff run signoff/ksch.toml -D variant=base --out
+build/signoff/full``, started at 23:32 UTC on the final database. By 00:32 UTC it had printed:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 84 s
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  structure    7 of 7 items passed, 111 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  grid         7 of 7 items passed, 154 s
+   PASS  bench        17 of 17 items passed, 182 s
+   PASS  coverage     3 of 3 items passed, 280 s
+   PASS  equiv        6 of 6 items passed, 300 s
+   PASS  crossings    10 of 10 items passed, 376 s
+   PASS  macros       11 of 11 items passed, 501 s
+   PASS  lvs          7 of 7 items passed, 785 s
+   PASS  parasitics   3 of 3 items passed, 918 s
+   PASS  electrical   13 of 13 items passed, 919 s
+   PASS  slack        36 of 36 items passed, 928 s
+   PASS  corners      11 of 11 items passed, 930 s
+   PASS  gatesim      24 of 24 items passed, 1098 s
+   PASS  power        5 of 5 items passed, 1102 s
+   PASS  rtl          6 of 6 items passed, 1279 s
+   PASS  mutants      2 of 2 items passed, 1318 s
+   PASS  drc          3 of 3 items passed, 1324 s
+   PASS  ir           2 of 2 items passed, 1692 s
+   PASS  routing      5 of 5 items passed, 2219 s
+
+Only the timing group (``sdc``, ``constrained``, ``clocks``, ``exceptions``) was still running,
+in its two audit sessions at SS, which took 68 minutes in run 013's sign-off. The call ended when
+this work landed, before its verdict, and is to be run again on the same final database: ``make
+signoff NUM_CORES=12`` in the same clone and build folder, where every stage key stands and only
+sign-off and its own scripts run.
+
+The clone lies outside the project's own folder, so sign-off's ``lock`` check found no locked
+limits beside it and was not applicable there. The limits file of the tag is the same as that of
+the project's main checkout (``git diff 2b09bfb -- signoff/ksch.limits.toml`` is empty), where
+``signoff run signoff/ksch.toml --only lock`` gave ``PASS  lock  2 of 2 items passed``.

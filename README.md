@@ -16,11 +16,14 @@ picture-routed` from that run's final DEF: the port band to the west, the schedu
 band with the two lane halves of the register files, and the PHY band to the east. The placed
 picture, doc/ksch_placed.png, is the same run's placement with the cells colored by unit.
 
-**Signed off.** `make signoff` on run 013 gives SIGNOFF PASS in both modes, and the scan shift,
-the reset check and every target of `make targets` pass on the same final database. The run was
-built stage by stage in one build folder, not from an empty one at a single commit, and one bench
-figure of the RTL stays open: the read rate at the longest read latencies (below). Release 1.0 is
-the tag `v1.0` (runs/017_release_1_0.rst).
+**Sign-off.** `make signoff` on run 013, the closure run, gives SIGNOFF PASS in both modes, and
+the scan shift, the reset check and every target of `make targets` pass on its final database.
+Run 018 is the release recipe run once, `make signoff` from an empty build folder in a clean
+checkout of release 1.0 (runs/018_release_rebuild.rst). It reached the final database, where the
+scan shift, the reset check, the views' read-back and the per-lane report pass, and `make targets`
+misses one target: core_clk insertion is 352.7 ps at SS against the specification's 350 ps (run
+013: 345.0 ps). Every sign-off check but the timing group had passed on it when this work landed;
+its sign-off call is to be run again. Release 1.0 is the tag `v1.0` (runs/017_release_1_0.rst).
 
 **RTL freeze.** The RTL was frozen at rtl7 (commit `66d51b2`). rtl8 (commit `e329a35`) adds
 registered copies of three registers whose loads run 012's sign-off timing named, each checked
@@ -35,9 +38,10 @@ empty build folder with the closure changes of runs/013_closure_pass.rst, built 
 one build folder: placement at `08181bc`, the clock stage to detailed routing at `8da1002`, the
 ECO's repair at `d8047c0`, its routing at `67b700f` and the ECO flavour stage at `3ea7fb2`, each
 stage's inputs unchanged since (the flow's content keys match at this commit). `make signoff
-SIGNOFF_ARGS=--record` at `da3a345` gives the routed and extracted figures, and `make views` at
-`27200a2` the views. Bench, mutant and coverage figures come from the RTL and bench of this
-commit.
+SIGNOFF_ARGS=--record` at `da3a345` gives its routed and extracted figures. Run 018 is `make
+signoff` from an empty build folder in a clean checkout of tag `v1.0` (runs/018_release_rebuild.rst);
+the rows that name it come from its final database by `make targets`, `make scan-shift` and `make
+views`. Bench, mutant and coverage figures come from the RTL and bench of this commit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -48,21 +52,21 @@ commit.
 | Read rate near the longest read latency (48 cycles) | 2.0 at most | 2.001 at 44 and 45 cycles, two cycles lost after a refresh round at 32 entries, open; 2.000 with 34 entries | bench `test=workload,read_latency=44` (runs/014_read_rate_latency.rst) |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, sign-off `coverage` on rtl8 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 18, 21, 92, 94) change only reset values that no output reads (runs/012_mutant_survivors.rst, runs/013_closure_pass.rst) | CI rehearsal of `d4f231f` (rtl8), sign-off `mutants` |
-| Cells | about 110,000 (locked 220,000) | 108,327 at synthesis (units' sum); 124,024 standard cells in the final database | run 013, `make targets` |
-| Utilization at floorplan | 52% | 51.73% (die 159.62 x 223.02 um) | run 013, `make targets` |
+| Cells | about 110,000 (locked 220,000) | 108,327 at synthesis (units' sum); 124,561 standard cells in the final database (run 013: 124,024) | run 018, `make targets` |
+| Utilization at floorplan | 52% | 51.73% (die 159.62 x 223.02 um) | run 018, `make targets` |
 | Setup at 900 MHz, SS, routed and extracted | slack 0 | +10.3 ps (the issue loop), write-lane outputs +10.5 ps | run 013, sign-off `slack` |
 | Hold, routed and extracted | slack 0 | pass in both modes at SS, TT and FF (least +6.4 ps) | run 013, sign-off `slack` |
-| core_clk skew and insertion | 80 ps, 350 ps | 68.0 ps, 345.0 ps at SS; 42.8 ps, 224.3 ps at FF | run 013, `make targets` |
-| Read lanes: capture-clock spread, insertion | 25 ps, 150 ps | lane 0: 21.3 ps, 103.6 ps; lane 1: 9.0 ps, 94.9 ps at SS; 21.6 and 8.8 ps spread at FF | run 013, `make targets`, runs/lane_report.rst |
-| Write lanes: ±60 ps to tx_clk at the pins | margin 0 or more after uncertainty | +12.0 and +10.5 ps at SS, +19.4 and +16.0 ps at FF | run 013, `make targets`, runs/lane_report.rst |
+| core_clk skew and insertion | 80 ps, 350 ps | 77.2 ps, 352.7 ps at SS, insertion open (run 013: 68.0 ps, 345.0 ps); 49.6 ps, 233.5 ps at FF | run 018, `make targets` |
+| Read lanes: capture-clock spread, insertion | 25 ps, 150 ps | lane 0: 21.5 ps, 109.3 ps; lane 1: 14.2 ps, 113.1 ps at SS; 14.0 and 12.1 ps spread at FF | run 018, `make targets`, runs/lane_report.rst |
+| Write lanes: ±60 ps to tx_clk at the pins | margin 0 or more after uncertainty | +8.5 and +10.7 ps at SS, +15.0 and +17.1 ps at FF | run 018, `make targets`, runs/lane_report.rst |
 | Static IR drop | 2.5% per rail | 1.65% on VDD, 1.70% on VSS | run 013, sign-off `ir` |
 | Slew and capacitance | 0.32 ns | pass at every corner | run 013, sign-off `electrical` |
 | Signals on M1 to M7 | M7 at most | pass, 0 router and antenna violations, 924,241 um of wire | run 013, sign-off `routing` |
-| SLVT share | 28% at most | 12.13% | run 013, `make targets` |
+| SLVT share | 28% at most | 12.01% | run 018, `make targets` |
 | Power, workload activity, TT | - | 155.22 mW | run 013, sign-off `power` |
 | DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 013, sign-off `drc`, `lvs` |
-| Scan shift through the 20 chains | pass | pass on the final netlist, 14,687 flops | run 013, `make scan-shift` |
-| Hand-off views read back | pass | LEF, three netlists and all five Liberty models pass (`p0_req_ready` +1.1 ps at SS) | run 013, `make views` at `27200a2` |
+| Scan shift through the 20 chains | pass | pass on the final netlist, 14,687 flops | run 018, `make scan-shift` |
+| Hand-off views read back | pass | LEF, three netlists and all five Liberty models pass (`p0_req_ready` +1.3 ps at SS) | run 018, `make views` |
 | Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS at `da3a345`, 28 checks passed | run 013, `make signoff` |
 
 ## What is closed and what is open
@@ -80,13 +84,16 @@ Open, each listed in signoff/pending or in the records with its figure:
 
 - The read rate at the longest read latencies (2.001 at 44 and 45 cycles), a shortfall of 32
   entries that 34 would mend at about 2,800 cells (runs/014_read_rate_latency.rst).
-- Run 013 was built stage by stage in one build folder at the commits named above, with 8 to 12
-  threads by stage. Run 018 rebuilds the tag `v1.0` from an empty build folder at eight threads.
-  It has reached detailed routing, with setup within 0.5 ps of run 013's after each repair so
-  far, and resumes from there (runs/018_release_rebuild.rst).
+- core_clk insertion at SS: 352.7 ps in run 018 against 350 ps (run 013: 345.0 ps). The latest
+  sinks in both runs are port 2's spare data registers behind their clock gate; the tree came out
+  a few ps slower on run 018's placement of the same netlist (runs/018_release_rebuild.rst,
+  section 9).
+- Run 018's sign-off call: every check but the timing group (sdc, constrained, clocks,
+  exceptions) had passed when this work landed, and the call ended with it. It is to be run again
+  on the same final database (runs/018_release_rebuild.rst, section 12).
 - Mutant survivors: five (9, 18, 21, 92, 94 on rtl8) change only register values that no output
   depends on (runs/012_mutant_survivors.rst, runs/013_closure_pass.rst).
-- CI takes about 44 minutes against an aim of 20 (runs/016_ci_time.rst). Synthesis and global
+- CI takes 32 to 44 minutes against an aim of 20 (runs/016_ci_time.rst). Synthesis and global
   placement, settings of the flow, set most of it.
 
 ## Own checks
