@@ -199,8 +199,12 @@ Read landing slots       A read issues only when the next slot of each lane is f
                          that stops taking responses stops every read once the slots wrap
 Lane read-out            Two ports can stream at once. Beat 0 of a newly landed line that is
                          next in its port's order goes ahead of continuing beats of others
+Bank rows                Row hits younger than a row miss on their bank wait for it while
+                         the miss can go on. A read behind an older request of its port
+                         does not close a row that another request hits
 Bus turnaround           A column command held only by turnaround for ``TURN_LIMIT`` cycles
-                         blocks column commands of the other direction until it issues
+                         blocks column commands of the other direction until it issues. The
+                         count is kept while it stays the oldest column request
 ======================== ==================================================================
 
 5. PHY interface

@@ -244,16 +244,27 @@ Every one   Entry valid and not issued, no hazard wait, write data ready for a w
             set, no refresh or initialization hold
 ACT         Bank closed, ``T_RP`` since PRE, ``T_RRD_L`` and ``T_RRD_S``, four-activate window
 PRE         Other row open, ``T_RAS``, ``T_RTP`` and ``WL + 2 + T_WR``, no older active entry hits
-            the open row
+            the open row, and for an RD that is not the oldest of its port no other pending entry
+            hits the open row
 RD          Row hit, ``T_RCD``, ``T_CCD_S`` and ``T_CCD_L``, ``WL + 2 + T_WTR_S`` and
             ``WL + 2 + T_WTR_L``, next slot of both lanes free, neither lane in reset or replay,
-            oldest request of its port without a column command
-WR          Row hit, ``T_RCD``, ``T_CCD_S`` and ``T_CCD_L_WR``, ``T_RTW``
+            oldest request of its port without a column command, no older active row miss on the
+            bank
+WR          Row hit, ``T_RCD``, ``T_CCD_S`` and ``T_CCD_L_WR``, ``T_RTW``, no older active row miss
+            on the bank
 =========== ========================================================================================
 
 An RD that is not yet the oldest of its port may still send its ACT or PRE, but only while no
 active entry is on the same bank. Otherwise, being older, it would take the bank from a request
-that can use it again and again.
+that can use it again and again. Its PRE also waits while any other pending entry, active or not,
+hits the open row. Two such reads on one bank would otherwise open and close it for as long as
+neither can send its RD.
+
+An older active row miss holds the column commands of younger entries on its bank. Each younger
+hit's RD or WR would otherwise reload the bank's PRE timer (``T_RTP`` or ``WL + 2 + T_WR`` against
+``T_CCD_L`` or ``T_CCD_L_WR``), and the miss would wait for the next refresh round. The hits older
+than the miss still go first, so the miss gets its PRE once they have issued and the PRE timer has
+run out, and its ACT ``T_RP`` later.
 
 The PRE condition keeps a younger row miss from closing a row that an older request is about to
 use. Without it, a setting with ``T_RAS`` below ``T_RCD`` lets two requests on one bank take the
@@ -331,13 +342,18 @@ issued, so landing slots are always released.
 The weight slot advances with every command that issues, PREA and REF included (design review
 DR-4), and the eligible classes of the next slot are registered at each grant.
 
-The oldest entry that wants a column command on a row hit is found from the age relation. When
-it is held only by ``T_RTW`` or ``WL + 2 + T_WTR`` for ``TURN_LIMIT`` cycles in a row, the column
-commands of the other direction stop being ready. They start again when a column command of the
-held direction issues, or when no entry of that direction wants one any more. The stuck flags are
-registered, so the count and the end of a block follow one cycle later. Without the second
-condition an entry whose row was closed under it would block the other direction, while a row hit
-of that direction blocked its PRE.
+The oldest entry that wants a column command on a row hit, and is not held by an older active
+row miss, is found from the age relation. The wait count advances in each cycle in which that
+entry is held only by ``T_RTW`` or ``WL + 2 + T_WTR``, keeps its value in other cycles, and is
+cleared when a different entry becomes the oldest. The readiness does not see the last grant
+(section 5.3), so in the cycle after each command of the other direction the held entry reads as
+free of turnaround. A count cleared in those cycles never reaches the limit when the other
+direction's commands come one cycle less than the turnaround apart. When the count reaches
+``TURN_LIMIT`` the column commands of the other direction stop being ready. They start again when
+a column command of the held direction issues, or when no entry of that direction wants one any
+more. The stuck flags are registered, so the count and the end of a block follow one cycle later.
+Without the second condition an entry whose row was closed under it would block the other
+direction, while a row hit of that direction blocked its PRE.
 
 5.5 Command and launch stages
 -----------------------------
@@ -373,7 +389,11 @@ The sequencer holds every entry for the quiet period after a core reset, sends a
 the 16 chip IDs, waits ``T_RP``, sets ``STATUS[0]`` and starts the refresh interval. Every
 ``T_REFI`` cycles it holds every entry, waits until every bank's PRE timer has run out, sends a
 PREA to each populated chip ID, waits ``T_RP``, sends a REF to each populated chip ID
-``T_RFC_DLR`` apart, and releases the entries ``T_RFC`` after the last REF. The interval is
+``T_RFC_DLR`` apart, and releases the entries ``T_RFC`` after the last REF. The populated chip IDs
+of a round are those of ``CID_MASK`` as the round starts, held in ``round_mask_q``, so that a
+write during the round cannot give a chip ID a REF without its PREA. A REF waits for
+``T_RFC_DLR`` after the last REF to another chip ID also when that REF was in the round before,
+which only settings with ``T_RFC`` below ``T_RFC_DLR`` reach. The interval is
 counted from the start of each round and the wait for PRE timers is at most 130 cycles, so two
 REFs of one chip ID are at most ``T_REFI + 256`` cycles apart. No ACT, RD or WR is granted from
 the start of a round to its release. ``CTRL.ENABLE`` holds back every command of the entries but

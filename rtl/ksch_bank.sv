@@ -372,9 +372,16 @@ module ksch_bank (
     logic [3:0]  sequencer_cid_q;
     logic        init_done_q;
     logic        more_populated;
+    logic [15:0] round_mask_q;
+    logic [7:0]  ref_spacing_q;
+    logic [3:0]  ref_cid_q;
+    logic        ref_spacing_wait;
 
     // a populated chip ID above the current one
-    assign more_populated = (cid_mask & ~((16'd2 << cid_q) - 16'd1)) != 16'd0;
+    assign more_populated = (round_mask_q & ~((16'd2 << cid_q) - 16'd1)) != 16'd0;
+
+    // T_RFC_DLR from the last REF, which can lie in the round before
+    assign ref_spacing_wait = ref_spacing_q != 8'd0 && ref_cid_q != cid_q;
 
     always_comb begin
         all_precharge_done = 1'b1;
@@ -399,6 +406,9 @@ module ksch_bank (
             sequencer_op_q    <= '0;
             sequencer_cid_q   <= '0;
             init_done_q       <= 1'b0;
+            round_mask_q      <= '0;
+            ref_spacing_q     <= '0;
+            ref_cid_q         <= '0;
         end else begin
             sequencer_valid_q <= 1'b0;
             sequencer_op_q    <= '0;
@@ -406,6 +416,10 @@ module ksch_bank (
 
             if (init_done_q) begin
                 interval_q <= interval_q + 13'd1;
+            end
+
+            if (ref_spacing_q != 8'd0) begin
+                ref_spacing_q <= ref_spacing_q - 8'd1;
             end
 
             case (state_q)
@@ -440,12 +454,16 @@ module ksch_bank (
                     end
                 end
 
+                // The round's chip IDs are taken once, as it starts, so that
+                // a CID_MASK write during the round cannot part its PREAs
+                // from its REFs.
                 STATE_RUN: begin
                     if (interval_q >= t_refi) begin
-                        state_q    <= STATE_DRAIN;
-                        hold_q     <= 1'b1;
-                        wait_q     <= 11'd3;
-                        interval_q <= '0;
+                        state_q      <= STATE_DRAIN;
+                        hold_q       <= 1'b1;
+                        wait_q       <= 11'd3;
+                        interval_q   <= '0;
+                        round_mask_q <= cid_mask;
                     end
                 end
 
@@ -459,9 +477,9 @@ module ksch_bank (
                 end
 
                 STATE_REFRESH_PREA: begin
-                    sequencer_valid_q <= cid_mask[cid_q];
-                    sequencer_op_q    <= cid_mask[cid_q] ? OP_PREA : 3'd0;
-                    sequencer_cid_q   <= cid_mask[cid_q] ? cid_q : 4'd0;
+                    sequencer_valid_q <= round_mask_q[cid_q];
+                    sequencer_op_q    <= round_mask_q[cid_q] ? OP_PREA : 3'd0;
+                    sequencer_cid_q   <= round_mask_q[cid_q] ? cid_q : 4'd0;
                     cid_q             <= cid_q + 4'd1;
                     if (cid_q == 4'd15) begin
                         state_q <= STATE_REFRESH;
@@ -472,12 +490,14 @@ module ksch_bank (
                 STATE_REFRESH: begin
                     if (wait_q != 11'd0) begin
                         wait_q <= wait_q - 11'd1;
-                    end else begin
-                        if (cid_mask[cid_q]) begin
+                    end else if (!(round_mask_q[cid_q] && ref_spacing_wait)) begin
+                        if (round_mask_q[cid_q]) begin
                             sequencer_valid_q <= 1'b1;
                             sequencer_op_q    <= OP_REF;
                             sequencer_cid_q   <= cid_q;
                             wait_q            <= {3'd0, t_rfc_dlr};
+                            ref_spacing_q     <= t_rfc_dlr;
+                            ref_cid_q         <= cid_q;
                         end
                         cid_q <= cid_q + 4'd1;
                         if (!more_populated) begin

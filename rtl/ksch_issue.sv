@@ -149,6 +149,9 @@ module ksch_issue #(
     logic [ENTRIES-1:0] precharge_timing;
     logic [ENTRIES-1:0] hit_pending;
     logic [ENTRIES-1:0] older_hit_pending;
+    logic [ENTRIES-1:0] miss_pending;
+    logic [ENTRIES-1:0] older_miss_pending;
+    logic [ENTRIES-1:0] other_hit_pending;
     logic [ENTRIES-1:0] port_blocked;
     logic [ENTRIES-1:0] column_wanted;
     logic [ENTRIES-1:0] oldest_column;
@@ -170,6 +173,8 @@ module ksch_issue #(
     logic               stuck_direction_wanted;
     logic               stuck_direction_wanted_q;
     logic               block_writes;
+    logic [ENTRIES-1:0] oldest_column_q;
+    logic               oldest_same_q;
 
     // Active entries could issue their column command once the bank allows.
     // Only an active row hit holds the row against younger misses. A hit
@@ -179,7 +184,8 @@ module ksch_issue #(
     assign active         = column_pending
                           & ~entry_waiting_next
                           & ((entry_write & entry_data_ready) | (~entry_write & ~port_blocked));
-    assign hit_pending = active & entry_row_hit;
+    assign hit_pending  = active & entry_row_hit;
+    assign miss_pending = active & ~entry_row_hit;
 
     // an older request of the same port has not issued its column command
     always_comb begin
@@ -197,8 +203,10 @@ module ksch_issue #(
             group = bank[4:2];
 
             bank_open[entry]         = bank_is_open[bank];
-            older_hit_pending[entry] = |(older_row[entry] & same_bank_row[entry] & hit_pending);
-            bank_busy[entry]         = |(same_bank_row[entry] & active);
+            older_hit_pending[entry]  = |(older_row[entry] & same_bank_row[entry] & hit_pending);
+            older_miss_pending[entry] = |(older_row[entry] & same_bank_row[entry] & miss_pending);
+            other_hit_pending[entry]  = |(same_bank_row[entry] & column_pending & entry_row_hit);
+            bank_busy[entry]          = |(same_bank_row[entry] & active);
 
             // The bank's row flag is the ACT timing while it is closed and
             // the PRE timing while it is open.
@@ -229,8 +237,13 @@ module ksch_issue #(
             // it would take the bank from that request again and again.
             row_allowed[entry] = entry_write[entry] || !port_blocked[entry] || !bank_busy[entry];
 
+            // Such a read also leaves an open row alone while another pending
+            // entry hits it. Two of them on one bank would otherwise open and
+            // close it for as long as neither could send its RD.
             activate_ready[entry]  = activate_timing[entry] && row_allowed[entry];
-            precharge_ready[entry] = precharge_timing[entry] && row_allowed[entry];
+            precharge_ready[entry] = precharge_timing[entry]
+                                  && row_allowed[entry]
+                                  && (entry_write[entry] || !port_blocked[entry] || !other_hit_pending[entry]);
             read_other[entry]      = slot_ok && !read_block && !port_blocked[entry];
 
             if (entry_write[entry]) begin
@@ -238,7 +251,9 @@ module ksch_issue #(
             end else begin
                 column_ready[entry] = read_timing[entry] && read_turn[entry] && read_other[entry] && !block_reads;
             end
-            column_ready[entry] = column_ready[entry] && entry_row_hit[entry];
+            // An older active miss on the bank holds the younger hits, which
+            // would otherwise keep its PRE timer loaded until a refresh.
+            column_ready[entry] = column_ready[entry] && entry_row_hit[entry] && !older_miss_pending[entry];
 
             base_ready[entry] = common_ready[entry]
                              && (activate_ready[entry] || precharge_ready[entry] || column_ready[entry]);
@@ -255,7 +270,7 @@ module ksch_issue #(
     // Which entries want a column command and which are held by turnaround
     // alone are registered first, and the oldest of them is found in the
     // next cycle, which keeps the age compare out of the command's cycle.
-    assign column_wanted = common_ready & entry_row_hit;
+    assign column_wanted = common_ready & entry_row_hit & ~older_miss_pending;
 
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -295,16 +310,23 @@ module ksch_issue #(
     assign block_writes           = turn_block_q && !turn_block_write_q;
 
     // The stuck flags are registered, which delays the count by two cycles
-    // and the end of a block by one.
+    // and the end of a block by one. The registered readiness does not see
+    // the last grant, so in the cycle after each command of the other
+    // direction a held entry can read as free of turnaround. The count is
+    // therefore kept while the same entry stays the oldest column command.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             stuck_read_q             <= 1'b0;
             stuck_write_q            <= 1'b0;
             stuck_direction_wanted_q <= 1'b1;
+            oldest_column_q          <= '0;
+            oldest_same_q            <= 1'b0;
         end else begin
             stuck_read_q             <= stuck_read;
             stuck_write_q            <= stuck_write;
             stuck_direction_wanted_q <= stuck_direction_wanted;
+            oldest_column_q          <= oldest_column;
+            oldest_same_q            <= |(oldest_column & oldest_column_q);
         end
     end
 
@@ -319,16 +341,18 @@ module ksch_issue #(
                 turn_block_q <= 1'b0;
                 turn_count_q <= '0;
             end
-        end else if ((stuck_read_q || stuck_write_q) && turn_direction_q == stuck_write_q) begin
+        end else if ((stuck_read_q || stuck_write_q) && oldest_same_q && turn_direction_q == stuck_write_q) begin
             if (turn_count_q >= turn_limit) begin
                 turn_block_q       <= 1'b1;
                 turn_block_write_q <= stuck_write_q;
             end else begin
                 turn_count_q <= turn_count_q + 8'd1;
             end
-        end else begin
+        end else if (stuck_read_q || stuck_write_q) begin
             turn_direction_q <= stuck_write_q;
-            turn_count_q     <= (stuck_read_q || stuck_write_q) ? 8'd1 : 8'd0;
+            turn_count_q     <= 8'd1;
+        end else if (!oldest_same_q) begin
+            turn_count_q <= 8'd0;
         end
     end
 
