@@ -299,8 +299,9 @@ ACT follows until ``T_RFC`` after the last REF. Once a round falls due no ACT, R
 until its last REF has issued, so traffic never postpones a refresh. Successive REFs to a populated
 chip ID are at most ``T_REFI + 256`` cycles apart, provided that ``T_REFI`` exceeds the length of one round. A refresh
 window runs from the last column command before the first PREA of a round to the first column
-command after the last ACT that reopens a bank closed by the round. It therefore includes the write
-recovery and ``T_RTP`` ahead of the PREA and the reopening of rows at the ``T_FAW`` rate after it.
+command ``T_RCD`` or more cycles after the last ACT that reopens a bank closed by the round. It
+therefore includes the write recovery and ``T_RTP`` ahead of the PREA, and after it the reopening
+of rows at the ``T_FAW`` rate and the ``T_RCD`` of the banks reopened last.
 
 6.4 Enable
 ----------
