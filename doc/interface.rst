@@ -422,8 +422,11 @@ Reset           Minimum low time
 --------------
 
 Between refresh windows the block moves one line every two cycles, reads or writes, on row hits
-spread over the bank groups, with reads spread over two or more ports. It accepts one new request
-every cycle while entries are free. One port alone takes at most one response beat per cycle.
+spread over all eight bank groups and over two or more ports, with ``T_CCD_S`` at 2 and
+``T_CCD_L`` and ``T_CCD_L_WR`` at 16 or less. A port takes or sends at most one data beat per
+cycle, so one port alone moves at most one line every four cycles. At the reset ``T_CCD_L_WR`` of
+18, writes over the eight bank groups take at least 2.25 cycles per line. The block accepts one new
+request every cycle while entries are free.
 
 9.2 Read return bound
 ---------------------
@@ -444,16 +447,16 @@ Figure                         Bound and window
 ============================== ==========================================================
 ``read_cycles_per_line``       2.0 at most, read-only row hits over all bank groups and
                                at least two ports, between refresh windows
-``write_cycles_per_line``      2.0 at most, write-only row hits over all bank groups,
-                               between refresh windows
+``write_cycles_per_line``      2.0 at most, write-only row hits over all bank groups and
+                               at least two ports, between refresh windows
 ``request_cycles_per_request`` 1.0 at most, while entries are free
 ``return_latency_cycles``      9 at most, for lines next in their port's order
 ============================== ==========================================================
 
-A span between refresh windows runs from the first column command after one window to the last
-column command before the next, and holds no ACT, PRE, PREA or REF. The run also prints the
-refresh overhead and the rate over the whole run, which all-bank refresh keeps above 2.0 cycles
-per line.
+The rate bounds hold with the timing values of section 9.1. A span between refresh windows runs
+from the first column command after one window to the last column command before the next, and
+holds no ACT, PRE, PREA or REF. The run also prints the refresh overhead and the rate over the
+whole run, which all-bank refresh keeps above 2.0 cycles per line.
 
 10. Scan
 ========

@@ -45,11 +45,11 @@ views`. Bench, mutant and coverage figures come from the RTL and bench of this c
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Read rate, between refresh windows | 2.0 cycles per line at most, windows ending at the first column command `T_RCD` or more after the last reopening ACT | 2.000, windows ending at the first column command after the last reopening ACT | bench `test=workload`, seed 1 |
-| Write rate, between refresh windows | 2.0 cycles per line at most | 2.000 | bench `test=workload`, seed 1 |
-| Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1 |
-| Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1 |
-| Read rate near the longest read latency (48 cycles) | 2.0 at most, windows as above | 2.001 at 44 and 45 cycles, two cycles lost after a refresh round at 32 entries, open; 2.000 with 34 entries; windows ending at the first column command after the last reopening ACT | bench `test=workload,read_latency=44` (runs/014_read_rate_latency.rst) |
+| Read rate, between refresh windows | 2.0 cycles per line at most, windows ending at the first column command `T_RCD` or more after the last reopening ACT | 2.000, windows ending at the first column command after the last reopening ACT | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
+| Write rate, between refresh windows | 2.0 cycles per line at most | 2.000 | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
+| Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
+| Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
+| Read rate near the longest read latency (48 cycles) | 2.0 at most, windows as above | 2.001 at 44 and 45 cycles, two cycles lost after a refresh round at 32 entries, open; 2.000 with 34 entries; windows ending at the first column command after the last reopening ACT | bench `test=workload,read_latency=44` (runs/014_read_rate_latency.rst), `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, sign-off `coverage` on rtl8 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 18, 21, 92, 94) change only reset values that no output reads (runs/012_mutant_survivors.rst, runs/013_closure_pass.rst) | CI rehearsal of `d4f231f` (rtl8), sign-off `mutants` |
 | Cells | about 110,000 (locked 220,000) | 108,327 at synthesis (units' sum); 124,561 standard cells in the final database (run 013: 124,024) | run 018, `make targets` |
