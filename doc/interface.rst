@@ -401,11 +401,12 @@ Reset           Clears                                  While asserted and after
 =============== ======================================= ==================================================
 
 A lane reset rounds the landing count down to a whole line as it is asserted. While the core sees
-either lane in reset it issues no RD. When the core sees the reset end, the reads whose lines were
-dropped on that lane return to the not-issued state, and their copies on the other lane are freed.
-The minimum length below ensures that those copies have landed by then. If a dropped line had
-already started its response, the beats already sent are not sent again. The response continues
-from the replayed line, and its last beat leaves only after the line has landed on both lanes.
+either lane in reset it issues no RD. Sixteen cycles after the core sees the reset begin, the
+reads whose lines were dropped on that lane return to the not-issued state, and their copies on
+the other lane are freed. Their ACT and PRE may then issue during the reset, and their RD waits
+until the core sees the reset end. If a dropped line had already started its response, the beats
+already sent are not sent again. The response continues from the replayed line, and its last beat
+leaves only after the line has landed on both lanes.
 
 A write whose data had not left when ``core_rst_n`` was asserted gets no response, and its line's
 contents are undefined. A read in flight gets no response. Requests that had not been accepted are
