@@ -158,8 +158,9 @@ never make a request wait for the transfer of its write data.
 A read gets a response of four beats (``pk_rsp_write`` = 0, ``pk_rsp_last`` high on beat 3) that
 carries the line's beats 0 to 3 in order. A write gets one beat (``pk_rsp_write`` = 1,
 ``pk_rsp_last`` = 1, ``pk_rsp_data`` zero), sent once its data has left on the write lanes.
-``pk_rsp_tag`` carries the request's tag on every beat. While ``pk_rsp_valid`` is low the other
-response pins carry no meaning.
+``pk_rsp_tag`` carries the request's tag on every beat. Once ``pk_rsp_valid`` is high, the beat
+stays on the pins unchanged until it is taken. While ``pk_rsp_valid`` is low the other response
+pins carry no meaning.
 
 Each port's responses leave in that port's request order, reads and writes together. Beats of one
 response may be separated by idle cycles. The client must keep taking responses. A port that holds
@@ -245,8 +246,9 @@ at the pins, and the PHY samples it 90 degrees later.
 For each RD the PHY returns, on each lane, two words on consecutive ``rx_clkL`` cycles with
 ``rxL_valid`` high: the line's beat L first, then beat L+2. Lines arrive on each lane in RD order.
 ``rxL_data`` and ``rxL_valid`` change 120 ps to 480 ps after the ``rx_clkL`` rising edge at the pins,
-and the block samples them on the next rising edge. Word 0 of a line reaches each lane within 48
-core cycles after its RD leaves. The block needs no read latency setting.
+and the block samples them on the next rising edge. Word 0 of a line is captured on each lane
+within 48 core cycles of its RD, counted from the ``core_clk`` edge that launches the RD on the
+pins to the ``rx_clkL`` edge that captures word 0. The block needs no read latency setting.
 
 6. Scheduling
 =============
@@ -292,7 +294,8 @@ Each class c has a 16-bit weight mask ``CLASS_MASKc``. A slot counter advances b
 command that issues, PREA and REF included, and selects one bit of each mask. A ready command of a
 class whose selected bit is set is eligible, and the oldest eligible command issues. If no eligible class has a ready
 command, the oldest ready command of any class issues. Row commands (ACT, PRE) count for the class
-of the request that needs them. The masks reset to all ones.
+of the request that needs them. The masks reset to all ones. A core reset clears the slot counter,
+so the 16 PREAs after it take slots 0 to 15 and the first command of the entries takes slot 0.
 
 6.3 Refresh and chip IDs
 ------------------------
@@ -306,6 +309,9 @@ window runs from the last column command before the first PREA of a round to the
 command ``T_RCD`` or more cycles after the last ACT that reopens a bank closed by the round. It
 therefore includes the write recovery and ``T_RTP`` ahead of the PREA, and after it the reopening
 of rows at the ``T_FAW`` rate and the ``T_RCD`` of the banks reopened last.
+
+With ``CID_MASK`` zero a round sends no PREA or REF and still holds the entries for its length.
+Every request must name a chip ID that ``CID_MASK`` names.
 
 6.4 Enable
 ----------
@@ -390,9 +396,13 @@ Reset           Clears                                  While asserted and after
                                                         are held low and lane data is dropped. After
                                                         the reset a quiet period of 1,152 cycles covers
                                                         the longest ``T_RFC`` and the write recovery of
-                                                        a WR sent just before it. Then a PREA goes to
-                                                        each of the 16 chip IDs, ``STATUS[0]`` is set
-                                                        and refresh starts
+                                                        a WR sent just before it. It counts from the
+                                                        fourth ``core_clk`` rising edge after the pin
+                                                        rises. Then a PREA goes to each of the 16 chip
+                                                        IDs, the first reaching the pins 1,159 cycles
+                                                        after the first ``core_clk`` rising edge that
+                                                        follows the rise of the pin. ``STATUS[0]`` is
+                                                        then set and refresh starts
 ``rxL_rst_n``   That lane's capture registers. The      The lane drops ``rxL_valid`` data and the core
                 lane's landing count is rounded down    issues no RD. Reads whose lines were dropped on
                 to a whole line and then frozen         that lane return to the not-issued state and
@@ -446,7 +456,8 @@ A read's beat 0 reaches the west pins within 9 core cycles of the ``rx_clkL`` ed
 the line's first word, when the line is next in its port's order and the port takes responses. The
 measure counts from the earlier of the two lanes' capture edges of word 0 to the ``core_clk`` edge
 that launches beat 0, plus 0.55 cycle, which is the latest arrival at the pins that the 500 ps
-output budget allows.
+output budget allows. The bound holds when lane 0 captures word 0 at most one core cycle after
+lane 1 does.
 
 9.3 Workload figures
 --------------------
