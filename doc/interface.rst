@@ -339,6 +339,15 @@ for a read. The requester then lowers ``cfg_req``, and the block lowers ``cfg_ac
 effect when ``cfg_ack`` rises. An access in progress at a core reset is lost. A ``cfg_req`` that is
 high when the reset ends is taken as a new request.
 
+A timing parameter written while commands run applies to every rule whose first command reaches
+the pins more than three cycles after ``cfg_ack`` rises. A rule whose first command reached the
+pins before ``cfg_ack`` rose keeps the old value, and in between either value applies. The block
+times ``T_RP`` and ``T_RFC`` once per round of PREAs or REFs. For ``T_RP`` the PREA to chip ID c
+therefore counts as reaching the pins ``15 - c`` cycles later than it does, and for ``T_RFC`` every
+REF of a round counts as reaching the pins with the round's last REF. ``T_REFI`` applies to the
+interval under way, and ``TURN_LIMIT`` and the class masks apply from the next cycle. ``WL`` is
+further bound by section 6.4.
+
 7.2 Registers
 -------------
 
