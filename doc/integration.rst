@@ -134,7 +134,8 @@ Clock        Dir    Source                       Clocks inside
 ============ ====== ============================ ===================================================
 
 The lane clocks are asynchronous to ``core_clk`` and to each other. The block's crossings are
-closed inside it, so the chip needs no timing relation between them. The scan shift mode runs
+closed inside it, so the chip needs no timing relation between them. The PHY must run
+``rx_clk0`` and ``rx_clk1`` without a stop in the functional mode. The scan shift mode runs
 ``core_clk``, ``rx_clk0`` and ``rx_clk1`` at 100 MHz (section 6).
 
 3.2 Core clock insertion
@@ -256,9 +257,12 @@ Reset           Minimum low time                    Clears
 =============== =================================== =============================================
 
 Each length covers the synchronizers and the longest read round trip of 48 cycles, so that no
-line is in flight when counting resumes. The lane clocks must therefore run through a core
-reset, and the core clock through a lane reset. The resets need no order between them, and the
-bench drives each alone and all together.
+line is in flight when counting resumes. The core clock must run through a lane reset. The lane
+clocks run without a stop in the functional mode (section 3.1), because each lane releases a
+reset only on the third rising edge of its own clock after the reset ends. A lane clock that
+stopped after a reset and started again only for the first line could make the lane drop word 0
+of that line and take word 1 in its place. The resets need no order between them, and the bench
+drives each alone and all together.
 
 While ``core_rst_n`` is low every ``ready`` and ``valid`` output and ``cfg_ack`` are low, and
 the forwarded clocks stop low, so the PHY must accept a stopped ``tx_clkL``. After the reset a

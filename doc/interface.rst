@@ -58,7 +58,8 @@ Each read lane (L = 0, 1) has the pins below. Data is sampled on the rising edge
 ================== ===== ===== =====================================================
 Pin                Dir   Width Meaning
 ================== ===== ===== =====================================================
-``rx_clkL``        in    1     Lane clock from the PHY, 900 MHz, phase unknown
+``rx_clkL``        in    1     Lane clock from the PHY, 900 MHz, phase unknown,
+                               running without a stop in the functional mode
 ``rxL_rst_n``      in    1     Lane reset, active low, asynchronous at the pin
 ``rxL_valid``      in    1     A read data word is on ``rxL_data``
 ``rxL_data``       in    160   Read data word
