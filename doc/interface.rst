@@ -135,14 +135,13 @@ Bits            Field       Use
 Consecutive lines therefore rotate over the eight bank groups. Two requests are on the same line
 when their 34-bit addresses are equal.
 
-A port holds at most 16 requests between the transfer of the request and the transfer of the
-last beat of its response, its request register included. Each port takes a request into that
-register while the register has room, so all six ports can transfer a request in the same cycle,
-even while the buffer is full. Acceptance moves requests from these registers into the
-buffer, at most one per cycle for the block as a whole and only while a buffer entry is free, and
-sets the acceptance order of section 4.1. Each port therefore holds one request beyond those
-accepted. A write is accepted only while a write buffer line is free, and it takes that line at
-acceptance.
+A port holds at most 16 requests between the transfer of the request and the transfer of the last
+beat of its response, its request register included. Each port takes a request into that register
+while the register has room, so all six ports can transfer a request in the same cycle, even while
+the buffer is full. Acceptance moves requests from these registers into the buffer, at most one per
+cycle for the block as a whole and only while a buffer entry is free, and sets the acceptance order
+of section 4.1. Each port therefore holds one request beyond those accepted. A write is accepted
+only while a write buffer line is free, and it takes that line at acceptance.
 
 3.2 Write data
 --------------
