@@ -316,11 +316,11 @@ Every request must name a chip ID that ``CID_MASK`` names.
 6.4 Enable
 ----------
 
-``CTRL.ENABLE`` is cleared by a core reset. While it is low no ACT, RD or WR is granted, but
+``CTRL.ENABLE`` is cleared by a core reset. While it is low the block sends no ACT, RD or WR, but
 refresh runs with the values in the registers (the reset values are the slowest legal ones).
-Commands granted before the ``cfg_ack`` that clears ``ENABLE`` reach the pins up to three cycles
-after that ``cfg_ack`` rises. The ports still accept requests. Software loads the timing
-parameters and then sets ``ENABLE``.
+Commands already under way when software clears ``ENABLE`` still reach the pins, up to three
+cycles after the ``cfg_ack`` of that write rises. The ports still accept requests. Software loads
+the timing parameters and then sets ``ENABLE``.
 
 ``WL`` must not change while writes are in flight. A WR counts as in flight for 64 cycles after it
 reaches the pins, whatever ``WL`` is. After clearing ``ENABLE``, software therefore writes ``WL``
