@@ -58,7 +58,8 @@ Each read lane (L = 0, 1) has the pins below. Data is sampled on the rising edge
 ================== ===== ===== =====================================================
 Pin                Dir   Width Meaning
 ================== ===== ===== =====================================================
-``rx_clkL``        in    1     Lane clock from the PHY, 900 MHz, phase unknown
+``rx_clkL``        in    1     Lane clock from the PHY, 900 MHz, phase unknown,
+                               running without a stop in the functional mode
 ``rxL_rst_n``      in    1     Lane reset, active low, asynchronous at the pin
 ``rxL_valid``      in    1     A read data word is on ``rxL_data``
 ``rxL_data``       in    160   Read data word
@@ -134,10 +135,13 @@ Bits            Field       Use
 Consecutive lines therefore rotate over the eight bank groups. Two requests are on the same line
 when their 34-bit addresses are equal.
 
-A port holds at most 16 requests between the transfer of the request and the transfer of the
-last beat of its response, its skid buffer included. The block as a whole
-accepts at most one request per cycle, and a new request only while a buffer entry is free. A
-write is accepted only while a write buffer line is free, and it takes that line at acceptance.
+A port holds at most 16 requests between the transfer of the request and the transfer of the last
+beat of its response, its request register included. Each port takes a request into that register
+while the register has room, so all six ports can transfer a request in the same cycle, even while
+the buffer is full. Acceptance moves requests from these registers into the buffer, at most one per
+cycle for the block as a whole and only while a buffer entry is free, and sets the acceptance order
+of section 4.1. Each port therefore holds one request beyond those accepted. A write is accepted
+only while a write buffer line is free, and it takes that line at acceptance.
 
 3.2 Write data
 --------------
@@ -154,8 +158,9 @@ never make a request wait for the transfer of its write data.
 A read gets a response of four beats (``pk_rsp_write`` = 0, ``pk_rsp_last`` high on beat 3) that
 carries the line's beats 0 to 3 in order. A write gets one beat (``pk_rsp_write`` = 1,
 ``pk_rsp_last`` = 1, ``pk_rsp_data`` zero), sent once its data has left on the write lanes.
-``pk_rsp_tag`` carries the request's tag on every beat. While ``pk_rsp_valid`` is low the other
-response pins carry no meaning.
+``pk_rsp_tag`` carries the request's tag on every beat. Once ``pk_rsp_valid`` is high, the beat
+stays on the pins unchanged until it is taken. While ``pk_rsp_valid`` is low the other response
+pins carry no meaning.
 
 Each port's responses leave in that port's request order, reads and writes together. Beats of one
 response may be separated by idle cycles. The client must keep taking responses. A port that holds
@@ -245,8 +250,9 @@ at the pins, and the PHY samples it 90 degrees later.
 For each RD the PHY returns, on each lane, two words on consecutive ``rx_clkL`` cycles with
 ``rxL_valid`` high: the line's beat L first, then beat L+2. Lines arrive on each lane in RD order.
 ``rxL_data`` and ``rxL_valid`` change 120 ps to 480 ps after the ``rx_clkL`` rising edge at the pins,
-and the block samples them on the next rising edge. Word 0 of a line reaches each lane within 48
-core cycles after its RD leaves. The block needs no read latency setting.
+and the block samples them on the next rising edge. Word 0 of a line is captured on each lane
+within 48 core cycles of its RD, counted from the ``core_clk`` edge that launches the RD on the
+pins to the ``rx_clkL`` edge that captures word 0. The block needs no read latency setting.
 
 6. Scheduling
 =============
@@ -292,7 +298,8 @@ Each class c has a 16-bit weight mask ``CLASS_MASKc``. A slot counter advances b
 command that issues, PREA and REF included, and selects one bit of each mask. A ready command of a
 class whose selected bit is set is eligible, and the oldest eligible command issues. If no eligible class has a ready
 command, the oldest ready command of any class issues. Row commands (ACT, PRE) count for the class
-of the request that needs them. The masks reset to all ones.
+of the request that needs them. The masks reset to all ones. A core reset clears the slot counter,
+so the 16 PREAs after it take slots 0 to 15 and the first command of the entries takes slot 0.
 
 6.3 Refresh and chip IDs
 ------------------------
@@ -303,15 +310,25 @@ ACT follows until ``T_RFC`` after the last REF. Once a round falls due no ACT, R
 until its last REF has issued, so traffic never postpones a refresh. Successive REFs to a populated
 chip ID are at most ``T_REFI + 256`` cycles apart, provided that ``T_REFI`` exceeds the length of one round. A refresh
 window runs from the last column command before the first PREA of a round to the first column
-command after the last ACT that reopens a bank closed by the round. It therefore includes the write
-recovery and ``T_RTP`` ahead of the PREA and the reopening of rows at the ``T_FAW`` rate after it.
+command ``T_RCD`` or more cycles after the last ACT that reopens a bank closed by the round. It
+therefore includes the write recovery and ``T_RTP`` ahead of the PREA, and after it the reopening
+of rows at the ``T_FAW`` rate and the ``T_RCD`` of the banks reopened last.
+
+With ``CID_MASK`` zero a round sends no PREA or REF and still holds the entries for its length.
+Every request must name a chip ID that ``CID_MASK`` names.
 
 6.4 Enable
 ----------
 
 ``CTRL.ENABLE`` is cleared by a core reset. While it is low the block sends no ACT, RD or WR, but
-refresh runs with the values in the registers (the reset values are the slowest legal ones). The
-ports still accept requests. Software loads the timing parameters and then sets ``ENABLE``.
+refresh runs with the values in the registers (the reset values are the slowest legal ones).
+Commands already under way when software clears ``ENABLE`` still reach the pins, up to three
+cycles after the ``cfg_ack`` of that write rises. The ports still accept requests. Software loads
+the timing parameters and then sets ``ENABLE``.
+
+``WL`` must not change while writes are in flight. A WR counts as in flight for 64 cycles after it
+reaches the pins, whatever ``WL`` is. After clearing ``ENABLE``, software therefore writes ``WL``
+only with a ``cfg_ack`` that rises 67 or more cycles after the one that cleared ``ENABLE``.
 
 7. Register port
 ================
@@ -325,6 +342,15 @@ block synchronizes ``cfg_req``, performs the access and raises ``cfg_ack``, with
 for a read. The requester then lowers ``cfg_req``, and the block lowers ``cfg_ack``. A write takes
 effect when ``cfg_ack`` rises. An access in progress at a core reset is lost. A ``cfg_req`` that is
 high when the reset ends is taken as a new request.
+
+A timing parameter written while commands run applies to every rule whose first command reaches
+the pins more than three cycles after ``cfg_ack`` rises. A rule whose first command reached the
+pins before ``cfg_ack`` rose keeps the old value, and in between either value applies. The block
+times ``T_RP`` and ``T_RFC`` once per round of PREAs or REFs. For ``T_RP`` the PREA to chip ID c
+therefore counts as reaching the pins ``15 - c`` cycles later than it does, and for ``T_RFC`` every
+REF of a round counts as reaching the pins with the round's last REF. ``T_REFI`` applies to the
+interval under way, and ``TURN_LIMIT`` and the class masks apply from the next cycle. ``WL`` is
+further bound by section 6.4.
 
 7.2 Registers
 -------------
@@ -383,9 +409,13 @@ Reset           Clears                                  While asserted and after
                                                         are held low and lane data is dropped. After
                                                         the reset a quiet period of 1,152 cycles covers
                                                         the longest ``T_RFC`` and the write recovery of
-                                                        a WR sent just before it. Then a PREA goes to
-                                                        each of the 16 chip IDs, ``STATUS[0]`` is set
-                                                        and refresh starts
+                                                        a WR sent just before it. It counts from the
+                                                        fourth ``core_clk`` rising edge after the pin
+                                                        rises. Then a PREA goes to each of the 16 chip
+                                                        IDs, the first reaching the pins 1,159 cycles
+                                                        after the first ``core_clk`` rising edge that
+                                                        follows the rise of the pin. ``STATUS[0]`` is
+                                                        then set and refresh starts
 ``rxL_rst_n``   That lane's capture registers. The      The lane drops ``rxL_valid`` data and the core
                 lane's landing count is rounded down    issues no RD. Reads whose lines were dropped on
                 to a whole line and then frozen         that lane return to the not-issued state and
@@ -394,11 +424,12 @@ Reset           Clears                                  While asserted and after
 =============== ======================================= ==================================================
 
 A lane reset rounds the landing count down to a whole line as it is asserted. While the core sees
-either lane in reset it issues no RD. When the core sees the reset end, the reads whose lines were
-dropped on that lane return to the not-issued state, and their copies on the other lane are freed.
-The minimum length below ensures that those copies have landed by then. If a dropped line had
-already started its response, the beats already sent are not sent again. The response continues
-from the replayed line, and its last beat leaves only after the line has landed on both lanes.
+either lane in reset it issues no RD. Sixteen cycles after the core sees the reset begin, the
+reads whose lines were dropped on that lane return to the not-issued state, and their copies on
+the other lane are freed. Their ACT and PRE may then issue during the reset, and their RD waits
+until the core sees the reset end. If a dropped line had already started its response, the beats
+already sent are not sent again. The response continues from the replayed line, and its last beat
+leaves only after the line has landed on both lanes.
 
 A write whose data had not left when ``core_rst_n`` was asserted gets no response, and its line's
 contents are undefined. A read in flight gets no response. Requests that had not been accepted are
@@ -425,8 +456,11 @@ Reset           Minimum low time
 --------------
 
 Between refresh windows the block moves one line every two cycles, reads or writes, on row hits
-spread over the bank groups, with reads spread over two or more ports. It accepts one new request
-every cycle while entries are free. One port alone takes at most one response beat per cycle.
+spread over all eight bank groups and over two or more ports, with ``T_CCD_S`` at 2 and
+``T_CCD_L`` and ``T_CCD_L_WR`` at 16 or less. A port takes or sends at most one data beat per
+cycle, so one port alone moves at most one line every four cycles. At the reset ``T_CCD_L_WR`` of
+18, writes over the eight bank groups take at least 2.25 cycles per line. The block accepts one new
+request every cycle while entries are free.
 
 9.2 Read return bound
 ---------------------
@@ -435,7 +469,8 @@ A read's beat 0 reaches the west pins within 9 core cycles of the ``rx_clkL`` ed
 the line's first word, when the line is next in its port's order and the port takes responses. The
 measure counts from the earlier of the two lanes' capture edges of word 0 to the ``core_clk`` edge
 that launches beat 0, plus 0.55 cycle, which is the latest arrival at the pins that the 500 ps
-output budget allows.
+output budget allows. The bound holds when lane 0 captures word 0 at most one core cycle after
+lane 1 does.
 
 9.3 Workload figures
 --------------------
@@ -447,16 +482,16 @@ Figure                         Bound and window
 ============================== ==========================================================
 ``read_cycles_per_line``       2.0 at most, read-only row hits over all bank groups and
                                at least two ports, between refresh windows
-``write_cycles_per_line``      2.0 at most, write-only row hits over all bank groups,
-                               between refresh windows
+``write_cycles_per_line``      2.0 at most, write-only row hits over all bank groups and
+                               at least two ports, between refresh windows
 ``request_cycles_per_request`` 1.0 at most, while entries are free
 ``return_latency_cycles``      9 at most, for lines next in their port's order
 ============================== ==========================================================
 
-A span between refresh windows runs from the first column command after one window to the last
-column command before the next, and holds no ACT, PRE, PREA or REF. The run also prints the
-refresh overhead and the rate over the whole run, which all-bank refresh keeps above 2.0 cycles
-per line.
+The rate bounds hold with the timing values of section 9.1. A span between refresh windows runs
+from the first column command after one window to the last column command before the next, and
+holds no ACT, PRE, PREA or REF. The run also prints the refresh overhead and the rate over the
+whole run, which all-bank refresh keeps above 2.0 cycles per line.
 
 10. Scan
 ========
