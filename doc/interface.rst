@@ -314,8 +314,10 @@ command ``T_RCD`` or more cycles after the last ACT that reopens a bank closed b
 therefore includes the write recovery and ``T_RTP`` ahead of the PREA, and after it the reopening
 of rows at the ``T_FAW`` rate and the ``T_RCD`` of the banks reopened last.
 
-With ``CID_MASK`` zero a round sends no PREA or REF and still holds the entries for its length.
-Every request must name a chip ID that ``CID_MASK`` names.
+A round takes its chip IDs from ``CID_MASK`` as it starts, in the cycle in which ``STATUS[3]``
+rises, so a write of ``CID_MASK`` applies from the first round that starts after its ``cfg_ack``
+rises. With ``CID_MASK`` zero a round sends no PREA or REF and still holds the entries for its
+length. Every request must name a chip ID that ``CID_MASK`` names.
 
 6.4 Enable
 ----------
