@@ -648,6 +648,7 @@ module ksch_tb;
     longint command_log [$];
     int     command_op [$];
     int     command_bank [$];
+    int     command_row [$];
 
     always @(posedge tx_clk0) begin
         #(core_period_ps / 4000.0);
@@ -661,6 +662,7 @@ module ksch_tb;
             command_log.push_back(cycle);
             command_op.push_back(int'(tx0_cmd_op));
             command_bank.push_back(int'({tx0_cmd_cid, tx0_cmd_bg, tx0_cmd_ba}));
+            command_row.push_back(int'(tx0_cmd_row));
         end
     end
 
@@ -2228,6 +2230,678 @@ module ksch_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: an older command against a stream of younger ones
+    // ------------------------------------------------------------------------
+
+    // Allowance of the turnaround limit beyond TURN_LIMIT and the turnaround, from the last column
+    // command of an older request to the held command, both at the pins. Both reach the pins three
+    // cycles after their grants (specification 5.5), so the allowance counts grants. The readiness
+    // computed in the cycle after the older grant finds the held command the oldest and is used a
+    // cycle later (5.3). The stuck flags are registered and the count follows one cycle later (5.4).
+    // The block is registered, and the readiness it stops is registered too (5.1), so one more
+    // command of the other direction can be granted. The held command follows that one by the
+    // turnaround, with one cycle for the kind of the last grant, which masks it (5.3).
+    localparam int TURN_ALLOWANCE = 6;
+
+    // Allowance of each step of an older row miss: its PRE after the last older column command on
+    // its bank, and its ACT after the PRE. The bank timers let a command follow at exactly its rule
+    // (specification 6.1), and every rule of these steps is above the three cycles between two
+    // commands to one bank (5.3). One cycle a step is allowed for another entry's command on the bus,
+    // and one for the entry's row flag, which follows the command stage (4.3).
+    localparam int ROW_STEP_ALLOWANCE = 2;
+
+    bit     feed_run;
+    int     feed_depth;
+    ksch_op feed_ops [$];
+
+    // Row-hit stream on one bank of bank groups group to group + groups - 1. Each port keeps
+    // feed_depth requests outstanding, so the buffer never fills and the stream has no gap.
+    task automatic feed(int first_port, int ports, bit write, int row, int bank, int group, int groups);
+        ksch_op_list sent [PORTS];
+        int          count;
+        count = 0;
+        for (int p = 0; p < PORTS; p++) begin
+            sent[p] = new();
+        end
+        while (feed_run) begin
+            for (int p = first_port; p < first_port + ports; p++) begin
+                ksch_op_list list;
+                list = sent[p];
+                while (list.items.size() > 0 && list.items[0].done) begin
+                    void'(list.items.pop_front());
+                end
+                while (list.items.size() < feed_depth) begin
+                    ksch_op op;
+                    op = send(p, write, make_address(0, row, (count / groups) % 120, bank, group + count % groups));
+                    list.items.push_back(op);
+                    feed_ops.push_back(op);
+                    count++;
+                end
+            end
+            @(posedge core_clk);
+        end
+    endtask
+
+    task automatic wait_fed(int count);
+        bit waiting;
+        do begin
+            @(posedge core_clk);
+            waiting = feed_ops.size() < count;
+            foreach (feed_ops[i]) begin
+                if (feed_ops[i].transfer_cycle == NEVER) begin
+                    waiting = 1;
+                end
+            end
+        end while (waiting);
+    endtask
+
+    // Waits until every request of a list has its response. A request handed to its port's driver
+    // is neither queued nor outstanding until it crosses the pins, so the list is watched itself.
+    task automatic wait_done(ksch_op ops [$], int limit, string what);
+        longint start;
+        start = cycle;
+        foreach (ops[i]) begin
+            while (!ops[i].done) begin
+                @(posedge core_clk);
+                if (cycle - start > limit) begin
+                    fail($sformatf("%s: %s not done within %0d cycles", what, ops[i].describe(), limit));
+                    return;
+                end
+            end
+        end
+    endtask
+
+    // A stream from ports 1 to 5 with a lone request of port 0 in it, taken while ENABLE is low in
+    // age order: half the stream, the lone request, the other half. The block takes one request a
+    // cycle from the ports in turn (interface specification 4.2), so PORTS + 2 cycles between them
+    // settle the order. The stream then runs on with ENABLE set.
+    task automatic stream_with_lone(int depth, bit write, int row, int bank, int group, int groups, bit lone_write,
+                                    logic [33:0] lone_address, output ksch_op lone);
+        cfg_set(ADDR_CTRL, 0);
+        feed_ops.delete();
+        feed_run   = 1;
+        feed_depth = (depth + 1) / 2;
+        fork
+            feed(1, 5, write, row, bank, group, groups);
+        join_none
+        wait_fed(5 * feed_depth);
+        wait_cycles(PORTS + 2);
+        lone = send(0, lone_write, lone_address);
+        while (lone.transfer_cycle == NEVER) begin
+            @(posedge core_clk);
+        end
+        wait_cycles(PORTS + 2);
+        feed_depth = depth;
+        wait_fed(5 * depth);
+        enable();
+    endtask
+
+    // Last column command of the stream requests older than a request, zero while one is not known
+    function automatic longint older_column(ksch_op later);
+        longint last;
+        last = 0;
+        foreach (feed_ops[i]) begin
+            if (feed_ops[i].transfer_cycle < later.transfer_cycle) begin
+                if (column_cycle(feed_ops[i]) == 0) begin
+                    return 0;
+                end
+                if (column_cycle(feed_ops[i]) > last) begin
+                    last = column_cycle(feed_ops[i]);
+                end
+            end
+        end
+        return last;
+    endfunction
+
+    function automatic int commands_between(int op, int bank, longint from, longint to);
+        int count;
+        count = 0;
+        foreach (command_log[i]) begin
+            if (command_log[i] > from && command_log[i] < to && command_op[i] == op &&
+                (bank < 0 || command_bank[i] == bank)) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    // First command of a kind to a bank and row from an index of the command log on, zero if none
+    function automatic longint row_command(int op, int bank, int row, int from);
+        for (int i = from; i < command_log.size(); i++) begin
+            if (command_op[i] == op && command_bank[i] == bank && command_row[i] == row) begin
+                return command_log[i];
+            end
+        end
+        return 0;
+    endfunction
+
+    // Earliest start of the last refresh round, or the end of initialization. A round starts at most
+    // 134 cycles before its first PREA, three cycles of hold and the wait for PRE timers (6.2).
+    function automatic longint last_round_start();
+        longint first;
+        first = 0;
+        for (int i = command_log.size() - 1; i >= 0 && command_log[i] > model.init_done_cycle; i--) begin
+            if (command_op[i] == OP_PREA) begin
+                if (first > 0 && first - command_log[i] > 20) begin
+                    break;
+                end
+                first = command_log[i];
+            end
+        end
+        return (first > 0) ? first - 134 : model.init_done_cycle;
+    endfunction
+
+    // Lets the next refresh round pass first when it could start within span cycles. Rounds start
+    // T_REFI apart (specification 6.2).
+    task automatic clear_of_refresh(int span);
+        longint refs;
+        if (last_round_start() + model.value(ADDR_T_REFI) > cycle + span) begin
+            return;
+        end
+        refs = model.command_count[OP_REF];
+        while (model.command_count[OP_REF] < refs + $countones(model.value(ADDR_CID_MASK))) begin
+            wait_command(OP_REF, model.value(ADDR_T_REFI) + 2000, "refresh round before a starvation case");
+        end
+        wait_cycles(model.value(ADDR_T_RFC) + 10);
+    endtask
+
+    // A lone column command against a stream of the other direction spaced one cycle less than the
+    // turnaround. Once it is the oldest column request it must issue within TURN_LIMIT, the
+    // turnaround and the allowance (interface specification 4.2). The stream stops once that has
+    // passed, so the run goes on.
+    task automatic turn_starved(bit lone_write, int limit, int row);
+        ksch_op lone;
+        ksch_op opening [$];
+        longint oldest;
+        longint column;
+        longint first;
+        longint previous;
+        int     turn;
+        int     spacing;
+        int     bound;
+        int     lag;
+        int     others;
+        int     closest;
+        int     widest;
+        string  held;
+        string  held_name;
+        string  other;
+
+        cfg_set(ADDR_TURN_LIMIT, limit);
+        turn      = lone_write ? model.value(ADDR_T_RTW) : model.value(ADDR_WL) + 2 + model.value(ADDR_T_WTR_S);
+        spacing   = lone_write ? model.value(ADDR_T_CCD_S) : model.value(ADDR_T_CCD_L_WR);
+        bound     = limit + turn + TURN_ALLOWANCE;
+        lag       = lone_write ? model.value(ADDR_WL) + 2 : 1;
+        held      = lone_write ? string'("write") : string'("read");
+        held_name = lone_write ? string'("WR") : string'("RD");
+        other     = lone_write ? string'("RD") : string'("WR");
+        clear_of_refresh(2500);
+
+        // Row opened on every bank group
+        opening.delete();
+        for (int g = 0; g < BANK_GROUPS; g++) begin
+            opening.push_back(send(g % PORTS, 0, make_address(0, row, 127, 0, g)));
+        end
+        wait_done(opening, 2000, "rows opened for the turnaround limit");
+
+        // Reads on bank groups 1 to 7 spaced by T_CCD, or writes on bank group 1 spaced by T_CCD_L_WR
+        stream_with_lone(lone_write ? 5 : 2, !lone_write, row, 0, 1, lone_write ? 7 : 1, lone_write,
+                         make_address(0, row, 126, 0, 0), lone);
+
+        // Watchdog
+        oldest = 0;
+        while (column_cycle(lone) == 0) begin
+            @(posedge core_clk);
+            oldest = older_column(lone);
+            if ((oldest > 0 && cycle > oldest + bound + lag) || cycle - lone.transfer_cycle > 4000) begin
+                break;
+            end
+        end
+        feed_run = 0;
+        first    = cycle;
+        column   = column_cycle(lone);
+        if (column == 0) begin
+            others = commands_between(lone_write ? OP_RD : OP_WR, -1, oldest, cycle);
+            fail({$sformatf("turnaround limit: lone %s, the oldest column request from cycle %0d, ", held, oldest),
+                  $sformatf("has no %s by cycle %0d, bound %0d (TURN_LIMIT %0d, turnaround %0d, allowance %0d), ",
+                            held_name, cycle - lag, bound, limit, turn, TURN_ALLOWANCE),
+                  $sformatf("%0d %ss meanwhile, %0d cycles apart", others, other, spacing)});
+            while (column_cycle(lone) == 0 && cycle - first < 4000) begin
+                @(posedge core_clk);
+            end
+            wait_idle(4000, "turnaround limit, stream stopped");
+            return;
+        end
+        oldest = older_column(lone);
+        wait_idle(4000, "turnaround limit");
+
+        // The other direction between the two, to show the stream held the lone command
+        others   = 0;
+        closest  = 1000;
+        widest   = 0;
+        previous = 0;
+        foreach (command_log[i]) begin
+            if (command_log[i] > oldest && command_log[i] < column &&
+                command_op[i] == (lone_write ? OP_RD : OP_WR)) begin
+                others++;
+                if (previous > 0 && command_log[i] - previous < closest) begin
+                    closest = int'(command_log[i] - previous);
+                end
+                if (previous > 0 && command_log[i] - previous > widest) begin
+                    widest = int'(command_log[i] - previous);
+                end
+                previous = command_log[i];
+            end
+        end
+        note({$sformatf("turnaround limit: lone %s oldest from cycle %0d, %s at %0d, %0d cycles later (bound %0d), ",
+                        held, oldest, held_name, column, column - oldest, bound),
+              $sformatf("%0d %ss between, spaced %0d to %0d", others, other, closest, widest)});
+        if (oldest <= 0) begin
+            fail($sformatf("turnaround limit: no older request found for the lone %s", held));
+        end else if (refresh_between(oldest, column)) begin
+            fail($sformatf("turnaround limit: stimulus, a refresh round between cycles %0d and %0d", oldest, column));
+        end else if (column - oldest > bound) begin
+            fail({$sformatf("turnaround limit: %s of the lone %s at cycle %0d, %0d cycles after it became the oldest ",
+                            held_name, held, column, column - oldest),
+                  $sformatf("column request at cycle %0d, bound %0d (TURN_LIMIT %0d, turnaround %0d, allowance %0d)",
+                            oldest, bound, limit, turn, TURN_ALLOWANCE)});
+        end else if (others < limit / spacing - 2) begin
+            fail($sformatf("turnaround limit: stimulus, only %0d %ss after the lone %s became the oldest, limit %0d",
+                           others, other, held, limit));
+        end
+    endtask
+
+    // An older row miss against a stream of younger row hits on its bank. Its PRE follows the older
+    // hits by the bank's PRE rule, its ACT follows by T_RP and its column command by T_RCD, whatever
+    // the younger hits do.
+    task automatic older_miss(bit write, int row);
+        ksch_op miss;
+        ksch_op opening [$];
+        longint oldest;
+        longint activate;
+        longint column;
+        longint first;
+        int     recovery;
+        int     bound;
+        int     mark;
+        int     younger;
+        string  kind;
+
+        kind     = write ? string'("write") : string'("read");
+        recovery = write ? model.value(ADDR_WL) + 2 + model.value(ADDR_T_WR) : model.value(ADDR_T_RTP);
+        bound    = recovery + model.value(ADDR_T_RP) + 2 * ROW_STEP_ALLOWANCE;
+        clear_of_refresh(2500);
+        opening.push_back(send(1, write, make_address(0, row, 127, 0, 0)));
+        wait_done(opening, 2000, "row opened for an older miss");
+
+        // Row hits on bank group 0 bank 0 from ports 1 to 5, the miss from port 0
+        mark = command_log.size();
+        stream_with_lone(write ? 2 : 5, write, row, 0, 0, 1, write, make_address(0, row + 1, 126, 0, 0), miss);
+
+        // Watchdog
+        activate = 0;
+        oldest   = 0;
+        while (activate == 0) begin
+            @(posedge core_clk);
+            activate = row_command(OP_ACT, 0, row + 1, mark);
+            oldest   = older_column(miss);
+            if ((oldest > 0 && cycle > oldest + bound + 1) || cycle - miss.transfer_cycle > 4000) begin
+                break;
+            end
+        end
+        feed_run = 0;
+        if (activate == 0) begin
+            younger = commands_between(write ? OP_WR : OP_RD, 0, oldest, cycle);
+            fail({$sformatf("older row miss: %s of row %0d, no ACT by cycle %0d, %0d cycles after the last column ",
+                            kind, row + 1, cycle, cycle - oldest),
+                  $sformatf("command of an older hit on its bank at cycle %0d, bound %0d ", oldest, bound),
+                  $sformatf("(%s %0d, T_RP %0d, allowance %0d), ", write ? string'("WL + 2 + T_WR") : string'("T_RTP"),
+                            recovery, model.value(ADDR_T_RP), 2 * ROW_STEP_ALLOWANCE),
+                  $sformatf("%0d younger %ss on the bank meanwhile", younger, write ? string'("WR") : string'("RD"))});
+            wait_idle(4000, "older row miss, stream stopped");
+            return;
+        end
+        first = cycle;
+        while (column_cycle(miss) == 0 && cycle - first < 2000) begin
+            @(posedge core_clk);
+        end
+        column = column_cycle(miss);
+        oldest = older_column(miss);
+        wait_idle(4000, "older row miss");
+        note($sformatf("older row miss: %s, last older hit at cycle %0d, ACT at %0d (%0d later, bound %0d), %s %0d",
+                       kind, oldest, activate, activate - oldest, bound, "column command at", column));
+        if (refresh_between(oldest, column)) begin
+            fail($sformatf("older row miss: stimulus, a refresh round between cycles %0d and %0d", oldest, column));
+        end else if (activate - oldest > bound) begin
+            fail({$sformatf("older row miss: %s of row %0d, ACT at cycle %0d, %0d cycles after the last column ",
+                            kind, row + 1, activate, activate - oldest),
+                  $sformatf("command of an older hit on its bank at cycle %0d, bound %0d", oldest, bound)});
+        end else if (column == 0 || column - activate > model.value(ADDR_T_RCD) + ROW_STEP_ALLOWANCE) begin
+            fail($sformatf("older row miss: %s of row %0d, column command at cycle %0d after its ACT at %0d, bound %0d",
+                           kind, row + 1, column, activate, model.value(ADDR_T_RCD) + ROW_STEP_ALLOWANCE));
+        end
+    endtask
+
+    // Two reads of one bank, rows apart, each behind a write of its own port whose data comes late.
+    // Neither read can issue its RD before its port's WR (specification 5.4), so while both wait the
+    // bank is opened at most once, and a refresh PREA starts the count again.
+    task automatic reads_behind_held_data(int activate_to_precharge, int precharge, int bank, int delay);
+        ksch_op writes [2];
+        ksch_op reads [2];
+        int     mark;
+        int     bank_id;
+        int     opened;
+        int     most;
+        longint wait_end;
+        longint start;
+
+        cfg_set(ADDR_T_RAS, activate_to_precharge);
+        cfg_set(ADDR_T_RP, precharge);
+        clear_of_refresh(delay + 1500);
+        bank_id = 5 * BANKS + bank;
+        mark    = command_log.size();
+        for (int p = 0; p < 2; p++) begin
+            writes[p] = send(p, 1, make_address(0, 70 + bank, 8 * p, 1, 2 + p), 0, 0, DATA_AFTER, delay);
+            reads[p]  = send(p, 0, make_address(0, 80 + 4 * bank + p, 0, bank, 5));
+        end
+        start = cycle;
+        while (!writes[0].issued || !writes[1].issued) begin
+            @(posedge core_clk);
+            if (cycle - start > delay + 2000) begin
+                fail($sformatf("reads behind held data: the writes did not issue within %0d cycles", delay + 2000));
+                break;
+            end
+        end
+        wait_end = writes[0].issue_cycle < writes[1].issue_cycle ? writes[0].issue_cycle : writes[1].issue_cycle;
+        opened = 0;
+        most   = 0;
+        for (int i = mark; i < command_log.size() && command_log[i] < wait_end; i++) begin
+            if (command_op[i] == OP_PREA && command_bank[i] / 32 == 0) begin
+                opened = 0;
+            end
+            if (command_op[i] == OP_ACT && command_bank[i] == bank_id) begin
+                opened++;
+                if (opened > most) begin
+                    most = opened;
+                end
+            end
+        end
+        wait_idle(3000, "reads behind held data");
+        note($sformatf("reads behind held data: bank group 5 bank %0d opened %0d times before the first WR at %0d (%s)",
+                       bank, most, wait_end, $sformatf("T_RAS %0d, T_RP %0d", activate_to_precharge, precharge)));
+        if (most > 1) begin
+            fail({$sformatf("reads behind held data: bank group 5 bank %0d opened %0d times before cycle %0d, ", bank,
+                            most, wait_end),
+                  $sformatf("while neither read could issue its RD (T_RAS %0d, T_RP %0d)", activate_to_precharge,
+                            precharge)});
+        end
+        if (!reads[0].done || !reads[1].done) begin
+            fail("reads behind held data: a read did not complete after its write data came");
+        end
+    endtask
+
+    task automatic test_starvation();
+        read_latency   = 12;
+        latency_jitter = 0;
+        cfg_set(ADDR_T_REFI, 8191);
+        enable();
+
+        // Turnaround limit: a write held by reads one cycle short of T_RTW
+        cfg_set(ADDR_T_CCD_S, 3);
+        cfg_set(ADDR_T_CCD_L, 3);
+        turn_starved(1, 16, 200);
+        cfg_set(ADDR_T_CCD_S, 2);
+        cfg_set(ADDR_T_CCD_L, 2);
+        cfg_set(ADDR_T_RTW, 3);
+        turn_starved(1, 0, 201);
+        turn_starved(1, 32, 202);
+        cfg_set(ADDR_T_CCD_L, 5);
+        cfg_set(ADDR_T_RTW, 4);
+
+        // Turnaround limit: a read held by writes of another bank group one cycle short of
+        // WL + 2 + T_WTR_S
+        turn_starved(0, 35, 203);
+        turn_starved(0, 53, 204);
+        turn_starved(0, 255, 205);
+        cfg_set(ADDR_TURN_LIMIT, 16);
+
+        // Older row miss against younger row hits, reads and writes
+        older_miss(0, 210);
+        older_miss(1, 212);
+
+        // Two reads behind held write data on one bank, short T_RAS and T_RP
+        reads_behind_held_data(1, 1, 0, 500);
+        reads_behind_held_data(4, 6, 1, 500);
+        reads_behind_held_data(8, 8, 2, 500);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: refresh rounds against CID_MASK writes and T_RFC_DLR
+    // ------------------------------------------------------------------------
+
+    // Every REF of a round goes to a chip ID that had its PREA in that round (interface
+    // specification 6.3). A round's PREAs come before its REFs, so a PREA after a REF opens the
+    // next round. REFs before log index from were judged already.
+    function automatic void check_round_prea(int from);
+        logic [15:0] precharged;
+        bit          refreshing;
+        precharged = '0;
+        refreshing = 0;
+        foreach (command_log[i]) begin
+            int cid;
+            if (command_log[i] <= model.init_done_cycle) begin
+                continue;
+            end
+            cid = command_bank[i] / 32;
+            if (command_op[i] == OP_PREA) begin
+                if (refreshing) begin
+                    precharged = '0;
+                    refreshing = 0;
+                end
+                precharged[cid] = 1;
+            end
+            if (command_op[i] == OP_REF) begin
+                refreshing = 1;
+                if (!precharged[cid] && i >= from) begin
+                    fail($sformatf("refresh round: REF to chip ID %0d at cycle %0d without a PREA to it in its round",
+                                   cid, command_log[i]));
+                end
+            end
+        end
+    endfunction
+
+    task automatic wait_refs(int count, string what);
+        longint refs;
+        refs = model.command_count[OP_REF];
+        while (model.command_count[OP_REF] < refs + count) begin
+            wait_command(OP_REF, model.value(ADDR_T_REFI) + 2000, what);
+        end
+    endtask
+
+    // CID_MASK written back to name a chip ID whose bank is open, while a round is under way
+    // (STATUS[3]) and after that round's PREA to the other chip ID. Each chip ID has one bank open,
+    // on bank groups apart, since a bank is open for one chip ID at a time.
+    task automatic mask_written_in_round(int added, int other, int row);
+        logic [31:0] status;
+        logic [15:0] both;
+        ksch_op      opening [$];
+        int          mark;
+        longint      prea;
+        longint      acked;
+        longint      first_ref;
+        longint      start;
+
+        both = 16'(1 << added) | 16'(1 << other);
+        cfg_set(ADDR_CID_MASK, both);
+        wait_refs(2, "round with both chip IDs");
+        wait_cycles(model.value(ADDR_T_RFC) + 20);
+        opening.push_back(send(0, 0, make_address(added, row, 0, 0, 0)));
+        opening.push_back(send(1, 0, make_address(other, row, 0, 0, 1)));
+        wait_done(opening, 2000, "rows opened on two chip IDs");
+        cfg_set(ADDR_CID_MASK, 16'(1 << other));
+        if (model.open_row[added][0][0] < 0) begin
+            fail($sformatf("refresh round: stimulus, the bank of chip ID %0d closed before the round", added));
+            return;
+        end
+
+        // A round under way, then its PREA to the other chip ID
+        mark   = command_log.size();
+        start  = cycle;
+        status = '0;
+        while (!status[3]) begin
+            cfg_get(ADDR_STATUS, status);
+            if (cycle - start > model.value(ADDR_T_REFI) + 1000) begin
+                fail("refresh round: stimulus, STATUS[3] never set");
+                return;
+            end
+        end
+        prea = 0;
+        while (prea == 0) begin
+            for (int i = mark; i < command_log.size(); i++) begin
+                if (command_op[i] == OP_PREA && command_bank[i] / 32 == other) begin
+                    prea = command_log[i];
+                end
+            end
+            if (prea == 0) begin
+                @(posedge core_clk);
+            end
+            if (cycle - start > model.value(ADDR_T_REFI) + 1500) begin
+                fail($sformatf("refresh round: stimulus, no PREA to chip ID %0d in the round", other));
+                return;
+            end
+        end
+        cfg_set(ADDR_CID_MASK, both);
+        acked     = model.changed_cycle[model.register_index(ADDR_CID_MASK)];
+        first_ref = 0;
+        for (int i = mark; i < command_log.size() && first_ref == 0; i++) begin
+            if (command_op[i] == OP_REF) begin
+                first_ref = command_log[i];
+            end
+        end
+        note($sformatf("refresh round: CID_MASK 0x%04h taken at cycle %0d, %0d cycles after the PREA to chip ID %0d",
+                       both, acked, acked - prea, other));
+        if (first_ref > 0 && first_ref <= acked) begin
+            fail($sformatf("refresh round: stimulus, CID_MASK acknowledged at cycle %0d, after the first REF at %0d",
+                           acked, first_ref));
+        end
+
+        // This round and the next, which names both chip IDs
+        start = cycle;
+        while (model.last_refresh[added] < acked && cycle - start < model.value(ADDR_T_REFI) + 1500) begin
+            @(posedge core_clk);
+        end
+        if (model.last_refresh[added] < acked) begin
+            fail($sformatf("refresh round: no REF to chip ID %0d within %0d cycles of CID_MASK naming it", added,
+                           model.value(ADDR_T_REFI) + 1500));
+        end
+        wait_cycles(model.value(ADDR_T_RFC_DLR) + model.value(ADDR_T_RFC) + 20);
+        check_round_prea(mark);
+    endtask
+
+    // Rounds that follow each other, with T_RFC short and T_RFC_DLR long, under random traffic. The
+    // bench's DDR5 checker holds every two REFs to different chip IDs T_RFC_DLR apart, across rounds
+    // too, and this counts the round boundaries it judged.
+    task automatic consecutive_rounds(int refresh, int other_cid, int precharge);
+        logic [33:0] lines [$];
+        int          mark;
+        longint      refs;
+        longint      start;
+        longint      last_ref;
+        int          last_cid;
+        bit          crossed;
+        int          boundaries;
+        longint      across;
+        longint      within_round;
+        int          interval;
+
+        // Settings written just after a round
+        wait_refs($countones(model.value(ADDR_CID_MASK)), "round before new refresh settings");
+        wait_cycles(model.value(ADDR_T_RFC) + 10);
+        cfg_set(ADDR_CID_MASK, 32'h000F);
+        cfg_set(ADDR_T_RFC, refresh);
+        cfg_set(ADDR_T_RFC_DLR, other_cid);
+        cfg_set(ADDR_T_RP, precharge);
+        interval = 3 * other_cid + refresh + precharge + 150;
+        cfg_set(ADDR_T_REFI, interval);
+        for (int i = 0; i < 16; i++) begin
+            lines.push_back(make_address(i % 4, $urandom_range(0, 3), $urandom_range(0, 127), $urandom_range(0, 3),
+                                         $urandom_range(0, 7)));
+        end
+
+        // Once the rounds follow each other, traffic may wait until T_REFI is long again, since no
+        // ACT, RD or WR is granted from the start of a round to its release (specification 6.2)
+        mark  = command_log.size();
+        refs  = model.command_count[OP_REF];
+        start = cycle;
+        while (model.command_count[OP_REF] < refs + 16) begin
+            if (model.outstanding_all() + queued_all() < 12) begin
+                random_traffic(PORTS, 1, lines, 40, 10);
+            end
+            wait_cycles(100);
+            if (cycle - start > 8000) begin
+                fail("consecutive rounds: stimulus, fewer than four rounds in 8000 cycles");
+                break;
+            end
+        end
+        cfg_set(ADDR_T_REFI, 8191);
+        wait_idle(4000, "traffic after consecutive refresh rounds");
+
+        // Gaps between REFs to different chip IDs, within a round and across rounds
+        last_ref     = -1;
+        last_cid     = -1;
+        crossed      = 0;
+        boundaries   = 0;
+        across       = NEVER;
+        within_round = NEVER;
+        for (int i = mark; i < command_log.size(); i++) begin
+            if (command_op[i] == OP_PREA) begin
+                crossed = 1;
+            end
+            if (command_op[i] == OP_REF) begin
+                if (last_ref >= 0 && command_bank[i] / 32 != last_cid) begin
+                    if (crossed) begin
+                        boundaries++;
+                        if (command_log[i] - last_ref < across) begin
+                            across = command_log[i] - last_ref;
+                        end
+                    end else if (command_log[i] - last_ref < within_round) begin
+                        within_round = command_log[i] - last_ref;
+                    end
+                end
+                last_ref = command_log[i];
+                last_cid = command_bank[i] / 32;
+                crossed  = 0;
+            end
+        end
+        note({$sformatf("consecutive rounds: T_RFC %0d, T_RFC_DLR %0d, T_RP %0d, T_REFI %0d, %0d round boundaries, ",
+                        refresh, other_cid, precharge, interval, boundaries),
+              $sformatf("REFs to other chip IDs at least %0d cycles apart across rounds, %0d within", across,
+                        within_round)});
+        if (boundaries < 3) begin
+            fail($sformatf("consecutive rounds: stimulus, only %0d round boundaries", boundaries));
+        end
+    endtask
+
+    task automatic test_refresh_rounds();
+        int mark;
+
+        enable();
+
+        // CID_MASK written back during a round, a chip ID below and above the other one
+        cfg_set(ADDR_T_RP, 63);
+        cfg_set(ADDR_T_RFC, 200);
+        cfg_set(ADDR_T_REFI, 1000);
+        mask_written_in_round(0, 1, 30);
+        mask_written_in_round(2, 1, 31);
+
+        // Consecutive rounds, T_RFC short and T_RFC_DLR long
+        mark = command_log.size();
+        consecutive_rounds(2, 255, 1);
+        consecutive_rounds(20, 200, 4);
+        check_round_prea(mark);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -2304,19 +2978,21 @@ module ksch_tb;
         end
 
         case (test_name)
-            "workload":     test_workload();
-            "hazards":      test_hazards();
-            "backpressure": test_backpressure();
-            "classes":      test_classes();
-            "registers":    test_registers();
-            "refresh":      test_refresh();
-            "core_reset":   test_core_reset();
-            "lane_reset":   test_lane_reset();
-            "all_resets":   test_all_resets();
-            "latency":      test_latency();
-            "turnaround":   test_turnaround();
-            "murphi":       test_murphi();
-            default:        fail($sformatf("unknown test %s", test_name));
+            "workload":       test_workload();
+            "hazards":        test_hazards();
+            "backpressure":   test_backpressure();
+            "classes":        test_classes();
+            "registers":      test_registers();
+            "refresh":        test_refresh();
+            "core_reset":     test_core_reset();
+            "lane_reset":     test_lane_reset();
+            "all_resets":     test_all_resets();
+            "latency":        test_latency();
+            "turnaround":     test_turnaround();
+            "murphi":         test_murphi();
+            "starvation":     test_starvation();
+            "refresh_rounds": test_refresh_rounds();
+            default:          fail($sformatf("unknown test %s", test_name));
         endcase
 
         wait_idle(4000, "end of run");
