@@ -2843,7 +2843,7 @@ module ksch_tb;
                 break;
             end
         end
-        cfg_set(ADDR_T_REFI, 8191);
+        cfg_set(ADDR_T_REFI, 2000);
         wait_idle(4000, "traffic after consecutive refresh rounds");
 
         // Gaps between REFs to different chip IDs, within a round and across rounds
