@@ -76,7 +76,9 @@
       "+test=all_resets",
       "+test=latency",
       "+test=turnaround",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=starvation",
+      "+test=refresh_rounds"
     ]
   },
   "spec": "doc/spec.rst",
