@@ -347,8 +347,8 @@ row miss, is found from the age relation. The wait count advances in each cycle 
 entry is held only by ``T_RTW`` or ``WL + 2 + T_WTR``, keeps its value in other cycles, and is
 cleared when a different entry becomes the oldest. The readiness does not see the last grant
 (section 5.3), so in the cycle after each command of the other direction the held entry reads as
-free of turnaround. A count cleared in those cycles never reaches the limit when the other
-direction's commands come one cycle less than the turnaround apart. When the count reaches
+free of turnaround. That command is then in the command stage, and the cycle counts as held
+because every turnaround is at least two cycles. When the count reaches
 ``TURN_LIMIT`` the column commands of the other direction stop being ready. They start again when
 a column command of the held direction issues, or when no entry of that direction wants one any
 more. The stuck flags are registered, so the count and the end of a block follow one cycle later.

@@ -156,10 +156,16 @@ module ksch_issue #(
     logic [ENTRIES-1:0] column_wanted;
     logic [ENTRIES-1:0] oldest_column;
     logic [ENTRIES-1:0] column_wanted_q;
+    logic [ENTRIES-1:0] timed_read;
+    logic [ENTRIES-1:0] timed_write;
+    logic [ENTRIES-1:0] timed_read_q;
+    logic [ENTRIES-1:0] timed_write_q;
     logic [ENTRIES-1:0] held_read;
     logic [ENTRIES-1:0] held_write;
     logic [ENTRIES-1:0] held_read_q;
     logic [ENTRIES-1:0] held_write_q;
+    logic               last_read;
+    logic               last_write;
 
     logic               turn_block_q;
     logic               turn_block_write_q;
@@ -274,31 +280,44 @@ module ksch_issue #(
 
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            held_read[entry]  = column_wanted[entry] && !entry_write[entry]
-                             && read_timing[entry] && read_other[entry] && !read_turn[entry];
-            held_write[entry] = column_wanted[entry] && entry_write[entry]
-                             && write_timing[entry] && !write_turn_ok;
+            timed_read[entry]  = column_wanted[entry] && !entry_write[entry]
+                              && read_timing[entry] && read_other[entry];
+            timed_write[entry] = column_wanted[entry] && entry_write[entry]
+                              && write_timing[entry];
+            held_read[entry]   = timed_read[entry] && !read_turn[entry];
+            held_write[entry]  = timed_write[entry] && !write_turn_ok;
         end
     end
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             column_wanted_q <= '0;
+            timed_read_q    <= '0;
+            timed_write_q   <= '0;
             held_read_q     <= '0;
             held_write_q    <= '0;
         end else begin
             column_wanted_q <= column_wanted;
+            timed_read_q    <= timed_read;
+            timed_write_q   <= timed_write;
             held_read_q     <= held_read;
             held_write_q    <= held_write;
         end
     end
 
+    // The readiness does not see the grant of its own cycle, which the
+    // command stage now holds. After an RD or WR the turnaround of the other
+    // direction runs for at least one more cycle, however free the readiness
+    // reads it.
+    assign last_read  = command_valid && command_op == OP_RD;
+    assign last_write = command_valid && command_op == OP_WR;
+
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
             oldest_column[entry] = column_wanted_q[entry] && !(|(column_wanted_q & older_row[entry]));
         end
-        stuck_read  = |(oldest_column & held_read_q);
-        stuck_write = |(oldest_column & held_write_q);
+        stuck_read  = |(oldest_column & (held_read_q | (timed_read_q & {ENTRIES{last_write}})));
+        stuck_write = |(oldest_column & (held_write_q | (timed_write_q & {ENTRIES{last_read}})));
     end
 
     // The block ends when a column command of the stuck direction issues,
@@ -310,10 +329,9 @@ module ksch_issue #(
     assign block_writes           = turn_block_q && !turn_block_write_q;
 
     // The stuck flags are registered, which delays the count by two cycles
-    // and the end of a block by one. The registered readiness does not see
-    // the last grant, so in the cycle after each command of the other
-    // direction a held entry can read as free of turnaround. The count is
-    // therefore kept while the same entry stays the oldest column command.
+    // and the end of a block by one. The count is kept while the same entry
+    // stays the oldest column command, held or not, and cleared when another
+    // entry takes its place.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             stuck_read_q             <= 1'b0;
