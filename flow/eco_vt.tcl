@@ -193,6 +193,159 @@ set setup_after [eco_vt_worst max]
 eco_vt_figures setup
 
 # ----------------------------------------------------------------------------
+# Core clock insertion
+# ----------------------------------------------------------------------------
+
+# Run 018's core_clk insertion came out at 352.7 ps at SS against the
+# specification's 350 ps, 7.7 ps over run 013's on another placement of the
+# same netlist. Its latest sinks sat behind an RVT clock gate of the RTL.
+# Where the latest sink is over the aim, the cells above it take a faster
+# flavour, root first. A cell on the clock path of some write-lane launch
+# registers or forwarded clocks but not of all launch registers is left
+# alone, so that each lane's data and its forwarded clock keep their
+# relation at the pins, which this stage does not time.
+set insertion_aim 345.0
+set skew_aim      76.0
+
+proc eco_vt_core_sinks {} {
+    set pins [all_registers -clock_pins -edge_triggered -clock core_clk]
+    foreach inst [get_cells -quiet -filter "is_memory == 1" *] {
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin is_clock]
+                && "core_clk" in [lmap item [get_property $pin clocks] {get_name $item}]} {
+                lappend pins $pin
+            }
+        }
+    }
+    set sinks {}
+    foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late]} {
+            error "eco vt: no arrival of core_clk at [get_full_name $pin]"
+        }
+        lappend sinks [list $pin $late]
+    }
+    return [lsort -real -index 1 $sinks]
+}
+
+# The tree cells that drive a clock pin, nearest first.
+proc eco_vt_clock_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach item [$net getITerms] {
+            if {[$item isOutputSignal]} {
+                set driver [$item getInst]
+            }
+        }
+        if {$driver eq ""} break
+        lappend path $driver
+        set input_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set input [$driver findITerm $input_name]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $path
+}
+
+# The register that drives a port through buffers and inverters.
+proc eco_vt_launch_register {bterm} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach item [$net getITerms] {
+            if {[$item isOutputSignal]} {
+                set driver [$item getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[[$driver getMaster] isSequential]} {
+            return $driver
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc eco_vt_insertion_figures {label} {
+    set sinks [eco_vt_core_sinks]
+    set line [format "eco vt core_clk %s: insertion %.1f ps (%s), skew %.1f ps" $label \
+                  [lindex $sinks end 1] [get_full_name [lindex $sinks end 0]] \
+                  [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]]
+    puts $line
+    puts $::report $line
+    return [list [lindex $sinks end 1] [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]]
+}
+
+# tree cells of every write-lane launch register, and of any lane pin
+set lane_registers 0
+set lane_common    ""
+set lane_any       [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {tx[01]_*} $name] && ![string match {tx_clk[01]} $name]} continue
+    if {[string match {tx_clk*} $name]} {
+        set path [lmap inst [eco_vt_clock_path $bterm] {$inst getName}]
+    } else {
+        set register [eco_vt_launch_register $bterm]
+        if {$register eq ""} {
+            error "eco vt: no launch register behind $name"
+        }
+        set path [lmap inst [eco_vt_clock_path [$register findITerm CLK]] {$inst getName}]
+        if {$lane_registers == 0} {
+            set lane_common $path
+        } else {
+            set lane_common [lmap cell $lane_common {expr {$cell in $path ? $cell : [continue]}}]
+        }
+        incr lane_registers
+    }
+    foreach cell $path {
+        dict set lane_any $cell 1
+    }
+}
+puts $report "eco vt core_clk: [llength $lane_common] tree cells clock all $lane_registers write-lane launch registers, [dict size $lane_any] clock some lane pins"
+
+lassign [eco_vt_insertion_figures routed] insertion skew
+for {set step 0} {$step < 40 && $insertion > $insertion_aim} {incr step} {
+    set latest [sta::sta_to_db_pin [lindex [eco_vt_core_sinks] end 0]]
+    set changed 0
+    foreach inst [lreverse [eco_vt_clock_path $latest]] {
+        if {[dict exists $lane_any [$inst getName]] && [$inst getName] ni $lane_common} continue
+        set sta_inst [get_cells [$inst getName]]
+        set original [get_property [get_property $sta_inst liberty_cell] name]
+        foreach master [eco_vt_faster $original] {
+            eco_vt_swap $sta_inst $master
+            lassign [eco_vt_insertion_figures "try [$inst getName] $master"] after after_skew
+            if {$after < $insertion - 0.05 && $after_skew <= $skew_aim
+                && [eco_vt_worst min] >= $hold_floor && [eco_vt_worst max] >= [eco_vt_worst_setup_floor]} {
+                set line [format "eco vt core_clk: %-32s %-22s to %-22s insertion %.1f to %.1f ps" \
+                              [$inst getName] $original $master $insertion $after]
+                puts $line
+                puts $report $line
+                set insertion $after
+                set changed 1
+                break
+            }
+            eco_vt_swap $sta_inst $original
+        }
+        if {$changed} break
+    }
+    if {!$changed} {
+        puts $report "eco vt core_clk: no faster flavour above the latest sink lowers the insertion"
+        break
+    }
+}
+eco_vt_insertion_figures final
+eco_vt_figures insertion
+
+# ----------------------------------------------------------------------------
 # Read-lane capture clocks
 # ----------------------------------------------------------------------------
 
