@@ -76,9 +76,7 @@
       "+test=all_resets",
       "+test=latency",
       "+test=turnaround",
-      "+test=murphi",
-      "+test=starvation",
-      "+test=refresh_rounds"
+      "+test=murphi"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2640,7 +2640,14 @@ module ksch_tb;
         end
     endtask
 
-    task automatic test_starvation();
+    // Back to the register reset values, for the directed cases that start from them
+    task automatic reset_values();
+        wait_idle(4000, "before the core reset");
+        core_reset(64);
+        wait_init();
+    endtask
+
+    task automatic test_turnaround_spacing();
         read_latency   = 12;
         latency_jitter = 0;
         cfg_set(ADDR_T_REFI, 8191);
@@ -2664,6 +2671,13 @@ module ksch_tb;
         turn_starved(0, 53, 204);
         turn_starved(0, 255, 205);
         cfg_set(ADDR_TURN_LIMIT, 16);
+    endtask
+
+    task automatic test_bank_rows();
+        read_latency   = 12;
+        latency_jitter = 0;
+        cfg_set(ADDR_T_REFI, 8191);
+        enable();
 
         // Older row miss against younger row hits, reads and writes
         older_miss(0, 210);
@@ -2979,19 +2993,29 @@ module ksch_tb;
 
         case (test_name)
             "workload":       test_workload();
-            "hazards":        test_hazards();
+            "hazards": begin
+                test_hazards();
+                reset_values();
+                test_bank_rows();
+            end
             "backpressure":   test_backpressure();
             "classes":        test_classes();
             "registers":      test_registers();
-            "refresh":        test_refresh();
+            "refresh": begin
+                test_refresh();
+                reset_values();
+                test_refresh_rounds();
+            end
             "core_reset":     test_core_reset();
             "lane_reset":     test_lane_reset();
             "all_resets":     test_all_resets();
             "latency":        test_latency();
-            "turnaround":     test_turnaround();
+            "turnaround": begin
+                test_turnaround();
+                reset_values();
+                test_turnaround_spacing();
+            end
             "murphi":         test_murphi();
-            "starvation":     test_starvation();
-            "refresh_rounds": test_refresh_rounds();
             default:          fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -25,8 +25,6 @@ test=all_resets
 test=latency
 test=turnaround
 test=murphi
-test=starvation
-test=refresh_rounds
 "
 
 # Runs named on the command line replace the list, for example: tb/run_bench.sh test=hazards,seed=3

@@ -16,20 +16,26 @@ picture-routed` from that run's final DEF: the port band to the west, the schedu
 band with the two lane halves of the register files, and the PHY band to the east. The placed
 picture, doc/ksch_placed.png, is the same run's placement with the cells colored by unit.
 
-**Sign-off.** `make signoff` on run 013, the closure run, gives SIGNOFF PASS in both modes, and
-the scan shift, the reset check and every target of `make targets` pass on its final database.
-Run 018 is the release recipe run once, `make signoff` from an empty build folder in a clean
-checkout of release 1.0 (runs/018_release_rebuild.rst). It reached the final database, where the
-scan shift, the reset check, the views' read-back and the per-lane report pass, and `make targets`
-misses one target: core_clk insertion is 352.7 ps at SS against the specification's 350 ps (run
-013: 345.0 ps). Every sign-off check but the timing group had passed on it when this work landed;
-its sign-off call is to be run again. Release 1.0 is the tag `v1.0` (runs/017_release_1_0.rst).
+**Sign-off.** This commit's RTL is rtl9, which mends five scheduling and refresh faults of rtl8
+(design review SR-5 and DT-1 to DT-4). Its layout, run 019, is `make signoff` from an empty build
+folder in a clean checkout of `b6cd8df` and has not finished (runs/019_rtl9_layout.rst), so the
+design at this commit is not signed off. The layout figures below are rtl8's. Run 013, the closure
+run of rtl8, gave SIGNOFF PASS in both modes, and the scan shift, the reset check and every target
+of `make targets` passed on its final database. Run 018, the same recipe from an empty build
+folder at tag `v1.0` (runs/018_release_rebuild.rst), missed core_clk insertion (352.7 ps at SS
+against the specification's 350 ps), and its sign-off call did not finish. Release 1.0, the tag
+`v1.0` (runs/017_release_1_0.rst), is rtl8.
 
 **RTL freeze.** The RTL was frozen at rtl7 (commit `66d51b2`). rtl8 (commit `e329a35`) adds
 registered copies of three registers whose loads run 012's sign-off timing named, each checked
-against its original by an assertion that the bench runs; coverage stays at 100% of lines and
-branches in CI. The outline, 159.62 x 223.02 um (35,598.5 um2), is fixed in flow/outline.tcl,
-within the 35,624 um2 of the locked limits.
+against its original by an assertion that the bench runs. rtl9 (commit `43c18bd`) changes the
+issue unit and the refresh sequencer: the turnaround count is kept while the same entry is the
+oldest column command, younger row hits wait behind an older active row miss on their bank, a read
+behind its port's order does not close a row that another pending entry hits, a refresh round
+takes its chip IDs from `CID_MASK` as it starts, and `T_RFC_DLR` holds across rounds (specification
+sections 5.1, 5.4 and 6.2). The bench's turnaround, hazards and refresh runs test each case.
+Coverage stays at 100% of lines and branches in CI. The outline, 159.62 x 223.02 um (35,598.5
+um2), is fixed in flow/outline.tcl, within the 35,624 um2 of the locked limits.
 
 ## Targets and results
 
@@ -41,7 +47,8 @@ stage's inputs unchanged since (the flow's content keys match at this commit). `
 SIGNOFF_ARGS=--record` at `da3a345` gives its routed and extracted figures. Run 018 is `make
 signoff` from an empty build folder in a clean checkout of tag `v1.0` (runs/018_release_rebuild.rst);
 the rows that name it come from its final database by `make targets`, `make scan-shift` and `make
-views`. Bench, mutant and coverage figures come from the RTL and bench of this commit.
+views`. Rows that name run 013 or run 018 describe rtl8's layout, not this commit's RTL. Bench,
+mutant and coverage figures come from the RTL and bench of this commit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -77,24 +84,30 @@ issue rules (doc/protocol_models.rst), the reference model and the bench with tw
 pass on the RTL, coverage and the mutant score at their bars, the flow from synthesis to GDS with
 its floorplan, grid, scan, constraint and early sign-off checks, repair after global routing and
 three ECO stages on the routed database, the integration notes (doc/integration.rst), and the
-hand-off views and per-lane report (`make views`, `make lane-report`). Run 013 is signed off:
-SIGNOFF PASS, scan shift, reset check and every target pass, and the views read back.
+hand-off views and per-lane report (`make views`, `make lane-report`). Run 013, rtl8's layout,
+is signed off: SIGNOFF PASS, scan shift, reset check and every target pass, and the views read
+back.
 
 Open, each listed in signoff/pending or in the records with its figure:
 
+- rtl9's layout and sign-off: run 019, `make signoff` from an empty build folder at `b6cd8df`,
+  has not finished (runs/019_rtl9_layout.rst). Until it does, no layout figure here is of this
+  commit's RTL.
 - The read rate at the longest read latencies (2.001 at the bench's `read_latency` of 44 and 45,
   with word 0 captured within 47 and 48 cycles of its RD), a shortfall of 32 entries that 34
   would mend at about 2,800 cells (runs/014_read_rate_latency.rst). The figure uses refresh
   windows that end at the first column command after the last reopening ACT. Over the
   specification's windows, which end at the first column command `T_RCD` or more after that ACT,
   the rate has not been measured.
-- core_clk insertion at SS: 352.7 ps in run 018 against 350 ps (run 013: 345.0 ps). The latest
-  sinks in both runs are port 2's spare data registers behind their clock gate; the tree came out
-  a few ps slower on run 018's placement of the same netlist (runs/018_release_rebuild.rst,
-  section 9).
-- Run 018's sign-off call: every check but the timing group (sdc, constrained, clocks,
-  exceptions) had passed when this work landed, and the call ended with it. It is to be run again
-  on the same final database (runs/018_release_rebuild.rst, section 12).
+- core_clk insertion at SS: 352.7 ps in run 018 (rtl8) against 350 ps (run 013: 345.0 ps). The
+  latest sinks in both runs are port 2's spare data registers behind their RVT clock gate; the tree
+  came out a few ps slower on run 018's placement of the same netlist (runs/018_release_rebuild.rst,
+  section 9). The ECO flavour stage now gives the cells above the latest sink a faster flavour
+  where the insertion is over 345 ps (flow/eco_vt.tcl); run 019 is its first use.
+- Run 018's sign-off call (rtl8): every check but the timing group (sdc, constrained, clocks,
+  exceptions) had passed when that work landed, and the call ended with it
+  (runs/018_release_rebuild.rst, section 12). Run 018's build folder is no longer available, and
+  rtl9's run takes its place.
 - Mutant survivors: five (9, 18, 21, 92, 94 on rtl8) change only register values that no output
   depends on (runs/012_mutant_survivors.rst, runs/013_closure_pass.rst).
 - CI takes 32 to 44 minutes against an aim of 20 (runs/016_ci_time.rst). Synthesis and global
