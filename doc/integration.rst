@@ -17,6 +17,10 @@ from west to east. The outline and the bands are frozen in the flow. The port ba
 x = 46.872 um, the scheduler band at 105.948 um and the macro band at 150.552 um, and the PHY band
 runs on to the core edge at 158.544 um.
 
+The layout figures below are those of rtl8, the RTL of release 1.0. The current RTL, rtl9, mends
+five scheduling and refresh faults (the design review record, SR-5 and DT-1 to DT-4) and changes
+no pin, clock or reset. Its layout, run 019, has not finished, and its figures will replace these.
+
 Unless another source is named, the figures below come from run 018, the release's clean run: a
 rebuild of tag ``v1.0`` (commit ``2b09bfb``) from an empty build folder, through its last ECO
 stage, the threshold-voltage stage of ``flow/eco_vt.tcl`` (the record of run 018, sections 1 and

@@ -356,8 +356,13 @@ differ only in their implant layers, so a change of flavour keeps every wire, an
 judges its changes on the routed database's own extraction, one SPEF a corner, with no routing
 after it. Each endpoint under a setup margin of 10 ps has its path's combinational cells tried,
 slowest stage first, in a faster flavour. A change is kept when it lowers the sum of the
-endpoints' shortfalls against the margin and hold stays at 5 ps or more at both corners. The
-earliest leaf buffer of a read-lane tree whose spread exceeds 22 ps then takes a slower flavour,
+endpoints' shortfalls against the margin and hold stays at 5 ps or more at both corners. Where
+the latest core_clk sink arrives later than 345 ps at SS, the cells on its clock path are then
+tried in a faster flavour, root first, and a change is kept when the insertion falls, the skew
+stays within 76 ps and setup and hold keep their floors. A cell that clocks some write-lane pins
+but not every launch register is left alone, since the stage does not time the lane pins, and the
+tree's own buffers are SLVT already, so the step can act only on cells such as the RTL's clock
+gates. The earliest leaf buffer of a read-lane tree whose spread exceeds 22 ps then takes a slower flavour,
 one step at a time, under the same hold floor and without losing setup. On run 013 the stage
 changed 15 cells on setup paths and the two leaves nearest the root of rx_clk0, and took setup
 from -8.9 to +10.3 ps and rx_clk0's spread from 25.7 to 21.3 ps in 12 minutes, with hold

@@ -40,24 +40,30 @@ DT-3         A refresh round takes its chip IDs as it starts      ``test=refresh
 DT-4         ``T_RFC_DLR`` holds from one round to the next       ``test=refresh``
 ============ ==================================================== ===============================
 
-Each directed case fails on the RTL of commit ``59186ec`` (rtl8), as below. The turnaround cases
-also failed on the first mend of commit ``a56d917``, which kept the count in the cycle after each
-command of the other direction instead of counting it: with ``TURN_LIMIT`` 16 and reads 3 cycles
-apart against a ``T_RTW`` of 4, the write's WR came 31 cycles after it became the oldest column
-request, against a bound of 26, and with ``TURN_LIMIT`` 255 the read's RD came 289 cycles after,
-against 280.
+Each directed case fails on the RTL of commit ``59186ec`` (rtl8). The first failure of each kind
+in ``RTL_SOURCES=<rtl8> tb/run_bench.sh test=turnaround test=hazards test=refresh`` reads:
 
 .. code-block:: text
 
-   rtl8, test=turnaround  turnaround limit: lone write, the oldest column request from cycle 1478,
-                          has no WR by cycle 1505, bound 26 (TURN_LIMIT 16, turnaround 4,
-                          allowance 6), 14 RDs meanwhile, 3 cycles apart
-   rtl8, test=hazards     older row miss: read of row 211, no ACT ..., bound 26 ..., 5 younger RDs
-                          reads behind held data: bank group 5 bank 2 opened 33 times before
-                          cycle 6943, while neither read could issue its RD (T_RAS 8, T_RP 8)
-   rtl8, test=refresh     REF to chip ID 0 with bank group 0 bank 0 open
-                          T_RFC_DLR: cmd 6 cid 0 bg 0 ba 0 only 156 cycles after cycle 15000,
-                          needs 200
+   BENCH FAIL: cycle 10765: turnaround limit: lone write, the oldest column request from cycle
+     10722, has no WR by cycle 10749, bound 26 (TURN_LIMIT 16, turnaround 4, allowance 6), 14 RDs
+     meanwhile, 3 cycles apart
+   BENCH FAIL: cycle 18850: older row miss: read of row 211, no ACT by cycle 18850, 28 cycles after
+     the last column command of an older hit on its bank at cycle 18822, bound 26 (T_RTP 7, T_RP
+     15, allowance 4), 5 younger RDs on the bank meanwhile
+   BENCH FAIL: cycle 20104: reads behind held data: bank group 5 bank 0 opened 86 times before
+     cycle 20032, while neither read could issue its RD (T_RAS 1, T_RP 1)
+   BENCH FAIL: cycle 18528: REF to chip ID 0 with bank group 0 bank 0 open
+   BENCH FAIL: cycle 18866: refresh round: REF to chip ID 0 at cycle 18528 without a PREA to it in
+     its round
+   BENCH FAIL: cycle 23329: T_RFC_DLR: cmd 6 cid 0 bg 0 ba 0 only 167 cycles after cycle 23162,
+     needs 255
+
+The turnaround cases also failed on the first mend of commit ``a56d917``, which kept the count in
+the cycle after each command of the other direction instead of counting it. With ``TURN_LIMIT``
+16 and reads 3 cycles apart against a ``T_RTW`` of 4, the write's WR came 31 cycles after it
+became the oldest column request, against a bound of 26, and with ``TURN_LIMIT`` 255 the read's RD
+came 289 cycles after, against 280.
 
 On rtl9 the same cases read as below, and all 12 bench runs pass with the workload figures of
 rtl8 (read and write 2.000 cycles per line, requests 0.933, return 5.21 cycles).
