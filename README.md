@@ -56,7 +56,7 @@ mutant and coverage figures come from the RTL and bench of this commit.
 | Write rate, between refresh windows | 2.0 cycles per line at most | 2.000 | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
-| Read rate near the longest read latency (48 cycles) | 2.0 at most, windows as above | 2.001 at `read_latency` 44 and 45 (word 0 captured within 47 and 48 cycles of its RD), two cycles lost after a refresh round at 32 entries, open; 2.000 with 34 entries; windows ending at the first column command after the last reopening ACT | bench `test=workload,read_latency=44` (runs/014_read_rate_latency.rst), `T_FAW` 8, `T_CCD_L_WR` 9 |
+| Read rate near the longest read latency (48 cycles) | 2.0 at most, windows as above | 2.001 at `read_latency` 45 (word 0 captured within 48 cycles of its RD), two cycles lost after a refresh round at 32 entries, open; 2.000 at 44; 2.000 with 34 entries (rtl7); windows ending at the first column command after the last reopening ACT | bench `test=workload,read_latency=44` and `45` (runs/014_read_rate_latency.rst), `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Coverage | 90% of lines and branches | 100% and 100% | CI, sign-off `coverage` on rtl8 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 18, 21, 92, 94) change only reset values that no output reads (runs/012_mutant_survivors.rst, runs/013_closure_pass.rst) | CI rehearsal of `d4f231f` (rtl8), sign-off `mutants` |
 | Cells | about 110,000 (locked 220,000) | 108,327 at synthesis (units' sum); 124,561 standard cells in the final database (run 013: 124,024) | run 018, `make targets` |
@@ -93,8 +93,8 @@ Open, each listed in signoff/pending or in the records with its figure:
 - rtl9's layout and sign-off: run 019, `make signoff` from an empty build folder at `b6cd8df`,
   has not finished (runs/019_rtl9_layout.rst). Until it does, no layout figure here is of this
   commit's RTL.
-- The read rate at the longest read latencies (2.001 at the bench's `read_latency` of 44 and 45,
-  with word 0 captured within 47 and 48 cycles of its RD), a shortfall of 32 entries that 34
+- The read rate at the longest read latencies (2.001 at the bench's `read_latency` of 45, with
+  word 0 captured within 48 cycles of its RD; 2.000 at 44), a shortfall of 32 entries that 34
   would mend at about 2,800 cells (runs/014_read_rate_latency.rst). The figure uses refresh
   windows that end at the first column command after the last reopening ACT. Over the
   specification's windows, which end at the first column command `T_RCD` or more after that ACT,
