@@ -94,7 +94,22 @@ grt_figures before
 # ----------------------------------------------------------------------------
 
 # Nets with far loads over the limit are split by location first, so that
-# repair_design does not put one large buffer in front of every load.
+# repair_design does not put one large buffer in front of every load. A
+# placement with every cell locked moves nothing and sets up the
+# legalizer's grid first: without it, run 019's first split buffer stopped
+# the stage with a floating-point exception in Opendp::pointOffMacro.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
 global_route -start_incremental
 slew_split $::env(REPORTS_DIR)/5_1_grt_split.rpt 8
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
