@@ -2739,6 +2739,8 @@ module ksch_tb;
         logic [31:0] status;
         logic [15:0] both;
         ksch_op      opening [$];
+        ksch_op      hit [$];
+        int          activates;
         int          mark;
         longint      prea;
         longint      acked;
@@ -2799,6 +2801,11 @@ module ksch_tb;
                            acked, first_ref));
         end
 
+        // The round's PREA went to the other chip ID alone, so the row of this chip ID is still open
+        // and a read of it is a row hit, served with no ACT (specification 5.1). The read is sent once
+        // CID_MASK names the chip ID again (interface specification 6.3).
+        hit.push_back(send(2, 0, make_address(added, row, 1, 0, 0)));
+
         // This round and the next, which names both chip IDs
         start = cycle;
         while (model.last_refresh[added] < acked && cycle - start < model.value(ADDR_T_REFI) + 1500) begin
@@ -2810,6 +2817,16 @@ module ksch_tb;
         end
         wait_cycles(model.value(ADDR_T_RFC_DLR) + model.value(ADDR_T_RFC) + 20);
         check_round_prea(mark);
+
+        // Row hit of the chip ID left out of the round
+        wait_done(hit, 2000, "refresh round: read of the row left open");
+        activates = commands_between(OP_ACT, added * 32, hit[0].transfer_cycle, column_cycle(hit[0]) + 1);
+        if (activates > 0 || column_cycle(hit[0]) == 0) begin
+            fail({$sformatf("refresh round: read of the row left open on chip ID %0d, ", added),
+                  $sformatf("%0d ACTs to its bank before its RD at cycle %0d", activates, column_cycle(hit[0]))});
+        end
+        note($sformatf("refresh round: read of the row left open on chip ID %0d, RD at cycle %0d, %0d ACTs before it",
+                       added, column_cycle(hit[0]), activates));
     endtask
 
     // Rounds that follow each other, with T_RFC short and T_RFC_DLR long, under random traffic. The
