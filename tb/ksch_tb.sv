@@ -2640,6 +2640,131 @@ module ksch_tb;
         end
     endtask
 
+    // A write held by T_CCD_L_WR alone is the oldest column request, in each buffer entry in turn.
+    // A request is written into the first free entry (specification 4.1), so an empty buffer takes
+    // request i into entry i while ENABLE is low. For entry e above 0 the requests, one port at a
+    // time, are e - 1 reads, the write that starts T_CCD_L_WR on bank group 0 (entry e - 1), the held
+    // write (entry e) and a stream of reads of bank groups 1 to 7. With ENABLE set the older reads and
+    // the first write issue, and the held write is then the oldest column request. For entry 0 the
+    // first write issues alone and leaves the buffer with its WR before the held write is sent. No
+    // turnaround holds the write until its T_CCD_L_WR runs out, so the reads must go on at their own
+    // timing from the write-to-read turnaround of the first WR until then (interface specification
+    // 4.2).
+    task automatic group_timing_in_entry(int held_entry, int limit, int row);
+        ksch_op opening [$];
+        ksch_op older [$];
+        ksch_op writes [$];
+        ksch_op stream [$];
+        longint sent;
+        longint first_wr;
+        longint start;
+        longint finish;
+        longint previous;
+        longint newest;
+        int     widest;
+        int     reads;
+        int     bound;
+
+        cfg_set(ADDR_TURN_LIMIT, limit);
+        clear_of_refresh(1500);
+
+        // Row opened on every bank group
+        for (int g = 0; g < BANK_GROUPS; g++) begin
+            opening.push_back(send(g % PORTS, 0, make_address(0, row, 127, 0, g)));
+        end
+        wait_done(opening, 2000, "rows opened for a held write");
+        wait_idle(2000, "buffer emptied for a held write");
+
+        if (held_entry == 0) begin
+            // The first write issues alone and leaves the buffer with its WR, so the held write and
+            // then the stream find the buffer empty
+            sent = cycle;
+            writes.push_back(send(0, 1, make_address(0, row, 0, 0, 0)));
+            while (commands_between(OP_WR, -1, sent, cycle + 1) == 0) begin
+                @(posedge core_clk);
+            end
+            writes.push_back(send(0, 1, make_address(0, row, 1, 0, 0)));
+            while (writes[1].transfer_cycle == NEVER) begin
+                @(posedge core_clk);
+            end
+            wait_cycles(3);
+            for (int i = 0; i < 70; i++) begin
+                stream.push_back(send(1 + i % 5, 0, make_address(0, row, 10 + i / 7, 0, 1 + i % 7)));
+            end
+        end else begin
+            // Taken in entry order while ENABLE is low, each port once the one before has been taken
+            cfg_set(ADDR_CTRL, 0);
+            wait_cycles(8);
+            for (int i = 0; i < held_entry - 1; i++) begin
+                older.push_back(send(1 + i / 8, 0, make_address(0, row, i / 7, 0, 1 + i % 7)));
+                if (i % 8 == 7 || i == held_entry - 2) begin
+                    while (older[i].transfer_cycle == NEVER) begin
+                        @(posedge core_clk);
+                    end
+                    wait_cycles(6);
+                end
+            end
+            writes.push_back(send(0, 1, make_address(0, row, 0, 0, 0)));
+            writes.push_back(send(0, 1, make_address(0, row, 1, 0, 0)));
+            while (writes[1].transfer_cycle == NEVER) begin
+                @(posedge core_clk);
+            end
+            wait_cycles(6);
+            for (int i = 0; i < 70; i++) begin
+                stream.push_back(send(1 + i % 5, 0, make_address(0, row, 10 + i / 7, 0, 1 + i % 7)));
+            end
+            wait_cycles(20);
+            enable();
+        end
+        wait_done(writes, 4000, "held write");
+        wait_idle(4000, "reads beside a held write");
+
+        // RDs from the write-to-read turnaround of the first WR to the end of T_CCD_L_WR
+        first_wr = writes[0].issue_cycle;
+        start    = first_wr + model.value(ADDR_WL) + 2 + model.value(ADDR_T_WTR_S);
+        finish   = first_wr + model.value(ADDR_T_CCD_L_WR);
+        previous = start;
+        widest   = 0;
+        reads    = 0;
+        foreach (read_log[i]) begin
+            if (read_log[i] >= start && read_log[i] <= finish) begin
+                reads++;
+                if (read_log[i] - previous > widest) begin
+                    widest = int'(read_log[i] - previous);
+                end
+                previous = read_log[i];
+            end
+        end
+        if (finish - previous > widest) begin
+            widest = int'(finish - previous);
+        end
+        newest = 0;
+        foreach (older[i]) begin
+            if (column_cycle(older[i]) > newest) begin
+                newest = column_cycle(older[i]);
+            end
+        end
+        // The stream rotates over seven bank groups, so T_CCD_S alone spaces its RDs. The bound leaves
+        // room for a read that waits on its own group's T_CCD_L.
+        bound = 2 * model.value(ADDR_T_CCD_L);
+        note({$sformatf("held write in entry %0d (TURN_LIMIT %0d): WRs at %0d and %0d, ", held_entry, limit, first_wr,
+                        writes[1].issue_cycle),
+              $sformatf("%0d RDs from %0d to %0d, widest gap %0d (bound %0d)", reads, start, finish, widest, bound)});
+        if (refresh_between(first_wr - 100, writes[1].issue_cycle)) begin
+            fail($sformatf("held write in entry %0d: stimulus, a refresh round beside the writes", held_entry));
+        end else if (newest > first_wr || writes[1].issue_cycle < finish) begin
+            fail({$sformatf("held write in entry %0d: stimulus, the older reads end at cycle %0d, ", held_entry,
+                            newest),
+                  $sformatf("WRs at %0d and %0d", first_wr, writes[1].issue_cycle)});
+        end else if (column_cycle(stream[stream.size() - 1]) <= finish) begin
+            fail($sformatf("held write in entry %0d: stimulus, the read stream ended before T_CCD_L_WR", held_entry));
+        end else if (widest > bound) begin
+            fail({$sformatf("held write in entry %0d: no RD for %0d cycles up to cycle %0d, ", held_entry, widest,
+                            finish),
+                  $sformatf("while the oldest column request waits for T_CCD_L_WR alone (bound %0d)", bound)});
+        end
+    endtask
+
     // Back to the register reset values, for the directed cases that start from them
     task automatic reset_values();
         wait_idle(4000, "before the core reset");
@@ -2670,6 +2795,14 @@ module ksch_tb;
         turn_starved(0, 35, 203);
         turn_starved(0, 53, 204);
         turn_starved(0, 255, 205);
+
+        // Reads beside a write held by T_CCD_L_WR alone, which sits in each buffer entry in turn, with
+        // TURN_LIMIT 0 to 4
+        cfg_set(ADDR_T_CCD_L_WR, 63);
+        for (int entry = 0; entry < model.entries; entry++) begin
+            group_timing_in_entry(entry, entry % 5, 206);
+        end
+        cfg_set(ADDR_T_CCD_L_WR, 18);
         cfg_set(ADDR_TURN_LIMIT, 16);
     endtask
 
