@@ -2866,9 +2866,10 @@ module ksch_tb;
     endtask
 
     // CID_MASK written back to name a chip ID whose bank is open, while a round is under way
-    // (STATUS[3]) and after that round's PREA to the other chip ID. Each chip ID has one bank open,
-    // on bank groups apart, since a bank is open for one chip ID at a time.
-    task automatic mask_written_in_round(int added, int other, int row);
+    // (STATUS[3]) and after that round's PREA to the other chip ID. The other chip ID has one bank
+    // open, and the chip ID left out of the round has every other bank open, since a bank is open
+    // for one chip ID at a time.
+    task automatic mask_written_in_round(int added, int other, int other_group, int row);
         logic [31:0] status;
         logic [15:0] both;
         ksch_op      opening [$];
@@ -2885,12 +2886,23 @@ module ksch_tb;
         wait_refs(2, "round with both chip IDs");
         wait_cycles(model.value(ADDR_T_RFC) + 20);
         opening.push_back(send(0, 0, make_address(added, row, 0, 0, 0)));
-        opening.push_back(send(1, 0, make_address(other, row, 0, 0, 1)));
+        opening.push_back(send(1, 0, make_address(other, row, 0, 0, other_group)));
+        for (int bank = 1; bank < BANK_GROUPS * BANKS; bank++) begin
+            if (bank != other_group * BANKS) begin
+                opening.push_back(send(2 + bank % 4, 0, make_address(added, row, 0, bank % BANKS, bank / BANKS)));
+            end
+        end
         wait_done(opening, 2000, "rows opened on two chip IDs");
         cfg_set(ADDR_CID_MASK, 16'(1 << other));
         if (model.open_row[added][0][0] < 0) begin
             fail($sformatf("refresh round: stimulus, the bank of chip ID %0d closed before the round", added));
             return;
+        end
+        for (int bank = 1; bank < BANK_GROUPS * BANKS; bank++) begin
+            if (bank != other_group * BANKS && model.open_row[added][bank / BANKS][bank % BANKS] != row) begin
+                fail($sformatf("refresh round: stimulus, bank %0d of chip ID %0d closed before the round", bank,
+                               added));
+            end
         end
 
         // A round under way, then its PREA to the other chip ID
@@ -2934,10 +2946,14 @@ module ksch_tb;
                            acked, first_ref));
         end
 
-        // The round's PREA went to the other chip ID alone, so the row of this chip ID is still open
-        // and a read of it is a row hit, served with no ACT (specification 5.1). The read is sent once
-        // CID_MASK names the chip ID again (interface specification 6.3).
-        hit.push_back(send(2, 0, make_address(added, row, 1, 0, 0)));
+        // The round's PREA went to the other chip ID alone, so the rows of this chip ID are still open
+        // and a read of each is a row hit, served with no ACT (specification 5.1). The reads are sent
+        // once CID_MASK names the chip ID again (interface specification 6.3).
+        for (int bank = 0; bank < BANK_GROUPS * BANKS; bank++) begin
+            if (bank != other_group * BANKS) begin
+                hit.push_back(send(2 + bank % 4, 0, make_address(added, row, 1, bank % BANKS, bank / BANKS)));
+            end
+        end
 
         // This round and the next, which names both chip IDs
         start = cycle;
@@ -2951,15 +2967,23 @@ module ksch_tb;
         wait_cycles(model.value(ADDR_T_RFC_DLR) + model.value(ADDR_T_RFC) + 20);
         check_round_prea(mark);
 
-        // Row hit of the chip ID left out of the round
-        wait_done(hit, 2000, "refresh round: read of the row left open");
-        activates = commands_between(OP_ACT, added * 32, hit[0].transfer_cycle, column_cycle(hit[0]) + 1);
-        if (activates > 0 || column_cycle(hit[0]) == 0) begin
-            fail({$sformatf("refresh round: read of the row left open on chip ID %0d, ", added),
-                  $sformatf("%0d ACTs to its bank before its RD at cycle %0d", activates, column_cycle(hit[0]))});
+        // Row hits of the chip ID left out of the round
+        wait_done(hit, 2000, "refresh round: reads of the rows left open");
+        activates = 0;
+        foreach (hit[i]) begin
+            int bank;
+            int count;
+            bank  = field_bg(hit[i].address) * BANKS + field_ba(hit[i].address);
+            count = commands_between(OP_ACT, added * 32 + bank, hit[i].transfer_cycle, column_cycle(hit[i]) + 1);
+            if (count > 0 || column_cycle(hit[i]) == 0) begin
+                fail({$sformatf("refresh round: read of the row left open on chip ID %0d bank group %0d bank %0d, ",
+                                added, field_bg(hit[i].address), field_ba(hit[i].address)),
+                      $sformatf("%0d ACTs to its bank before its RD at cycle %0d", count, column_cycle(hit[i]))});
+            end
+            activates += count;
         end
-        note($sformatf("refresh round: read of the row left open on chip ID %0d, RD at cycle %0d, %0d ACTs before it",
-                       added, column_cycle(hit[0]), activates));
+        note($sformatf("refresh round: %0d reads of the rows left open on chip ID %0d, %0d ACTs before their RDs",
+                       hit.size(), added, activates));
     endtask
 
     // Rounds that follow each other, with T_RFC short and T_RFC_DLR long, under random traffic. The
@@ -3055,8 +3079,8 @@ module ksch_tb;
         cfg_set(ADDR_T_RP, 63);
         cfg_set(ADDR_T_RFC, 200);
         cfg_set(ADDR_T_REFI, 1000);
-        mask_written_in_round(0, 1, 30);
-        mask_written_in_round(2, 1, 31);
+        mask_written_in_round(0, 1, 1, 30);
+        mask_written_in_round(2, 1, 2, 31);
 
         // Consecutive rounds, T_RFC short and T_RFC_DLR long
         mark = command_log.size();
