@@ -3075,7 +3075,9 @@ module ksch_tb;
 
         enable();
 
-        // CID_MASK written back during a round, a chip ID below and above the other one
+        // CID_MASK written back during a round, a chip ID below and above the other one. The other
+        // chip ID holds bank group 1 bank 0, then bank group 2 bank 0, so the two cases together
+        // leave a row open on every bank.
         cfg_set(ADDR_T_RP, 63);
         cfg_set(ADDR_T_RFC, 200);
         cfg_set(ADDR_T_REFI, 1000);
