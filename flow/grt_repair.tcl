@@ -127,8 +127,10 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[worst_setup_ps] >= $setup_margin} break
 }
 
+# The hold repair may not take setup under the gate. On run 019 it took the
+# setup rounds' +20.1 ps to +10.9 ps, under the gate of 12 ps.
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_gate -verbose
 grt_reroute hold
 
 for {set round 1} {$round <= 2} {incr round} {
