@@ -19,6 +19,12 @@ in global routing at 10:05 UTC, when the bench's new turnaround case failed on t
 2). Its clock-stage database served only to try the ECO flavour stage's new insertion step
 (section 3). Nothing else of it is used.
 
+The global-route stage stopped twice (section 5). Each time the stage's script was mended and
+``make signoff`` called again in the same clone and build folder at the new commit, where the
+stage keys kept synthesis to the clock stage: at 11:38 UTC at ``16e3597`` with 8 threads, and at
+12:28 UTC at ``7b50e76`` with 12 threads, the count that runs 013 and 018 used for detailed
+routing. The thread count is no stage key.
+
 2. RTL and bench
 ================
 
@@ -65,16 +71,48 @@ the cycle after each command of the other direction instead of counting it. With
 became the oldest column request, against a bound of 26, and with ``TURN_LIMIT`` 255 the read's RD
 came 289 cycles after, against 280.
 
-On rtl9 the same cases read as below, and all 12 bench runs pass with the workload figures of
-rtl8 (read and write 2.000 cycles per line, requests 0.933, return 5.21 cycles).
+On rtl9 the same cases read as below (``tb/run_bench.sh`` at commit ``e88a1d9``), and all 12 bench
+runs pass with the workload figures of rtl8 (read and write 2.000 cycles per line, requests
+0.933, return 5.21 cycles).
 
 .. code-block:: text
 
-   turnaround limit: lone write oldest from cycle 1478, WR at 1500, 22 cycles later (bound 26)
-   turnaround limit: lone read oldest from cycle 3279, RD at 3550, 271 cycles later (bound 280)
-   older row miss: read, last older hit at cycle 3928, ACT at 3950 (22 later, bound 26)
-   older row miss: write, last older hit at cycle 4323, ACT at 4381 (58 later, bound 62)
-   reads behind held data: bank group 5 bank 2 opened 1 times before the first WR at 6431
+   cycle 10855: turnaround limit: lone write oldest from cycle 10722, WR at 10744, 22 cycles
+     later (bound 26), 6 RDs between, spaced 3 to 3
+   cycle 12979: turnaround limit: lone read oldest from cycle 12523, RD at 12794, 271 cycles
+     later (bound 280), 14 WRs between, spaced 18 to 18
+   cycle 17698: older row miss: read, last older hit at cycle 17471, ACT at 17493 (22 later,
+     bound 26), column command at 17508
+   cycle 18196: older row miss: write, last older hit at cycle 17869, ACT at 17927 (58 later,
+     bound 62), column command at 17942
+   cycle 20065: reads behind held data: bank group 5 bank 2 opened 1 times before the first WR
+     at 19986 (T_RAS 8, T_RP 8)
+   cycle 35285: consecutive rounds: T_RFC 20, T_RFC_DLR 200, T_RP 4, T_REFI 774, 4 round
+     boundaries, REFs to other chip IDs at least 201 cycles apart across rounds, 201 within
+
+The bench takes at most 12 runs (sign-off's design check read ``14 runs (at most 12)`` when the
+cases had runs of their own), so the cases run inside the turnaround, hazards and refresh runs,
+each after a core reset that brings the registers back to their reset values.
+
+Sign-off's mutant check on rtl9 with those cases read 25 of 30 (83.3%, bar 85%). Besides the five
+kinds that survive on rtl8 too, two mutants of real behaviour survived: ``held_write[21]``
+inverted (entry 21 counted as held by turnaround when it is not) and the chip-ID compare of a
+PREA stuck at 1 (a PREA marks closed the banks open on other chip IDs). The bench gained two
+checks: reads beside a write held by ``T_CCD_L_WR`` alone, with ``TURN_LIMIT`` 0 to 4 and the
+write placed in each of the 32 entries in turn, must issue without a gap that no rule explains;
+and after a round that left a chip ID out of ``CID_MASK``, reads of the rows left open on it must
+get their RDs with no ACT. Each fails on its mutant applied by hand to a copy of the RTL:
+
+.. code-block:: text
+
+   held write in entry 21: no RD for 44 cycles up to cycle 22491, while the oldest column request
+     waits for T_CCD_L_WR alone (bound 10)
+   cmd 1 cid 0 bg 6 ba 2 row 0x0001e col 0 to an open bank
+
+With them, ``signoff run signoff/ksch.toml --only lock,design,bench,mutants,coverage`` at
+``e88a1d9`` passes: mutants 27 of 30 (90%, bar 85%) and 18 of 20 in control logic (90%, bar 70%),
+with survivors 9, 19, 22, 92 and 94, the same five kinds as rtl8's (runs/012_mutant_survivors.rst);
+coverage 1,303 of 1,303 lines and 495 of 495 branches.
 
 3. ECO flavour stage
 ====================
@@ -113,7 +151,41 @@ freeze, so the starting utilization rises by 0.95 point, to 52.6% in the outline
 at floorplan and will read this run's figure at its end. The locked limits allow the die 25 um2
 more than the frozen outline, so the outline cannot grow to bring the figure back to 52%.
 
-5. What is left
+5. Global routing
+=================
+
+The first global-route repair started from setup at -113.2 ps and -6.78 ns of TNS on global-route
+parasitics (run 018: -41.6 ps and -0.76 ns), with 65 slew or capacitance violations at SS and
+102 at FF. Its slew split, which had never inserted a buffer on the earlier runs, stopped the
+stage at its first buffer:
+
+.. code-block:: text
+
+   slew split: net16544 has 1 loads, left to repair_design
+   Signal 8 received
+    2# dpl::Opendp::pointOffMacro(dpl::Node const&) in /usr/local/bin/openroad.bin
+    3# dpl::Opendp::legalCellPos(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+The ECO stage meets the same fault and avoids it by a placement pass with every cell locked,
+which moves nothing and sets up the legalizer's grid. The global-route repair now does the same
+before its split (``16e3597``). On a copy of the stage's database the split then placed its 16
+buffers on two nets, one of 88 loads in port 5 and one of 126 in port 3.
+
+The second attempt reached the gate before detailed routing and stopped there:
+
+.. code-block:: text
+
+   grt repair setup round 2:  worst slack max 20.1   worst slack min -9.6
+   grt repair after:          worst slack max 10.9   worst slack min 11.0
+   grt repair: worst setup 10.9 ps, gate 12.0 ps
+   Error: grt_repair.tcl, 152 grt repair: setup under the gate, not ready for detailed routing
+
+Only the hold repair acted between the two figures, so it took 9.2 ps of setup. It now gets the
+gate as its setup margin (``repair_timing -hold -setup_margin``, ``7b50e76``), and the stage ran
+a third time from its start.
+
+6. What is left
 ===============
 
 The run had not finished when this record was written. Its later stages, the sign-off call, the

@@ -57,8 +57,8 @@ mutant and coverage figures come from the RTL and bench of this commit.
 | Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read rate near the longest read latency (48 cycles) | 2.0 at most, windows as above | 2.001 at `read_latency` 45 (word 0 captured within 48 cycles of its RD), two cycles lost after a refresh round at 32 entries, open; 2.000 at 44; 2.000 with 34 entries (rtl7); windows ending at the first column command after the last reopening ACT | bench `test=workload,read_latency=44` and `45` (runs/014_read_rate_latency.rst), `T_FAW` 8, `T_CCD_L_WR` 9 |
-| Coverage | 90% of lines and branches | 100% and 100% | CI, sign-off `coverage` on rtl8 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 18, 21, 92, 94) change only reset values that no output reads (runs/012_mutant_survivors.rst, runs/013_closure_pass.rst) | CI rehearsal of `d4f231f` (rtl8), sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% (1,303 lines, 495 branches) | sign-off `coverage` on rtl9 (`e88a1d9`) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 19, 22, 92, 94) change only reset values that no output reads, as on rtl8 (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst) | sign-off `mutants` on rtl9 (`e88a1d9`) |
 | Cells | about 110,000 (locked 220,000) | 108,327 at synthesis (units' sum); 124,561 standard cells in the final database (run 013: 124,024) | run 018, `make targets` |
 | Utilization at floorplan | 52% | 51.73% (die 159.62 x 223.02 um) | run 018, `make targets` |
 | Setup at 900 MHz, SS, routed and extracted | slack 0 | +10.3 ps (the issue loop), write-lane outputs +10.5 ps | run 013, sign-off `slack` |
@@ -108,8 +108,8 @@ Open, each listed in signoff/pending or in the records with its figure:
   exceptions) had passed when that work landed, and the call ended with it
   (runs/018_release_rebuild.rst, section 12). Run 018's build folder is no longer available, and
   rtl9's run takes its place.
-- Mutant survivors: five (9, 18, 21, 92, 94 on rtl8) change only register values that no output
-  depends on (runs/012_mutant_survivors.rst, runs/013_closure_pass.rst).
+- Mutant survivors: five (9, 19, 22, 92, 94 on rtl9) change only register values that no output
+  depends on (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst).
 - CI takes 32 to 44 minutes against an aim of 20 (runs/016_ci_time.rst). Synthesis and global
   placement, settings of the flow, set most of it.
 
