@@ -142,7 +142,17 @@ Figure                                       Run 018 (rtl8)       Run 019 (rtl9)
 ============================================ ==================== ====================
 Synthesis, chip area                         16,787.9 um2         17,117.0 um2
 Utilization at floorplan                     51.73% (targets)     52.6% (outline)
+Setup after placement, scan_en at 0          +2.0 ps              -4.4 ps
+Drop estimate at placement, VDD / VSS        1.97% / 2.07%        2.08% / 2.09%
+Setup / hold after the clock stage's repair  +0.8 / +8.3 ps       +0.0 / +9.1 ps
+Setup / TNS after global routing             -41.6 ps / -0.76 ns  -113.2 ps / -6.78 ns
+Global-route overflow                        0                    0
+Setup / hold after the global-route repair   +20.0 / +14.7 ps     +17.0 / +11.0 ps
 ============================================ ==================== ====================
+
+The clock stage's estimate at SS put the ungated core_clk registers at a mean of 323.6 ps and the
+gated ones at 292.4 to 347.4 ps, after its trims (the stopped first start: 340.9 ps and up to
+359.1 ps). At placement the worst setup paths lie in the issue unit (-4.4 ps, four endpoints).
 
 rtl9 adds 329 um2 of cells, most of it the two pairwise relations of the issue unit (older active
 row miss on the bank, other pending hit on the open row). The outline stays as frozen at RTL
@@ -185,8 +195,20 @@ Only the hold repair acted between the two figures, so it took 9.2 ps of setup. 
 gate as its setup margin (``repair_timing -hold -setup_margin``, ``7b50e76``), and the stage ran
 a third time from its start.
 
-6. What is left
+The third attempt passed the gate with setup at +17.0 ps, hold at +11.0 ps and no overflow, and
+detailed routing started at 13:01 UTC with 12 threads. Its first pass left 42,927 violations
+(run 018: 38,983).
+
+6. CI
+=====
+
+``.ci/run`` on a clean clone of ``7b50e76`` with an empty HOME, beside detailed routing at 12
+threads, passed in 4,277 s (``CI rc=0``). Sign-off's design, bench, coverage and mutant checks
+passed within it, as did the flow to global placement with its checks and early sign-off.
+Every commit after ``7b50e76`` changes records and documents only.
+
+7. What is left
 ===============
 
-The run had not finished when this record was written. Its later stages, the sign-off call, the
-own scripts, the views and the per-lane report are to be recorded here.
+Detailed routing was still running when this record was last written. The ECO repair, ECO routing, ECO flavour and final stages, the sign-off call, the own
+scripts, ``make views`` and the per-lane report are to be recorded here.

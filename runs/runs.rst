@@ -68,7 +68,9 @@ a corner, and the sign-off row after it is ``make signoff`` on that stage's resu
 SIGNOFF PASS. Run 018 rebuilds the tag ``v1.0`` from an empty build folder, at 8 threads
 to global routing and 12 from detailed routing on (runs/018_release_rebuild.rst); its rows are
 read as run 013's, its detailed-routing row with the ECO stage's own extraction of the router's
-database.
+database. Run 019 lays out rtl9 from an empty build folder (runs/019_rtl9_layout.rst), read as run
+018's. Its first global-route repair row is the second attempt after its setup rounds and its
+second that attempt's end, under the gate; the third is the stage run again at ``7b50e76``.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -132,6 +134,13 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 018    2b09bfb  ECO repair          15.3      0          10.0   -        -     -             018_release_rebuild.rst
 018    2b09bfb  ECO routing         -17.7     -0.04      7.3    -        0     -             018_release_rebuild.rst
 018    2b09bfb  ECO flavour         10.6      0          8.7    -        -     -             018_release_rebuild.rst
+019    b6cd8df  synthesis           -         -          -      -        -     17,117        019_rtl9_layout.rst
+019    b6cd8df  detailed placement  -4.4      -0.02      -      -        -     -             019_rtl9_layout.rst
+019    b6cd8df  clock-stage repair  0.0       -          9.1    -        -     -             019_rtl9_layout.rst
+019    b6cd8df  global routing      -113.2    -6.78      1.4    0        -     -             019_rtl9_layout.rst
+019    16e3597  global-route repair 20.1      0          -9.6   -        -     -             019_rtl9_layout.rst
+019    16e3597  global-route repair 10.9      0          11.0   0        -     -             019_rtl9_layout.rst
+019    7b50e76  global-route repair 17.0      0          11.0   0        -     -             019_rtl9_layout.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.

@@ -110,8 +110,11 @@ Open, each listed in signoff/pending or in the records with its figure:
   rtl9's run takes its place.
 - Mutant survivors: five (9, 19, 22, 92, 94 on rtl9) change only register values that no output
   depends on (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst).
-- CI takes 32 to 44 minutes against an aim of 20 (runs/016_ci_time.rst). Synthesis and global
-  placement, settings of the flow, set most of it.
+- CI takes 32 to 71 minutes against an aim of 20 (runs/016_ci_time.rst). A clean clone of
+  `7b50e76` with an empty HOME passed `.ci/run` in 4,277 s, beside detailed routing at 12
+  threads (runs/019_rtl9_layout.rst). Each of the six bad-input cases of `make bench-cases`
+  builds the bench, about 11 minutes a build in that rehearsal, and the flow's synthesis and
+  global placement set the rest.
 
 ## Own checks
 
