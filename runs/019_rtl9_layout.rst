@@ -196,8 +196,14 @@ gate as its setup margin (``repair_timing -hold -setup_margin``, ``7b50e76``), a
 a third time from its start.
 
 The third attempt passed the gate with setup at +17.0 ps, hold at +11.0 ps and no overflow, and
-detailed routing started at 13:01 UTC with 12 threads. Its first pass left 42,927 violations
-(run 018: 38,983).
+detailed routing started at 13:01 UTC with 12 threads.
+
+Detailed routing took 1 h 29 min (``Took 5341 seconds: detailed_route``; run 018: 1 h 41 min)
+and peaked at 41.8 GB. Its passes left 42,927, 7,367, 5,711, 118, 13, 1, 1, 1, 1, 1 and 0
+violations (run 018: 38,983, 5,777, 4,462, 126, 2, 0), and the router ended with 0 violations
+and 0 antenna violations (``ANT-0002 Found 0 net violations``), 1,040,778 um of wire (run 018:
+941,440 um) and 1,436,171 vias. The route stage ended at 14:31 UTC. The ECO stage had started
+its extraction when the make was stopped for this record, so no routed setup figure is read yet.
 
 6. CI
 =====
@@ -210,5 +216,5 @@ Every commit after ``7b50e76`` changes records and documents only.
 7. What is left
 ===============
 
-Detailed routing was still running when this record was last written. The ECO repair, ECO routing, ECO flavour and final stages, the sign-off call, the own
+The run stands at its routed database (``5_2_route.odb``, stage key at ``7b50e76``). The ECO repair, ECO routing, ECO flavour and final stages, the sign-off call, the own
 scripts, ``make views`` and the per-lane report are to be recorded here.

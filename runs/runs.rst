@@ -141,6 +141,7 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 019    16e3597  global-route repair 20.1      0          -9.6   -        -     -             019_rtl9_layout.rst
 019    16e3597  global-route repair 10.9      0          11.0   0        -     -             019_rtl9_layout.rst
 019    7b50e76  global-route repair 17.0      0          11.0   0        -     -             019_rtl9_layout.rst
+019    7b50e76  detailed routing    -         -          -      0        0     -             019_rtl9_layout.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.

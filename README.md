@@ -18,8 +18,9 @@ picture, doc/ksch_placed.png, is the same run's placement with the cells colored
 
 **Sign-off.** This commit's RTL is rtl9, which mends five scheduling and refresh faults of rtl8
 (design review SR-5 and DT-1 to DT-4). Its layout, run 019, is `make signoff` from an empty build
-folder in a clean checkout of `b6cd8df` and has not finished (runs/019_rtl9_layout.rst), so the
-design at this commit is not signed off. The layout figures below are rtl8's. Run 013, the closure
+folder in a clean checkout of `b6cd8df`, with two mends of the global-route stage since
+(`7b50e76`). It has reached its routed database, 0 router and antenna violations, and stands
+before the ECO stages (runs/019_rtl9_layout.rst), so the design at this commit is not signed off. The layout figures below are rtl8's. Run 013, the closure
 run of rtl8, gave SIGNOFF PASS in both modes, and the scan shift, the reset check and every target
 of `make targets` passed on its final database. Run 018, the same recipe from an empty build
 folder at tag `v1.0` (runs/018_release_rebuild.rst), missed core_clk insertion (352.7 ps at SS
@@ -90,9 +91,11 @@ back.
 
 Open, each listed in signoff/pending or in the records with its figure:
 
-- rtl9's layout and sign-off: run 019, `make signoff` from an empty build folder at `b6cd8df`,
-  has not finished (runs/019_rtl9_layout.rst). Until it does, no layout figure here is of this
-  commit's RTL.
+- rtl9's layout and sign-off: run 019 has reached detailed routing's end; the ECO stages, the
+  final database, `make signoff`, the own scripts, the views and the per-lane report remain
+  (runs/019_rtl9_layout.rst). Until then no layout figure here is of this commit's RTL. The
+  starting utilization rises to 52.6% with rtl9's 329 um2 in the frozen outline, against the
+  specification's 52%; `make targets` will judge it at the run's end.
 - The read rate at the longest read latencies (2.001 at the bench's `read_latency` of 45, with
   word 0 captured within 48 cycles of its RD; 2.000 at 44), a shortfall of 32 entries that 34
   would mend at about 2,800 cells (runs/014_read_rate_latency.rst). The figure uses refresh
