@@ -649,6 +649,7 @@ module ksch_tb;
     int     command_op [$];
     int     command_bank [$];
     int     command_row [$];
+    int     command_rcd [$];
 
     always @(posedge tx_clk0) begin
         #(core_period_ps / 4000.0);
@@ -663,18 +664,21 @@ module ksch_tb;
             command_op.push_back(int'(tx0_cmd_op));
             command_bank.push_back(int'({tx0_cmd_cid, tx0_cmd_bg, tx0_cmd_ba}));
             command_row.push_back(int'(tx0_cmd_row));
+            command_rcd.push_back(model.value(ADDR_T_RCD));
         end
     end
 
     // Cycles per column command over the spans between refresh windows, counted from the first command to
     // the last. A window runs from the last column command before a round's first PREA to the first column
-    // command after the last ACT that reopens a bank the round closed. Bank state is replayed from the start,
-    // and the PREAs that end the quiet period after reset open no window.
+    // command T_RCD or more cycles after the last ACT that reopens a bank the round closed, taking the T_RCD
+    // in force as that ACT left. Bank state is replayed from the start, and the PREAs that end the quiet
+    // period after reset open no window.
     function automatic real span_rate(longint first, longint last, output real whole, output real overhead,
                                       output int row_commands);
         bit     open [CHIP_IDS * 32];
         bit     closed [CHIP_IDS * 32];
         int     reopen;
+        longint reopen_end;
         bit     in_window;
         bit     refreshed;
         longint previous;
@@ -686,6 +690,7 @@ module ksch_tb;
             closed[i] = 0;
         end
         reopen       = 0;
+        reopen_end   = 0;
         in_window    = 0;
         refreshed    = 0;
         previous     = -1;
@@ -708,7 +713,7 @@ module ksch_tb;
                     if (at >= first) begin
                         columns++;
                     end
-                    if (in_window && refreshed && reopen == 0) begin
+                    if (in_window && refreshed && reopen == 0 && at >= reopen_end) begin
                         in_window = 0;
                         previous  = -1;
                     end
@@ -725,6 +730,7 @@ module ksch_tb;
                     if (closed[bank]) begin
                         closed[bank] = 0;
                         reopen--;
+                        reopen_end   = at + command_rcd[i];
                     end else if (!in_window && at > first) begin
                         row_commands++;
                         previous = -1;
