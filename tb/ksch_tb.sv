@@ -323,6 +323,18 @@ module ksch_tb;
         end
     end
 
+    // Chip ID of every accepted request
+    always @(posedge core_clk) begin
+        logic [15:0] populated;
+        populated = 16'(model.value(ADDR_CID_MASK));
+        for (int p = 0; p < PORTS; p++) begin
+            if (req_valid[p] && req_ready[p] && !populated[field_cid(req_addr[p])]) begin
+                fail($sformatf("stimulus: port %0d request to chip ID %0d, outside CID_MASK 0x%04h", p,
+                               field_cid(req_addr[p]), populated));
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Small helpers
     // ------------------------------------------------------------------------
