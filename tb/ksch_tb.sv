@@ -940,10 +940,11 @@ module ksch_tb;
             fail("DR-7: the dropped read was not issued again");
         end
 
-        // Random timing settings for the rest of the run
+        // Random timing settings for the rest of the run, and chip IDs 0 to 2 for the mixes
         cfg_set(ADDR_CTRL, 0);
         wait_cycles(8);
         program_random_timing();
+        cfg_set(ADDR_CID_MASK, 32'h0007);
         enable();
         read_latency   = $urandom_range(4, 40);
         latency_jitter = 2;
