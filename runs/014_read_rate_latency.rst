@@ -128,3 +128,49 @@ for N = 43, 44 and 45 on the RTL of tag ``v1.0`` gave the same figures as 014a's
    test=workload,read_latency=43,seed=1 PASS     0.5 s
 
 Seeds 2 and 3 were not run on rtl8.
+
+7. Windows of the interface specification
+=========================================
+
+The interface specification (section 6.3) ends a refresh window at the first column command
+``T_RCD`` or more cycles after the last ACT that reopens a bank closed by the round, and the
+bench now measures the rates over those windows. It takes the ``T_RCD`` in force when that ACT
+leaves, which in the workload run is the reset value of 15. Under the earlier windows, which
+ended at the first column command after that ACT, the RDs of the banks reopened last came in the
+span (section 3). By the cycles traced there (latency 44, seed 2), the window would now end with
+the RD at 5172, 15 cycles after the ACT at 5157, so the four-cycle gap before the RD at 5170 would
+fall inside it. That run was not repeated.
+
+The runs are on rtl9, seed 1. The figures after come from the bench of commit ``95bc0fe``, and
+the default run gives the same figures on the bench of commit ``9dc085b``::
+
+    tb/run_bench.sh test=workload test=workload,read_latency=44 test=workload,read_latency=45
+
+The figures before come from the same three runs on the bench of commit ``aa10f7c``, called
+together with its other bench runs. The default run has a read latency of 39 cycles.
+
+The workload figures before and after the change are given below for each read latency.
+
+====================================== ======== ======== ======== ======== ======== ========
+Figure                                 39       39       44       44       45       45
+                                       before   after    before   after    before   after
+====================================== ======== ======== ======== ======== ======== ========
+``read_cycles_per_line``               2.000    2.000    2.000    2.000    2.001    2.000
+``write_cycles_per_line``              2.000    2.000    2.000    2.000    2.000    2.000
+``request_cycles_per_request``         0.933    0.933    0.933    0.933    0.933    0.933
+``read_cycles_per_line_whole_run``     2.164    2.164    2.164    2.164    2.165    2.165
+``write_cycles_per_line_whole_run``    2.186    2.186    2.186    2.186    2.186    2.186
+``read_refresh_overhead_percent``      9.15     9.48     9.10     9.43     9.19     9.52
+``write_refresh_overhead_percent``     9.67     10.00    9.67     10.00    9.67     10.00
+Verdict                                PASS     PASS     PASS     PASS     FAIL     PASS
+====================================== ======== ======== ======== ======== ======== ========
+
+The whole-run rates do not depend on the windows and are unchanged. Each window now also holds
+the ``T_RCD`` of the banks reopened last, and the overheads rise by 0.33 points. The failing line
+before, at latency 45, was::
+
+    test=workload,read_latency=45 FAIL     0.4 s  BENCH FAIL: cycle 11525: read rate 2.001 cycles per line, bound 2.00
+
+With the new windows ``tb/run_bench.sh --faults`` still fails every deliberate fault, including
+``fault=rate_bound`` (read and write rates of 2.000 against 1.99) and ``fault=refresh``. Seeds 2
+and 3 and a read latency of 43 were not run with the new windows.
