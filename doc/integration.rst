@@ -486,16 +486,12 @@ Sign-off, the scan shift, the reset check and ``make targets`` all passed on run
 database. In run 018 the scan shift on the final netlist, the reset check and the read-back of
 its views passed, and ``make targets`` failed on the ``core_clk`` insertion at SS (352.7 ps
 against the specification's 350 ps, section 3.2). Run 018's sign-off has not finished. One item
-of the pending list stays open. It comes from the bench, not from the layout.
+of the pending list stays open.
 
 ============================ =============================================================
 Pending row                  Figure and consequence for the chip
 ============================ =============================================================
-``ksch_read_rate_latency``   2.001 cycles per line at read latencies of 44 and 45 cycles,
-                             against 2.0 (the record of run 014). After a refresh round
-                             the last reopened banks wait for T_RCD, and 32 entries leave
-                             no other read to issue, so two cycles are lost. With 34
-                             entries the rate is 2.000. A PHY whose read latency is near
-                             the 48-cycle limit gets slightly less than one line every two
-                             cycles between refresh rounds
+``ksch_core_clk``            352.7 ps of ``core_clk`` insertion at SS in run 018 against
+                             350 ps. The neighboring schedulers' trees must allow for
+                             2.7 ps more latency at this block's latest sinks
 ============================ =============================================================
