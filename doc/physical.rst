@@ -337,19 +337,16 @@ then repairs in two sessions:
    and the rest on their wires. The earlier ECO rounds judged their new nets without parasitics
    (EST-0027) and missed by 41 and 55 ps once routed.
 
-``make eco-route`` (``flow/eco_route_round.tcl``) routes the nets without wires, keeping the
-others' wires, fills, connects the supplies and extracts; its result becomes the route stage's
-(``5_route.odb``). The router can stop with DRT-1231 at a pin of a net that kept its wires
-(twice on run 012 and twice on run 013, each time at the scan input or scan enable of an SDFHx1
-flop in a port unit). The stage therefore takes the wires off the scan input and scan enable nets
-of every scan flop (15,093 nets on run 013) and routes them with the ECO's nets. Should the router
-still stop, the stage lists the pin from its log and starts again with that net's wires taken off
-as well (``flow/eco_access.tcl``), up to three attempts. On run 013 the stage routed 15,916 nets
-with no violation in 1 h 11 min at twelve threads, and setup read 24.2 ps worse than the repair's
-estimate (runs/013_closure_pass.rst, section 12). On run 018 the first attempt stopped with
-DRT-1231 at a flop's data input, not a scan pin, and the second, with that net's wires taken off,
-routed 16,001 nets with no violation in 1 h 10 min; setup read 33.0 ps worse than the estimate
-(runs/018_release_rebuild.rst, section 6).
+``make eco-route`` (``flow/eco_route_round.tcl``) takes the wires off every signal net and routes
+them all again on the global routes that the database keeps, which the ECO's global routing
+updated for the changed nets, then fills, connects the supplies and extracts; its result becomes
+the route stage's (``5_route.odb``). Routing only the changed nets, with the others' wires kept,
+stopped with DRT-1231 at a pin of a net that kept its wires, about half an hour into routing and
+at a new pin in each attempt once the last one's net had been unwired: at scan inputs and enables
+of SDFHx1 flops on runs 012 and 013, and at flop data inputs on run 018 and twice on run 019
+(runs/019_rtl9_layout.rst). The partial routing took 1 h 11 min for 15,916 nets on run 013, with
+the 15,093 scan input and enable nets among them, and the route stage's routing of every net took
+1 h 29 min on run 019, both at twelve threads.
 
 ``make eco-vt`` (``flow/eco_vt.tcl``) is the last ECO stage. The R, L and SL flavours of a cell
 differ only in their implant layers, so a change of flavour keeps every wire, and the stage

@@ -1,70 +1,29 @@
 # ============================================================================
-# eco_access.tcl : wires off the nets of pins that stopped an ECO router
+# eco_access.tcl : wires off every signal net before the ECO's routing
 # ============================================================================
 
-# The ECO's router can stop with DRT-1231 ("pin ... does not have access
-# point") at a pin of a net that kept its wires, though nothing beside the
-# pin changed: run 012 stopped twice so, at scan inputs of SDFHx1 flops,
-# an hour into routing. The Makefile then lists the pin from the router's
-# log in a file of the build folder and starts the stage again, and this
-# step takes the wires off each listed pin's net, so that the router
-# routes it with the ECO's nets.
-proc eco_access_unwire {file} {
-    if {![file exists $file]} {
-        return 0
-    }
-    set stream [open $file]
-    set names [split [string trim [read $stream]] "\n"]
-    close $stream
+# The ECO's router stopped with DRT-1231 ("pin ... does not have access
+# point") at pins of nets that kept their wires, though nothing beside the
+# pin changed, about half an hour into routing: at scan inputs and enables
+# of SDFHx1 flops on runs 012 and 013, and at flop data inputs on runs 018
+# and 019, a new pin in each attempt once the last one's net was unwired.
+# Every signal net therefore loses its wires and is routed again on the
+# global route that it keeps in the database, which the ECO's global
+# routing updated for the changed nets.
+proc eco_access_unwire_all {} {
     set count 0
-    foreach name $names {
-        if {$name eq ""} continue
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1} {
-            error "eco access: no single pin '$name' ($file)"
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[llength [$net getGuides]] == 0} {
+            error "eco access: net [$net getName] has no global route"
         }
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net eq "NULL"} {
-            error "eco access: pin '$name' has no net ($file)"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "eco access: wires of [$net getName] taken off, for $name ($file)"
-        incr count
-    }
-    return $count
-}
-
-# Run 013's ECO routing stopped so in three attempts, each time at the scan
-# input or scan enable of an SDFHx1 flop in a port unit, and the pins of one
-# attempt did not stop the next once their nets had lost their wires. The
-# scan inputs and enables of every scan flop are therefore routed again with
-# the ECO's nets.
-proc eco_access_unwire_scan {} {
-    set block [ord::get_db_block]
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        foreach pin {SI SE} {
-            set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL"} {
-                error "eco access: [$inst getName] has no $pin"
-            }
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            dict set nets [$net getName] $net
-        }
-    }
-    set count 0
-    dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr count
         }
     }
-    puts "eco access: wires of $count scan input and enable nets taken off ([dict size $nets] nets)"
+    puts "eco access: wires of $count signal nets taken off"
     return $count
 }

@@ -3,12 +3,10 @@
 # ============================================================================
 
 # The routing stage of the ECO (flow/eco_repair.tcl): the detailed router
-# keeps the wires of every net whose pins stayed as they were and routes
-# the rest. It reads
-# KSCH_ECO_IN (the repaired database and its SDC), takes off the wires of
-# the nets of pins that stopped an earlier attempt (flow/eco_access.tcl),
-# and writes KSCH_ECO_OUT with its SDC and, after the database is written,
-# its SPEF (flow/eco_figures.tcl).
+# routes every signal net on its global route, with the placement that the
+# ECO left (flow/eco_access.tcl). It reads KSCH_ECO_IN (the repaired
+# database and its SDC) and writes KSCH_ECO_OUT with its SDC and, after
+# the database is written, its SPEF (flow/eco_figures.tcl).
 
 foreach name {KSCH_ECO_IN KSCH_ECO_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -32,10 +30,9 @@ source flow/eco_figures.tcl
 
 set block [ord::get_db_block]
 
-# Nets of pins that stopped an earlier attempt lose their wires first.
+# Every signal net loses its wires first.
 source flow/eco_access.tcl
-eco_access_unwire $::env(RESULTS_DIR)/$::env(KSCH_ECO_OUT)_access.txt
-eco_access_unwire_scan
+eco_access_unwire_all
 
 set unrouted 0
 foreach net [$block getNets] {
