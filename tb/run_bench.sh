@@ -45,9 +45,12 @@ fi
 mkdir -p "$build"
 cd "$root" || exit 2
 
-# Build, never running a binary left from an earlier build
+# Build, never running a binary left from an earlier build. The C++ is compiled
+# at -O0 because the bench's initial block becomes one coroutine of about
+# 115,000 lines, which GCC compiles in about 460 s at Verilator's -Os and 47 s
+# at -O0. The twelve runs then take 32 s of simulation instead of 5 s.
 rm -f "$build/obj/Vksch_tb"
-verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+verilator --binary --timing -j "$jobs" -CFLAGS -O0 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module ksch_tb -Mdir "$build/obj" \
     model/ksch_model_pkg.sv tb/ksch_tb_pkg.sv tb/ksch_tb_phy.sv tb/ksch_tb_port.sv tb/ksch_tb.sv \
     "$sources"/*.sv macros/*.v "$cells" > "$build/build.log" 2>&1
