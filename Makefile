@@ -279,49 +279,36 @@ reset-xcheck:
 # copies on a copy that misses incoming data. The bench's drain bound fails
 # on a copy whose ports see the client's ready one cycle late, which adds one
 # idle cycle to the refill.
-bench-cases:
-	rm -rf build/port_copy_stale
-	mkdir -p build/port_copy_stale
-	cp -r rtl build/port_copy_stale/rtl
-	patch -d build/port_copy_stale -p1 < tests/cases/port_copy_stale.patch
-	RTL_SOURCES=build/port_copy_stale/rtl tb/run_bench.sh test=workload \
-	    > build/port_copy_stale.log 2>&1 && exit 1; \
-	grep -q 'registered read-out condition' build/port_copy_stale.log
-	rm -rf build/queue_flag_stale
-	mkdir -p build/queue_flag_stale
-	cp -r rtl build/queue_flag_stale/rtl
-	patch -d build/queue_flag_stale -p1 < tests/cases/queue_flag_stale.patch
-	RTL_SOURCES=build/queue_flag_stale/rtl tb/run_bench.sh test=workload \
-	    > build/queue_flag_stale.log 2>&1 && exit 1; \
-	grep -q 'read flag of entry' build/queue_flag_stale.log
-	rm -rf build/queue_walk_copy_stale
-	mkdir -p build/queue_walk_copy_stale
-	cp -r rtl build/queue_walk_copy_stale/rtl
-	patch -d build/queue_walk_copy_stale -p1 < tests/cases/queue_walk_copy_stale.patch
-	RTL_SOURCES=build/queue_walk_copy_stale/rtl tb/run_bench.sh test=lane_reset \
-	    > build/queue_walk_copy_stale.log 2>&1 && exit 1; \
-	grep -q 'copy of the walk index' build/queue_walk_copy_stale.log
-	rm -rf build/port_pending_stale
-	mkdir -p build/port_pending_stale
-	cp -r rtl build/port_pending_stale/rtl
-	patch -d build/port_pending_stale -p1 < tests/cases/port_pending_stale.patch
-	RTL_SOURCES=build/port_pending_stale/rtl tb/run_bench.sh test=workload \
-	    > build/port_pending_stale.log 2>&1 && exit 1; \
-	grep -q 'write pending flag' build/port_pending_stale.log
-	rm -rf build/port_spare_copy_stale
-	mkdir -p build/port_spare_copy_stale
-	cp -r rtl build/port_spare_copy_stale/rtl
-	patch -d build/port_spare_copy_stale -p1 < tests/cases/port_spare_copy_stale.patch
-	RTL_SOURCES=build/port_spare_copy_stale/rtl tb/run_bench.sh test=workload \
-	    > build/port_spare_copy_stale.log 2>&1 && exit 1; \
-	grep -q 'copy of the spare valid flag' build/port_spare_copy_stale.log
-	rm -rf build/port_ready_late
-	mkdir -p build/port_ready_late
-	cp -r rtl build/port_ready_late/rtl
-	patch -d build/port_ready_late -p1 < tests/cases/port_ready_late.patch
-	RTL_SOURCES=build/port_ready_late/rtl tb/run_bench.sh test=backpressure \
-	    > build/port_ready_late.log 2>&1 && exit 1; \
-	grep -q '64 held read beats of port 3 took 66 cycles, more than 65' build/port_ready_late.log
+BENCH_CASES = port_copy_stale queue_flag_stale queue_walk_copy_stale port_pending_stale \
+              port_spare_copy_stale port_ready_late
+
+# Run and expected message of each case
+port_copy_stale_run             = test=workload
+port_copy_stale_message         = registered read-out condition
+queue_flag_stale_run            = test=workload
+queue_flag_stale_message        = read flag of entry
+queue_walk_copy_stale_run       = test=lane_reset
+queue_walk_copy_stale_message   = copy of the walk index
+port_pending_stale_run          = test=workload
+port_pending_stale_message      = write pending flag
+port_spare_copy_stale_run       = test=workload
+port_spare_copy_stale_message   = copy of the spare valid flag
+port_ready_late_run             = test=backpressure
+port_ready_late_message         = 64 held read beats of port 3 took 66 cycles, more than 65
+
+# Each case builds the bench on one thread in a folder of its own, so that
+# make's job server runs the cases side by side.
+.PHONY: $(addprefix bench-case-,$(BENCH_CASES))
+bench-cases: $(addprefix bench-case-,$(BENCH_CASES))
+
+$(addprefix bench-case-,$(BENCH_CASES)): bench-case-%:
+	rm -rf build/$*
+	mkdir -p build/$*
+	cp -r rtl build/$*/rtl
+	patch -d build/$* -p1 < tests/cases/$*.patch
+	BENCH_JOBS=1 BENCH_BUILD=build/$*/bench RTL_SOURCES=build/$*/rtl tb/run_bench.sh $($*_run) \
+	    > build/$*.log 2>&1 && { echo "$* passed"; exit 1; }; \
+	grep -q '$($*_message)' build/$*.log
 
 reset-xcheck-cases:
 	mkdir -p build

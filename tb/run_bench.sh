@@ -6,7 +6,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period=1.111
 jobs=${BENCH_JOBS:-4}
@@ -31,6 +31,7 @@ test=murphi
 # read_latency=N fixes the read latency of a run in core cycles, for example: test=workload,read_latency=44
 # RTL_SOURCES names another folder of RTL, for example an exported earlier version
 # BENCH_JOBS sets the build threads and the runs at a time, 4 unless set
+# BENCH_BUILD names the build folder, build/bench unless set, so that two builds can run at once
 # --faults runs the workload with each deliberate fault, every one of which must fail
 faults=0
 if [ "${1:-}" = "--faults" ]; then
@@ -42,8 +43,8 @@ elif [ $# -gt 0 ]; then
     runs="$*"
 fi
 
-mkdir -p "$build"
 cd "$root" || exit 2
+mkdir -p "$build"
 
 # Build, never running a binary left from an earlier build. The C++ is compiled
 # at -O0 because the bench's initial block becomes one coroutine of about
