@@ -144,3 +144,68 @@ routability iterations without reaching its congestion target (``GPL-0089``). Bo
 the flow, not of the CI target, and are unchanged here. The figures vary with the machine's load:
 the same global placement took 923 s in an earlier rehearsal of another commit and 1,107 s in run
 012's own flow.
+
+8. Bench build and bench cases
+==============================
+
+One bench build took 480.5 s (``BENCH_JOBS=3 tb/run_bench.sh test=workload`` from an empty
+``build/bench``, commit ``aa10f7c``). Verilator's report gives the split between conversion and
+the C++ compile::
+
+   - Verilator: Walltime 479.901 s (elab=0.100, cvt=10.223, bld=469.002); cpu 11.352 s on 3 threads; allocated 372.258 MB
+
+Timed file by file, one compile took 463.3 s of it on one thread. That file,
+``Vksch_tb___024root__0.cpp`` (8.6 MB), holds the coroutine of the bench's initial block with
+every test task inlined into it, one function of 114,695 lines. The other 16 compiles took 63.8 s
+together. GCC's time report for the file at Verilator's ``-Os`` puts 137.5 s of its 417.9 s in
+points-to analysis and 95.5 s in the incremental SSA update. Verilator's ``--output-split`` and
+``--output-split-cfuncs`` split the other files and functions but leave this coroutine whole, so
+they saved little. At ``-O0`` the same file compiles in 46 to 48 s.
+
+The bench now compiles its C++ at ``-O0`` (``-CFLAGS -O0``, which comes after Verilator's own
+``-Os`` on the compile lines). The split options are not kept, because at ``-O0`` they gave
+nothing. The three settings were each timed with the same command from an empty ``build/bench``,
+and the time includes the one run.
+
+================================================================ =========== ==================
+Setting                                                          Command, s  Largest compile, s
+================================================================ =========== ==================
+As before                                                        480.5       463.3
+``--output-split 5000 --output-split-cfuncs 2000``               441.3       419.7
+The same with ``-CFLAGS -O0``                                    68.9        46.0
+``-CFLAGS -O0`` alone (kept)                                     67.3        48.1
+================================================================ =========== ==================
+
+At ``-O0`` all twelve runs pass as before, and each run's log is the same as before, byte for
+byte, apart from Verilator's own lines of wall time and speed (the lines that start with ``- ``).
+The figure lines of ``test=workload`` and the log of ``test=hazards`` are among them. The twelve
+runs take 32.0 s of simulation instead of 4.7 s.
+
+The bench cases used to run one after another, each building in ``build/bench``, so two of them
+could not run at once. ``tb/run_bench.sh`` now takes its build folder from ``BENCH_BUILD``
+(``build/bench`` unless set). ``bench-cases`` depends on one target per case
+(``bench-case-NAME``), and each builds on one thread (``BENCH_JOBS=1``) in ``build/NAME/bench``,
+so that the job server of ``make ci`` spreads the cases over its three jobs. Each target still
+fails when its run passes and when its log lacks the case's message. The times of the commands
+before and after the change are given below.
+
+=============================================== ========================= ======== ========
+Command                                         Setting                   Before,  After,
+                                                                          s        s
+=============================================== ========================= ======== ========
+``BENCH_JOBS=3 tb/run_bench.sh test=workload``  one build, one run        480.5    67.3
+``BENCH_JOBS=3 tb/run_bench.sh``                one build, twelve runs    488.7    72.4
+``make bench-cases``                            before in series at       2,452.2  245.7
+                                                ``BENCH_JOBS=3``, after
+                                                at ``-j 2``
+=============================================== ========================= ======== ========
+
+Before the change each case took 393 to 440 s. After it every case failed with its own message,
+two at a time, in about 80 s a case, and each failed at the same simulation time as before (for
+example cycle 2861 of ``test=backpressure`` for ``port_ready_late``). With the run of one case
+replaced (``make bench-case-port_ready_late port_ready_late_run=test=classes``), the run passed and
+the target failed with ``port_ready_late passed``.
+
+The runs were made on this machine beside other work (an OpenROAD ECO stage at 12 threads and,
+for part of the time, another bench build), so none of the times is the CI machine's. ``make ci``
+was not run, and its time after the change is not measured.

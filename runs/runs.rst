@@ -154,7 +154,8 @@ Record                          Contents
 014_read_rate_latency.rst       The read rate at read latencies of 43 to 45 cycles, and its cause
 015_register_file_grid.rst      The register-file power grid: strap counts, four trial grids, the drop
                                 estimate's calibration against sign-off's ir check
-016_ci_time.rst                 The time of each step of ``make ci``, and the concurrent ci target
+016_ci_time.rst                 The time of each step of ``make ci``, the concurrent ci target, the
+                                bench build at ``-O0`` and the bench cases side by side
 017_release_1_0.rst             Release 1.0: the verdict, the views and the open row
 =============================== ===========================================================================
 

@@ -115,9 +115,11 @@ Open, each listed in signoff/pending or in the records with its figure:
   depends on (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst).
 - CI takes 32 to 71 minutes against an aim of 20 (runs/016_ci_time.rst). A clean clone of
   `7b50e76` with an empty HOME passed `.ci/run` in 4,277 s, beside detailed routing at 12
-  threads (runs/019_rtl9_layout.rst). Each of the six bad-input cases of `make bench-cases`
-  builds the bench, about 11 minutes a build in that rehearsal, and the flow's synthesis and
-  global placement set the rest.
+  threads (runs/019_rtl9_layout.rst). In that rehearsal each of the six bad-input cases of
+  `make bench-cases` built the bench in about 11 minutes, one case after another. A bench build
+  now takes about 67 s at three threads, and the cases run side by side (runs/016_ci_time.rst,
+  section 8). CI has not run on this change. The flow's synthesis and global placement are the
+  other long steps.
 
 ## Own checks
 
