@@ -6,7 +6,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period=1.111
 jobs=${BENCH_JOBS:-4}
@@ -31,6 +31,7 @@ test=murphi
 # read_latency=N fixes the read latency of a run in core cycles, for example: test=workload,read_latency=44
 # RTL_SOURCES names another folder of RTL, for example an exported earlier version
 # BENCH_JOBS sets the build threads and the runs at a time, 4 unless set
+# BENCH_BUILD names the build folder, build/bench unless set, so that two builds can run at once
 # --faults runs the workload with each deliberate fault, every one of which must fail
 faults=0
 if [ "${1:-}" = "--faults" ]; then
@@ -42,12 +43,15 @@ elif [ $# -gt 0 ]; then
     runs="$*"
 fi
 
-mkdir -p "$build"
 cd "$root" || exit 2
+mkdir -p "$build"
 
-# Build, never running a binary left from an earlier build
+# Build, never running a binary left from an earlier build. The C++ is compiled
+# at -O0 because the bench's initial block becomes one coroutine of about
+# 115,000 lines, which GCC compiles in about 460 s at Verilator's -Os and 47 s
+# at -O0. The twelve runs then take 32 s of simulation instead of 5 s.
 rm -f "$build/obj/Vksch_tb"
-verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+verilator --binary --timing -j "$jobs" -CFLAGS -O0 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module ksch_tb -Mdir "$build/obj" \
     model/ksch_model_pkg.sv tb/ksch_tb_pkg.sv tb/ksch_tb_phy.sv tb/ksch_tb_port.sv tb/ksch_tb.sv \
     "$sources"/*.sv macros/*.v "$cells" > "$build/build.log" 2>&1
