@@ -209,3 +209,12 @@ the target failed with ``port_ready_late passed``.
 The runs were made on this machine beside other work (an OpenROAD ECO stage at 12 threads and,
 for part of the time, another bench build), so none of the times is the CI machine's. ``make ci``
 was not run, and its time after the change is not measured.
+
+9. Rehearsal
+============
+
+A clean clone of ``84298c1``, which holds both changes, ran ``.ci/run`` with an empty HOME,
+``NUM_CORES=4``, ``BENCH_JOBS=3`` and ``nice -n 10``, beside detailed routing of run 019 at 12
+threads, and passed in 866 s (``CI rc=0 seconds=866``). Within it sign-off's function checks
+passed (bench 79 s, coverage 83 s, mutants 296 s, 27 of 30 and 18 of 20 caught), every bench case
+failed with its message, and the flow to global placement passed its checks and early sign-off.

@@ -107,13 +107,11 @@ Open, each listed in signoff/pending or in the records with its figure:
   rtl9's run takes its place.
 - Mutant survivors: five (9, 19, 22, 92, 94 on rtl9) change only register values that no output
   depends on (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst).
-- CI takes 32 to 71 minutes against an aim of 20 (runs/016_ci_time.rst). A clean clone of
-  `7b50e76` with an empty HOME passed `.ci/run` in 4,277 s, beside detailed routing at 12
-  threads (runs/019_rtl9_layout.rst). In that rehearsal each of the six bad-input cases of
-  `make bench-cases` built the bench in about 11 minutes, one case after another. A bench build
-  now takes about 67 s at three threads, and the cases run side by side (runs/016_ci_time.rst,
-  section 8). CI has not run on this change. The flow's synthesis and global placement are the
-  other long steps.
+- CI time: the CI at `aa10f7c` took 3,107 s, against an aim of 20 minutes. A bench build now
+  takes about 67 s at three threads, and the six bad-input cases of `make bench-cases` run side
+  by side (runs/016_ci_time.rst, section 8). A clean clone of `84298c1` with an empty HOME then
+  passed `.ci/run` in 866 s at `NUM_CORES=4` and `nice -n 10`, beside detailed routing at 12
+  threads (runs/016_ci_time.rst, section 9). CI itself has not run on this change.
 
 ## Own checks
 
