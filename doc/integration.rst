@@ -17,24 +17,28 @@ from west to east. The outline and the bands are frozen in the flow. The port ba
 x = 46.872 um, the scheduler band at 105.948 um and the macro band at 150.552 um, and the PHY band
 runs on to the core edge at 158.544 um.
 
-The layout figures below are those of rtl8, the RTL of release 1.0. The current RTL, rtl9, mends
-five scheduling and refresh faults (the design review record, SR-5 and DT-1 to DT-4) and changes
-no pin, clock or reset. Its layout, run 019, has not finished, and its figures will replace these.
+The figures below are those of rtl9, the current RTL, unless a run of rtl8, the RTL of release
+1.0, is named. rtl9 mends five scheduling and refresh faults of rtl8 (the design review record,
+SR-5 and DT-1 to DT-4) and changes no pin, clock or reset.
 
-Unless another source is named, the figures below come from run 018, the release's clean run: a
-rebuild of tag ``v1.0`` (commit ``2b09bfb``) from an empty build folder, through its last ECO
-stage, the threshold-voltage stage of ``flow/eco_vt.tcl`` (the record of run 018, sections 1 and
-7). Run 018's sign-off has not finished, so every sign-off figure below (static drop, power, and
-the slacks of sign-off's timing) is run 013's and names run 013. Run 013 is the release's design,
-judged by ``make signoff`` at commit ``da3a345`` (the record of run 013, sections 17 and 18), and
-sign-off's verdict on its final database is SIGNOFF PASS, with 28 checks passed and 6 not
-applicable. Pin and strap coordinates, in um, were read for this document from the terminal and
-supply wire boxes of run 013's final database in OpenROAD. They come from fixed scripts of the
-flow, and in run 018's LEF abstract the straps and the clock and lane-chain pins sit at the same
-coordinates. In run 018 the scan shift on the final netlist and the reset check passed, and
-``make targets`` failed on one target, the ``core_clk`` insertion at SS (352.7 ps against the
-specification's 350 ps, section 3.2). The other item left open is the read rate at the longest
-read latency (section 10).
+Unless another source is named, the figures come from run 019, the layout of rtl9 from an empty
+build folder to the final database and sign-off. It is ``make signoff`` in a clean clone, started
+at commit ``b6cd8df`` and, after its global-route and ECO routing stages were mended, continued
+in the same build folder at later commits up to ``21d731a`` (the record of run 019, sections 1,
+5 and 8). Sign-off's checks of timing, power, drop, DRC and LVS passed on run 019's final
+database, and the sign-off figures below come from its ``slack``, ``clocks``, ``power``, ``ir``
+and ``placement`` checks. Section 10 gives what else was run on it and what stays open.
+
+The few figures that run 019 did not measure are kept from runs 013 and 018, which laid out rtl8,
+and each names its run. Run 013 is the design of release 1.0, judged by ``make signoff`` at commit
+``da3a345`` (the record of run 013, sections 17 and 18). Run 018 is a rebuild of tag ``v1.0``
+(commit ``2b09bfb``) from an empty build folder (the record of run 018, sections 1 and 7). Pin
+and strap coordinates, in um, were read for this document from the terminal and supply wire
+boxes of run 013's final database in OpenROAD. They come from fixed scripts of the flow, and in
+run 018's LEF abstract the straps and the clock and lane-chain pins sit at the same coordinates.
+Run 019's coordinates were not read again. Its LEF read-back finds on each edge the pin counts and
+layers of section 2 and seven M9 straps on each rail, and sign-off's placement check reads its die
+as 159.624 x 223.020 um.
 
 2. Pins
 =======
@@ -149,25 +153,24 @@ The specification sets the block's ``core_clk`` insertion at 350 ps with 80 ps o
 the chip's tree can balance each scheduler with its neighbouring schedulers. The block's tree is
 rooted at the ``core_clk`` pin at the centre of the north edge.
 
-Run 018 measured the tree below with ``make targets``, on extracted parasitics over 14,345
-sinks, 22 of them register-file clock pins. The last row is run 013's.
+Run 019 measured the tree below with ``make targets``, on extracted parasitics over 14,470 sinks,
+the register files' ``core_clk`` pins among them. Run 019's figures include no mean late or
+earliest arrival, so those two rows are run 018's (rtl8). The last row is from sign-off.
 
 =================================== =============== =========== ===========
 Figure (ps)                         Specification   SS          FF
 =================================== =============== =========== ===========
-Latest arrival (insertion)          350             352.7       233.5
-Mean late arrival                   -               315.7       208.2
-Earliest arrival                    -               240.6       161.4
-Skew                                80              77.2        49.6
-Mean arrival at the port registers  -               291.6       191.9
+Latest arrival (insertion)          350             344.9       226.2
+Mean late arrival, run 018 (rtl8)   -               315.7       208.2
+Earliest arrival, run 018 (rtl8)    -               240.6       161.4
+Skew                                80              56.9        42.3
+Mean arrival at the port registers  -               292.3       193.1
 =================================== =============== =========== ===========
 
-The last row comes from sign-off's clocks check of run 013, over 3,709 port registers (227.0 ps
-at TT). The skew meets the specification at both corners and the insertion meets it at FF. The
-insertion at SS misses it: 352.7 ps against the specification's 350 ps, 2.7 ps over (run 013:
-345.0 ps), and ``make targets`` fails on it (``core_clk_insertion_slow``). The chip should
-balance against run 018's figures and the block's Liberty views (section 8), which were built
-from the same database.
+The last row comes from sign-off's ``clocks`` check of run 019, over 3,709 port registers
+(228.0 ps at TT). The insertion and the skew meet the specification at SS and at FF. The chip
+should balance against run 019's figures and the block's Liberty views (section 8), which were
+built from the same database.
 
 The client ports and the pins of chains 0 to 17 carry 500 ps of input and output delay against
 ``core_clk``, counted from its mean arrival at the port registers, with 0 ps for hold. An input
@@ -183,32 +186,30 @@ pins, and the lane's three read data macros take their write clock from the same
 must change ``rxL_data`` and ``rxL_valid`` between 120 and 480 ps after the rising edge of
 ``rx_clkL`` at the block's pins. The block captures them on the next rising edge.
 
-Run 018 measured the lane trees and the hold checks below with ``make targets``: the tree
+Run 019 measured the lane trees and the hold checks below with ``make targets``: the tree
 figures, the hold at the inputs and the hold at the macros' write pins. The setup slack at the
-inputs is run 013's, from sign-off's timing of the functional mode. The insertion, the spread and
-the hold at the macros' write pins rest on the register files' typical-only models, so they are
-estimates (section 9).
+inputs is run 013's (rtl8), from sign-off's timing of the functional mode, because run 019's
+sign-off report does not give it for the inputs alone. The insertion, the spread and the hold at
+the macros' write pins rest on the register files' typical-only models, so they are estimates
+(section 9).
 
-============================================ ============== ============== ==============
-Figure                                       Specification  SS             FF
-============================================ ============== ============== ==============
-Insertion, lane 0 / lane 1 (ps)              150            109.3 / 113.1  65.8 / 71.5
-Spread, lane 0 / lane 1 (ps)                 25             21.5 / 14.2    14.0 / 12.1
-Setup slack at the inputs, run 013 (ps)      0              +521.1         +569.2
-Hold slack at the inputs, least (ps)         0              +62.0          +70.8
-Hold slack at the macros' write pins (ps)    0              +66.5          +10.3
-============================================ ============== ============== ==============
+================================================= ============== ============== ==============
+Figure                                            Specification  SS             FF
+================================================= ============== ============== ==============
+Insertion, lane 0 / lane 1 (ps)                   150            108.8 / 108.9  63.7 / 68.8
+Spread, lane 0 / lane 1 (ps)                      25             21.3 / 16.6    13.3 / 11.8
+Setup slack at the inputs, run 013, rtl8 (ps)     0              +521.1         +569.2
+Hold slack at the inputs, least (ps)              0              +60.0          +73.8
+Hold slack at the macros' write pins, least (ps)  0              +76.7          +9.6
+================================================= ============== ============== ==============
 
-The latest sinks of lane 0 are its capture registers (109.3 ps at SS), and its earliest sink is
-the write clock pin of one of its three register files (``u_rdata.u_rdb_lane0_1``, 87.8 ps). The
-last ECO stage gave the buffer of one register file's write clock
-(``clock_u_rdata.u_rdb_lane0_2.u_macro_wclk``) a slower threshold voltage, so that this write
-clock comes closer to the capture registers, which took lane 0's spread at SS from 23.4 to
-21.5 ps (the record of run 018, section 7). Both lanes meet the specification's spread and
-insertion at SS and FF, and the input checks pass with the margins above. In run 013 the worst
-path that sign-off reports at SS for 58 of the 322 capture registers starts at the lane's reset
-register (least +480.6 ps), not at an input, so the setup figure at SS covers the paths from the
-other 264 inputs.
+Both lanes meet the specification's spread and insertion at SS and FF, and the input checks pass
+with the margins above. Run 019 gives each lane's spread and insertion over its 185 sinks but not
+which sinks bound them. In run 018 (rtl8) the latest sinks of lane 0 were its capture registers
+(109.3 ps at SS) and its earliest sink was the write clock pin of one of its three register files
+(``u_rdata.u_rdb_lane0_1``, 87.8 ps). In run 013 (rtl8) the worst path that sign-off reports at
+SS for 58 of the 322 capture registers starts at the lane's reset register (least +480.6 ps), not
+at an input, so the setup figure at SS covers the paths from the other 264 inputs.
 
 3.4 Write lanes
 ---------------
@@ -222,20 +223,20 @@ between 50 ps before and 25 ps after the clock. The output delays of -60 ps and 
 same-edge multicycle paths that express this are explained in the physical design document,
 section 9.
 
-Run 018 measured the lanes below with ``make targets`` on extracted parasitics. Skew is the
+Run 019 measured the lanes below with ``make targets`` on extracted parasitics. Skew is the
 arrival of data at the pin after the clock at its pin.
 
 ========================= ========================= ========================= =====================
 Lane                      Latest pin (SS)           Earliest pin (SS)         Margin left, SS / FF
 ========================= ========================= ========================= =====================
-Lane 0, 199 pins          +16.5 ps (tx0_data[4])    -31.7 ps (tx0_data[113])  +8.5 / +15.0 ps
-Lane 1, 161 pins          +14.3 ps (tx1_data[30])   -31.8 ps (tx1_data[83])   +10.7 / +17.1 ps
+Lane 0, 199 pins          +14.3 ps                  -32.1 ps                  +10.7 / +17.0 ps
+Lane 1, 161 pins          +11.1 ps                  -34.0 ps                  +13.9 / +18.1 ps
 ========================= ========================= ========================= =====================
 
 Every pin of both lanes lies inside the window after the uncertainty, at SS and at FF, with
-8.5 ps to spare at the least. On run 013's database sign-off read the same margins at SS as
-``make targets`` did, as output setup (+10.5 ps at ``tx1_data[141]``) and output hold (+12.0 ps
-at ``tx0_data[103]``).
+10.7 ps to spare at the least. On run 019's database sign-off's ``slack`` check read the same
+margins at SS as ``make targets`` did, as output setup (+10.7 ps at ``tx0_data[95]``) and output
+hold (+16.0 ps at ``tx1_data[82]``).
 
 4. Resets
 =========
@@ -311,13 +312,13 @@ clock pins, which the PHY drives in functional mode. The clock gates take ``scan
 test input, so the forwarded clocks run during shift too. The constraints have two modes,
 functional and shift, and no other test mode is timed.
 
-The chains of run 018's final netlist are given below, as traced by ``make scan-shift``.
+The chains of run 019's final netlist are given below, as traced by ``make scan-shift``.
 
 =========== ============ ================================ ==========================
 Chains      Clock        Flip-flops                       Scan pins over
 =========== ============ ================================ ==========================
-0 to 17     ``core_clk`` 796 each, 795 in chains 1, 5, 9, Port band
-                         12 and 16
+0 to 17     ``core_clk`` 803 each, 802 in chains 1, 4, 7, Port band
+                         10, 13 and 16
 18          ``rx_clk0``  182                              PHY band
 19          ``rx_clk1``  182                              PHY band
 =========== ============ ================================ ==========================
@@ -325,12 +326,12 @@ Chains      Clock        Flip-flops                       Scan pins over
 The scan pins carry 500 ps of input and output delay in both modes, against the mean arrival of
 their chain's clock at its registers.
 
-Chains 1, 5, 9, 12 and 16 hold an odd number of flip-flops, so they invert their data from
-``scan_in`` to ``scan_out``, because the scan flip-flop has only an inverted output. The other
-chains do not invert. The 14,687 scan flip-flops are all on chains. In run 018 a pattern was
-shifted through all 20 chains of the final netlist with the kit's cell models
-(``SCAN SHIFT PASS  20 chains, 860 cycles per clock``). Sign-off's timing of the shift mode
-passed at SS, TT and FF in run 013.
+Chains 0, 2, 3, 5, 6, 8, 9, 11, 12, 14, 15 and 17 hold an odd number of flip-flops, so they invert
+their data from ``scan_in`` to ``scan_out``, because the scan flip-flop has only an inverted
+output. The other chains do not invert. The 14,812 scan flip-flops are all on chains. In run 019
+a pattern was shifted through all 20 chains of the final netlist with the kit's cell models
+(``SCAN SHIFT PASS  20 chains, 867 cycles per clock``). Sign-off's timing of the shift mode
+passed at SS, TT and FF in run 019.
 
 7. Power
 ========
@@ -362,8 +363,9 @@ VDD landings lie half a pitch from them. The drop of a uniformly loaded mesh gro
 square of the feed pitch, and over the macros the block's share of the drop limit needs 36 um
 at the most (the physical design document, section 6.1).
 
-On run 018's core, the same as run 013's, this rule gives the landing centres below, on each of
-the seven straps of the rail. Landings at the ends of a strap cover what strap there is.
+On run 019's core, the same as that of runs 013 and 018, this rule gives the landing centres
+below, on each of the seven straps of the rail. Landings at the ends of a strap cover what strap
+there is.
 
 ====== ==================================================================
 Rail   Landing centres, y (um)
@@ -373,7 +375,7 @@ VSS    6.51, 41.51, 76.51, 111.51, 146.51, 181.51, 216.51
 ====== ==================================================================
 
 ``make feeds`` writes these landings from the floorplan into sign-off's configuration, as points
-2 um apart along the strap under each landing. Run 013's drop figures were computed with the
+2 um apart along the strap under each landing. Run 019's drop figures were computed with the
 committed points (378 on VDD, 413 on VSS), which lie on the positions above.
 
 7.3 Drop
@@ -385,34 +387,34 @@ limit covers the whole drop from the chip's supply to the cells. In a hierarchy 
 chip grid and the block add, so the limit is shared between the levels. The block's grid is
 planned for about 2.0%, which leaves about 0.5% to the chip grid down to the landing points.
 
-The drops below were measured with ideal supplies at the landing points: the sign-off figure by
-run 013, the flow's estimate after placement by run 018.
+The drops below were measured by run 019 with ideal supplies at the landing points: the figure
+of sign-off's ``ir`` check, with the power of its ``power`` check, and the flow's estimate after
+placement (the record of run 019, section 4).
 
 ================================================ =============== ================ ================
 Analysis                                         Power           VDD              VSS
 ================================================ =============== ================ ================
-Sign-off, run 013, workload activity, TT,        155.22 mW       1.65%            1.70%
-after the last ECO stage (estimate)
-Flow's grid analysis after placement, input      SS, register    1.97%            2.07%
+Sign-off, workload activity, TT, after the last  155.97 mW       1.70%            1.72%
+ECO stage (estimate)
+Flow's grid analysis after placement, input      SS, register    2.08%            2.09%
 activity 0.1 (estimate)                          files at 3 and
                                                  2 mW
 ================================================ =============== ================ ================
 
-At run 013's sign-off the worst drop on VSS lies at ``u_wdata.u_wdb_lane0_2`` (x = 146.36 um,
-y = 204.77 um), 11.9 mV of the 0.7 V supply, and on VDD at the clock buffer that drives the read
-clock of ``u_wdata.u_wdb_lane0_1`` (x = 124.69 um, y = 220.05 um), both in the north row of write
-data macros. At sign-off run 013 stays within the block's planned 2.0%, so the chip grid keeps its
-0.5% down to the landing points.
+At sign-off the worst drop on VSS lies at ``u_wdata.u_wdb_lane0_2`` (x = 146.36 um,
+y = 204.77 um), 12.0 mV of the 0.7 V supply, and on VDD at a register of the bank unit
+(``u_bank.bank_key_q[27][11]``, x = 123.47 um, y = 220.05 um), 11.9 mV, both in the north half of
+the macro band. At sign-off run 019 stays within the block's planned 2.0%, so the chip grid keeps
+its 0.5% down to the landing points.
 
 8. Views
 ========
 
 ``make views`` writes the hand-off views into ``build/views/``, all from the final database of
-the release run, run 018. The Liberty views are each written in a session with one corner
-loaded, because with both corners loaded the timer mixes the corners in a generated clock's
-latency (the physical design document, section 8). Their SDC leaves out the driving cell of the
-clock ports, so that each clock's latency in the view starts at the pin, where the chip's tree
-delivers it.
+run 019. The Liberty views are each written in a session with one corner loaded, because with
+both corners loaded the timer mixes the corners in a generated clock's latency (the physical
+design document, section 8). Their SDC leaves out the driving cell of the clock ports, so that
+each clock's latency in the view starts at the pin, where the chip's tree delivers it.
 
 The views are listed below.
 
@@ -428,32 +430,33 @@ File                                   Contents
 ``ksch_shift_ss.lib``,                 Timing models of the shift mode at SS and FF
 ``ksch_shift_ff.lib``
 ``ksch.v``, ``ksch_pg.v``              Netlist, without and with supply connections
-``ksch_ss.spef``, ``ksch_ff.spef``,    Extracted parasitics at each corner
-``ksch_tt.spef``
+``ksch_ss.spef``, ``ksch_ff.spef``,    Extracted parasitics, one file for each corner from the same
+``ksch_tt.spef``                       extraction, since the kit has one set of extraction rules
 ``ksch_func.sdc``, ``ksch_shift.sdc``  The project's own constraints of each mode
 ====================================== ============================================================
 
 ``make lane-report`` writes the per-lane table into ``runs/``, from extracted parasitics at SS
 and FF: each write lane's worst pin skew against its clock and each read lane's clock spread
-and insertion. The per-lane report of run 018 was written from its final database after the last
-ECO stage, with all 16 figures within their targets (``LANES PASS``), and they are those of
-section 3. The views were built by ``make views`` at commit ``2b09bfb`` from the same database.
+and insertion. The per-lane report of run 019 was written from its final database, with all 16
+figures within their targets, and they are those of section 3. The views were built by
+``make views`` at commit ``21d731a`` from the same database.
 
 The read-back of these views (``make views-check``) passed the LEF, the three netlists and all
 five timing models (``VIEWS CHECK PASS``). It also shows these limits, which the chip must allow
 for:
 
 * Each model holds one clock-to-output table per arc, taken from the latest paths, so the
-  earliest arrival at an output is stated 11 to 20 ps late at SS and 6 to 11 ps late at FF
-  (``tx0_valid``: 381.4 against 370.0 ps at SS). This is optimistic for hold at the chip level.
-* The models carry no derate. The constraints' 5% derates add 19 to 24 ps to output arrivals at
-  SS and up to 30.5 ps to setup.
+  earliest arrival at an output is stated 11.0 to 19.0 ps late at SS and 6.0 to 9.9 ps late at
+  FF (``tx0_valid``: 378.2 against 366.5 ps at SS). This is optimistic for hold at the chip level.
+* The models carry no derate. The constraints' 5% derates add 18.9 to 25.4 ps to the latest
+  output arrivals at SS (``p2_rsp_tag[0]``: 533.6 against 508.2 ps) and up to 31.6 ps to setup
+  (``p0_req_valid``: 113.0 against 81.4 ps).
 * The models state the clock tree's delay in their arcs, so the chip must time the block with
   propagated clocks. The read-back does not measure that delay, and no figure for it is given
-  for run 018's models.
+  for run 019's models.
 * ``write_timing_model`` gave each forwarded-clock pin a falling-edge table with negative values,
   which the view script removes (ten tables in the five models). The tables left on those pins
-  read within 0.0 ps of the database's latest arrival and within 4.4 ps of its earliest at SS.
+  read within 0.0 ps of the database's latest arrival and within 6.9 ps of its earliest at SS.
 * The output pins carry no capacitance. Each clock-to-output table is indexed by the load
   outside the block and already holds the block's own net, so a timer that added the pin's
   capacitance would count that net twice.
@@ -462,8 +465,8 @@ for:
   arc can state. The chip takes that bound from ``ksch_func.sdc``.
 
 Against the database at the same corner, the models' setup and hold arcs of ten inputs read
-within 0.0 ps, and their latest clock-to-output of twelve outputs within +0.0 to +1.3 ps at SS
-(``p0_req_ready``: 413.8 against 412.5 ps).
+within 0.0 ps, and their latest clock-to-output of twelve outputs within +0.0 to +0.4 ps at SS
+(``p0_req_ready``: 431.6 against 431.2 ps).
 
 9. Register-file models
 =======================
@@ -473,25 +476,29 @@ model with a 10% derate on its cell delays, late and early. Their power is the s
 figures and what their Liberty states. Every figure that rests on these models is an estimate:
 
 - every timing path that starts or ends at a register file, including the read-lane hold at the
-  macros' write pins (+10.3 ps at FF) and the read return budget's macro access time
+  macros' write pins (+9.6 ps at FF) and the read return budget's macro access time
 - the read lanes' insertion and spread, whose sinks include the macros' write clock pins
-- the power, 155.22 mW in run 013 from sign-off's power check, of which it counts 109.96 mW in
-  the register files
+- the power, 155.97 mW in run 019 from sign-off's ``power`` check, of which it counts 109.93 mW
+  in the register files
 - both drop figures of section 7.3
 
 10. Open items
 ==============
 
-Sign-off, the scan shift, the reset check and ``make targets`` all passed on run 013's final
-database. In run 018 the scan shift on the final netlist, the reset check and the read-back of
-its views passed, and ``make targets`` failed on the ``core_clk`` insertion at SS (352.7 ps
-against the specification's 350 ps, section 3.2). Run 018's sign-off has not finished. One item
-of the pending list stays open.
+In run 019 sign-off's checks of timing, power, drop, DRC and LVS passed on the final database,
+the scan shift on the final netlist and the read-back of the views passed, and ``make targets``
+failed on one target, the utilization at floorplan. The reset check passed in run 018 (rtl8),
+and its result on run 019 is not given here. The utilization miss is the one row of the pending
+list.
 
-============================ =============================================================
-Pending row                  Figure and consequence for the chip
-============================ =============================================================
-``ksch_core_clk``            352.7 ps of ``core_clk`` insertion at SS in run 018 against
-                             350 ps. The neighboring schedulers' trees must allow for
-                             2.7 ps more latency at this block's latest sinks
-============================ =============================================================
+============================== =============================================================
+Pending row                    Figure and consequence for the chip
+============================== =============================================================
+``ksch_utilization_floorplan`` 52.70% of cells and register files over the core at
+                               floorplan in run 019, against the specification's 52%, which
+                               ``make targets`` holds to 51.5% to 52.5%. The mends of rtl9
+                               add 329 um2 of cells to the outline frozen at RTL freeze, and
+                               the locked die area leaves 25.5 um2 beyond that outline,
+                               about 0.04 point. The outline stays that of section 1, so the
+                               chip sees the same footprint
+============================== =============================================================
