@@ -345,8 +345,9 @@ stopped with DRT-1231 at a pin of a net that kept its wires, about half an hour 
 at a new pin in each attempt once the last one's net had been unwired: at scan inputs and enables
 of SDFHx1 flops on runs 012 and 013, and at flop data inputs on run 018 and twice on run 019
 (runs/019_rtl9_layout.rst). The partial routing took 1 h 11 min for 15,916 nets on run 013, with
-the 15,093 scan input and enable nets among them, and the route stage's routing of every net took
-1 h 29 min on run 019, both at twelve threads.
+the 15,093 scan input and enable nets among them. On run 019 the route stage's routing of every
+net took 1 h 29 min and the ECO stage's 1 h 0 min, with no violation, and setup read 22.1 ps under
+the repair's estimate, all at twelve threads.
 
 ``make eco-vt`` (``flow/eco_vt.tcl``) is the last ECO stage. The R, L and SL flavours of a cell
 differ only in their implant layers, so a change of flavour keeps every wire, and the stage

@@ -23,7 +23,10 @@ The global-route stage stopped twice (section 5). Each time the stage's script w
 ``make signoff`` called again in the same clone and build folder at the new commit, where the
 stage keys kept synthesis to the clock stage: at 11:38 UTC at ``16e3597`` with 8 threads, and at
 12:28 UTC at ``7b50e76`` with 12 threads, the count that runs 013 and 018 used for detailed
-routing. The thread count is no stage key.
+routing. The thread count is no stage key. After detailed routing the make was stopped and
+called again at ``aa10f7c`` (15:30 UTC), where the ECO stage started, and at ``21d731a`` (17:05
+UTC), after the ECO routing had stopped twice and its script was mended (section 8). The ECO
+flavour stage, the final stage and the sign-off call ran at ``21d731a``.
 
 2. RTL and bench
 ================
@@ -90,6 +93,18 @@ runs pass with the workload figures of rtl8 (read and write 2.000 cycles per lin
    cycle 35285: consecutive rounds: T_RFC 20, T_RFC_DLR 200, T_RP 4, T_REFI 774, 4 round
      boundaries, REFs to other chip IDs at least 201 cycles apart across rounds, 201 within
 
+The bench was then brought to two rules of the interface specification (section 6.3). A request
+accepted to a chip ID outside ``CID_MASK`` now fails the run, which the hazards run did until it
+wrote ``CID_MASK`` 0x0007 before the mixes that use chip IDs 1 and 2 (commits ``327de32`` and
+``9dc085b``), and the rates are measured over the specification's refresh windows
+(runs/014_read_rate_latency.rst, section 7). All 12 runs pass on rtl9 at ``9dc085b``. On rtl8 the
+same three runs fail: the turnaround lines are as above, and the hazards lines are the same checks
+4,140 cycles later (first at cycle 22990), because the run now refreshes three chip IDs. The
+refresh run on rtl8 reaches the bench's error limit among the lines of the ``CID_MASK`` case, from
+cycle 18528 on, with the bench of ``aa10f7c`` and with the new one alike, so the ``T_RFC_DLR``
+line above is not reached in the run as it stands, and that case has not been seen failing on
+rtl8 with this bench.
+
 The bench takes at most 12 runs (sign-off's design check read ``14 runs (at most 12)`` when the
 cases had runs of their own), so the cases run inside the turnaround, hazards and refresh runs,
 each after a core reset that brings the registers back to their reset values.
@@ -135,7 +150,7 @@ faster flavour, and left the tree as it was. Whether the step acts on run 019 is
 4. Figures by stage
 ===================
 
-The table gives run 019's figures at each finished stage beside run 018's (rtl8).
+The table gives run 019's figures at each stage beside run 018's (rtl8).
 
 ============================================ ==================== ====================
 Figure                                       Run 018 (rtl8)       Run 019 (rtl9)
@@ -148,6 +163,11 @@ Setup / hold after the clock stage's repair  +0.8 / +8.3 ps       +0.0 / +9.1 ps
 Setup / TNS after global routing             -41.6 ps / -0.76 ns  -113.2 ps / -6.78 ns
 Global-route overflow                        0                    0
 Setup / hold after the global-route repair   +20.0 / +14.7 ps     +17.0 / +11.0 ps
+Setup / hold, routed, before the ECO         -17.5 / -1.1 ps      -37.2 / +5.2 ps
+Setup / hold, ECO repair's estimate          +15.3 / +10.0 ps     +15.4 / +10.0 ps
+Setup / hold after ECO routing               -17.7 / +7.3 ps      -6.7 / +6.5 ps
+Setup / hold after the ECO flavour stage     +10.6 / +8.7 ps      +10.2 / +8.2 ps
+core_clk insertion / skew at SS (targets)    352.7 / 77.2 ps      344.9 / 56.9 ps
 ============================================ ==================== ====================
 
 The clock stage's estimate at SS put the ungated core_clk registers at a mean of 323.6 ps and the
@@ -213,8 +233,175 @@ threads, passed in 4,277 s (``CI rc=0``). Sign-off's design, bench, coverage and
 passed within it, as did the flow to global placement with its checks and early sign-off.
 Every commit after ``7b50e76`` changes records and documents only.
 
-7. What is left
-===============
+7. ECO repair
+=============
 
-The run stands at its routed database (``5_2_route.odb``, stage key at ``7b50e76``). The ECO repair, ECO routing, ECO flavour and final stages, the sign-off call, the own
-scripts, ``make views`` and the per-lane report are to be recorded here.
+The make was started again at ``aa10f7c`` in the same clone and build folder at 15:30 UTC with 12
+threads, and every stage key to detailed routing stood. The ECO stage read the routed database on
+its own extraction, one SPEF a corner:
+
+.. code-block:: text
+
+   eco repair start: 7 slew or capacitance violations at slow
+   worst slack max -37.2
+   worst slack min 5.2
+   eco repair lanes: worst write-lane setup 11.2 ps, output hold 16.3 ps, SS
+
+Run 018's routed database read -17.5 ps at this point, and run 013's -29.4 ps. The slew
+step buffered two nets (8 and 4 buffers), the setup step 28 buffers on five nets of 53 to 109
+loads and resized the rest, and the hold step added 55 buffers, the worst endpoint being read
+lane 0's ``capture_valid_q`` at -1.9 ps. The legalizer moved 255 cells, at most 1.2 um.
+
+.. code-block:: text
+
+   eco repair setup: 434 nets on estimates (-global_routing), 381 of them taken out of the extraction
+   worst slack max 15.4
+   eco repair hold: 946 nets on estimates, 5 without wire capacitance, 3039.6 fF of wire at SS
+   worst slack min 10.0
+   eco repair repaired: 0 slew or capacitance violations at slow
+   eco repair: 946 nets without wires for the ECO's routing
+
+The stage took 21 minutes (15:28 to 15:49).
+
+8. ECO routing
+==============
+
+The routing stage then took the wires off 15,220 scan input and enable nets, beside the ECO's 946
+without wires, and routed 16,166 nets with the other wires kept. It stopped twice, each time as the second
+optimization pass began, about 35 minutes in:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2256.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_port5.beat_data\[130\]$_SDFF_PN0_/D does not have access point
+
+and, with that net's wires off too (16,167 nets), at ``u_port5.beat_data\[138\]$_SDFF_PN0_/D``,
+another of port 5's data flops. Runs 012, 013 and 018 had stopped the same way, each attempt at a
+pin that the attempt before had not named. The make was stopped as the third attempt began, and the
+stage now takes the wires off every signal net and routes them all on the global routes kept in
+the database, which the ECO's global routing updated for the changed nets (``21d731a``). All
+131,910 signal nets of the repaired database had a global route. The stage started again at
+17:05 UTC and unwired 130,964 nets, the 946 others having no wires.
+
+Detailed routing of every net took 1 h 0 min (``elapsed time = 01:00:29``) at 12 threads and
+peaked at 42.8 GB. Its passes left 42,930, 7,313, 5,846, 135, 5, 2, 2, then 1 for ten passes, and
+0 violations, with 0 antenna violations (``ANT-0002 Found 0 net violations``), 1,041,120 um of
+wire and 1,438,960 vias (route stage: 1,040,778 um). No pin stopped it.
+
+.. code-block:: text
+
+   eco routed: 0 slew or capacitance violations at SS and FF
+   worst slack max -6.7
+   worst slack min 6.5
+
+Setup read 22.1 ps worse than the repair's estimate of +15.4 ps (run 013: 24.2 ps worse, run 018:
+33.0 ps), and 30.5 ps better than the routed database before the ECO.
+
+9. ECO flavour and final stages
+===============================
+
+The flavour stage judged the routed database on its own extraction, one SPEF a corner. Two passes
+took 42 endpoints under the 10 ps margin to 3 with 33 changes of flavour, mostly R and L cells of
+the issue loop and the queue's row-hit logic to SL:
+
+.. code-block:: text
+
+   eco vt routed: setup -6.7 ps, hold 8.2 ps, 0 slew or capacitance violations
+   eco vt pass 1: 42 endpoints under 10.0 ps
+   eco vt pass 2: 3 endpoints under 10.0 ps
+   eco vt setup: setup 10.2 ps, hold 8.2 ps, 0 slew or capacitance violations
+   eco vt core_clk routed: insertion 344.9 ps (u_port2.request_class[0]$_SDFF_PN0_/CLK), skew 56.9 ps
+   eco vt rx_clk0: spread 21.3 ps
+   eco vt rx_clk1: spread 16.6 ps
+
+The ``core_clk`` insertion on the routed tree was 344.9 ps, under the step's 345 ps aim, so the
+insertion step changed no cell. Its first use on a routed tree therefore tested nothing. The
+final stage wrote the database, DEF, netlist, SPEF and GDS at 18:22 to 18:28 UTC.
+
+
+10. Sign-off and own checks
+===========================
+
+``make signoff`` then called ``signoff run`` on the final database at ``21d731a``. Every check
+passed but one, in 2,245 s:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 470 s
+   PASS  ir           2 of 2 items passed, 1116 s
+   PASS  sdc          24 of 24 items passed, 2245 s
+   FAIL  record       22 of 27 items passed, 0 s
+           fail bench_read_refresh_overhead_percent: 9.48, recorded as 9.15 (within 0.183)
+           fail bench_write_refresh_overhead_percent: 10, recorded as 9.67 (within 0.193)
+           fail cell_area_um2: 16397, recorded as 15707 (within 314)
+           fail synth_cells: 1.1115e+05, recorded as 1.0854e+05 (within 2.17e+03)
+           fail wire_length_um: 1.0411e+06, recorded as 9.2424e+05 (within 1.85e+04)
+   SIGNOFF FAIL ksch (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check holds a run's main figures to within 2% of runs/signoff.csv, which held run
+013's figures, those of rtl8. rtl9 adds 4.4% of cell area and 2.4% of synthesized cells, its
+routing 12.6% of wire, and the bench's refresh windows of the interface specification (section
+6.3) hold the ``T_RCD`` after the last reopening ACT, which raises the overheads by 0.33 points
+(runs/014_read_rate_latency.rst, section 7). Each change is intended, so the figures were
+recorded anew with ``signoff run --record`` on the same database (section 11), which passed. The lock check is
+N/A in a clone outside the project's own folder; ``signoff run --only lock,design`` passes in it.
+
+The sign-off figures of the final database are given below.
+
+============================================ ====================================================
+Figure                                       Run 019
+============================================ ====================================================
+Setup, SS, functional mode                   +10.2 ps, ``u_issue.loop_class_ok_q[1]`` to
+                                             ``u_issue.command_key[20]``
+Write-lane output setup / hold, SS           +10.7 / +16.0 ps
+Least hold                                   +7.2 ps, shift mode at FF
+Static drop, VDD / VSS                       1.70% / 1.72% (11.9 and 12.0 mV)
+Power, workload activity, TT                 155.97 mW, 109.93 mW of it in the register files
+Cells at synthesis / placed                  111,149 / 130,760
+Cell area                                    16,397 um2
+Wire, vias                                   1,041,120 um, 1,438,960
+DRC                                          0 violations on 74 of 368 windows
+============================================ ====================================================
+
+The make's own checks then passed on the same database: ``SCAN SHIFT PASS  20 chains, 867
+cycles per clock`` over 14,812 scan flops, and ``RESET XCHECK PASS``. ``make targets`` passed every
+target but one:
+
+.. code-block:: text
+
+   core_clk_insertion_slow        <=350.0    344.9      PASS    core_clk insertion over 14470 sinks, SS
+   core_clk_skew_slow             <=80.0     56.9       PASS    core_clk skew over 14470 sinks, SS
+   utilization_floorplan          51.5-52.5  52.70      FAIL    cells and register files over the core, specification 52%
+   slvt_share_layout              <=28.0     12.32      PASS    SLVT share of 130760 standard cells, 16107 of them SLVT
+
+The starting utilization stays open in signoff/pending with its cause (section 4). The outline
+stage's own estimate was 52.6%. ``make
+views`` wrote every view and read it back (``VIEWS CHECK PASS``; ``p0_req_ready`` +0.4 ps at SS),
+``make lane-report LANE_RUN=019`` gave ``LANES PASS`` (runs/lane_report.rst), and ``make
+picture-routed`` and ``make picture`` drew doc/ksch_routed.png and doc/ksch_placed.png.
+
+11. Recorded sign-off
+=====================
+
+``signoff run signoff/ksch.toml -D variant=base --record --out build/signoff/record`` in the same
+clone at ``21d731a``, on the same final database, wrote the run's figures to runs/signoff.csv
+and passed every check in 2,361 s:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 464 s
+   PASS  sdc          24 of 24 items passed, 2361 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ksch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of section 10 except the RTL simulation time. The lock check, N/A in the
+clone, passes in the project folder (``signoff run signoff/ksch.toml --only lock,design``).
+
+12. What is left
+================
+
+The starting utilization (section 4) stays in signoff/pending. The ECO routing of every net read
+setup 22.1 ps under the repair's estimate, and the ECO flavour stage made up the difference. The
+refresh run's ``T_RFC_DLR`` case is not reached on rtl8 with the present bench (section 2).

@@ -70,7 +70,10 @@ to global routing and 12 from detailed routing on (runs/018_release_rebuild.rst)
 read as run 013's, its detailed-routing row with the ECO stage's own extraction of the router's
 database. Run 019 lays out rtl9 from an empty build folder (runs/019_rtl9_layout.rst), read as run
 018's. Its first global-route repair row is the second attempt after its setup rounds and its
-second that attempt's end, under the gate; the third is the stage run again at ``7b50e76``.
+second that attempt's end, under the gate; the third is the stage run again at ``7b50e76``. Its
+detailed-routing row is the ECO stage's own extraction of the router's database. Its first
+ECO-routing row is the partial routing that stopped twice with DRT-1231, and the second the
+routing of every net at ``21d731a``.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -141,7 +144,12 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 019    16e3597  global-route repair 20.1      0          -9.6   -        -     -             019_rtl9_layout.rst
 019    16e3597  global-route repair 10.9      0          11.0   0        -     -             019_rtl9_layout.rst
 019    7b50e76  global-route repair 17.0      0          11.0   0        -     -             019_rtl9_layout.rst
-019    7b50e76  detailed routing    -         -          -      0        0     -             019_rtl9_layout.rst
+019    7b50e76  detailed routing    -37.2     -0.47      5.2    0        0     -             019_rtl9_layout.rst
+019    aa10f7c  ECO repair          15.4      0          10.0   -        -     -             019_rtl9_layout.rst
+019    aa10f7c  ECO routing         -         -          -      -        -     -             019_rtl9_layout.rst
+019    21d731a  ECO routing         -6.7      -0.03      6.5    -        0     -             019_rtl9_layout.rst
+019    21d731a  ECO flavour         10.2      0          8.2    -        -     -             019_rtl9_layout.rst
+019    21d731a  GDS, sign-off       10.2      0          7.2    -        0     16,397        019_rtl9_layout.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.
