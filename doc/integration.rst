@@ -25,9 +25,9 @@ Unless another source is named, the figures come from run 019, the layout of rtl
 build folder to the final database and sign-off. It is ``make signoff`` in a clean clone, started
 at commit ``b6cd8df`` and, after its global-route and ECO routing stages were mended, continued
 in the same build folder at later commits up to ``21d731a`` (the record of run 019, sections 1,
-5 and 8). Sign-off's checks of timing, power, drop, DRC and LVS passed on run 019's final
-database, and the sign-off figures below come from its ``slack``, ``clocks``, ``power``, ``ir``
-and ``placement`` checks. Section 10 gives what else was run on it and what stays open.
+5 and 8). Sign-off gave SIGNOFF PASS in both modes on run 019's final database (the record of
+run 019, section 11), and the sign-off figures below come from its ``slack``, ``clocks``,
+``power``, ``ir`` and ``placement`` checks. Section 10 gives what else was run on it and what stays open.
 
 The few figures that run 019 did not measure are kept from runs 013 and 018, which laid out rtl8,
 and each names its run. Run 013 is the design of release 1.0, judged by ``make signoff`` at commit
@@ -485,11 +485,10 @@ figures and what their Liberty states. Every figure that rests on these models i
 10. Open items
 ==============
 
-In run 019 sign-off's checks of timing, power, drop, DRC and LVS passed on the final database,
-the scan shift on the final netlist and the read-back of the views passed, and ``make targets``
-failed on one target, the utilization at floorplan. The reset check passed in run 018 (rtl8),
-and its result on run 019 is not given here. The utilization miss is the one row of the pending
-list.
+In run 019 sign-off gave SIGNOFF PASS in both modes on the final database,
+the scan shift on the final netlist, the reset check and the read-back of the views passed, and
+``make targets`` failed on one target, the utilization at floorplan. The utilization miss is the
+one row of the pending list.
 
 ============================== =============================================================
 Pending row                    Figure and consequence for the chip

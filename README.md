@@ -10,22 +10,25 @@ with 14 register-file macros.
 
 ![Routed layout](doc/ksch_routed.png)
 
-The picture shows the signal routing of run 013's final database (runs/013_closure_pass.rst,
-sections 12 and 17) on M2 (light blue) to M7 (teal) with cell and macro outlines, drawn by `make
-picture-routed` from that run's final DEF: the port band to the west, the scheduler band, the macro
-band with the two lane halves of the register files, and the PHY band to the east. The placed
-picture, doc/ksch_placed.png, is the same run's placement with the cells colored by unit.
+The picture shows the signal routing of run 019's final database (runs/019_rtl9_layout.rst) on
+M2 (light blue) to M7 (teal) with cell and macro outlines, drawn by `make picture-routed` from
+that run's final DEF: the port band to the west, the scheduler band, the macro band with the two
+lane halves of the register files, and the PHY band to the east. The placed picture,
+doc/ksch_placed.png, is the same run's placement with the cells colored by unit.
 
 **Sign-off.** This commit's RTL is rtl9, which mends five scheduling and refresh faults of rtl8
 (design review SR-5 and DT-1 to DT-4). Its layout, run 019, is `make signoff` from an empty build
-folder in a clean checkout of `b6cd8df`, with two mends of the global-route stage since
-(`7b50e76`). It has reached its routed database, 0 router and antenna violations, and stands
-before the ECO stages (runs/019_rtl9_layout.rst), so the design at this commit is not signed off. The layout figures below are rtl8's. Run 013, the closure
-run of rtl8, gave SIGNOFF PASS in both modes, and the scan shift, the reset check and every target
-of `make targets` passed on its final database. Run 018, the same recipe from an empty build
-folder at tag `v1.0` (runs/018_release_rebuild.rst), missed core_clk insertion (352.7 ps at SS
-against the specification's 350 ps), and its sign-off call did not finish. Release 1.0, the tag
-`v1.0` (runs/017_release_1_0.rst), is rtl8.
+folder in a clean clone, started at `b6cd8df` with 8 threads (runs/019_rtl9_layout.rst). The make
+was stopped and called again in the same build folder at later commits, and the stage keys kept
+every finished stage: after two mends of the global-route repair (`16e3597`, then `7b50e76` with
+12 threads), at `aa10f7c` for the ECO stages, and after the ECO routing was changed to route every
+net (`21d731a`), where the ECO flavour and final stages and sign-off ran. The flow's content keys
+of every stage match at this commit. The make's sign-off call failed only the `record` check,
+whose reference figures were rtl8's, and `signoff run --record` on the same final database then
+gave SIGNOFF PASS in both modes. The scan shift, the reset check, the views' read-back and the
+per-lane report pass on that database. `make targets` passes every target but the starting
+utilization, 52.70% against the specification's 52%, which stays open in signoff/pending.
+Release 1.0, the tag `v1.0` (runs/017_release_1_0.rst), is rtl8, signed off by run 013.
 
 **RTL freeze.** The RTL was frozen at rtl7 (commit `66d51b2`). rtl8 (commit `e329a35`) adds
 registered copies of three registers whose loads run 012's sign-off timing named, each checked
@@ -40,15 +43,9 @@ um2), is fixed in flow/outline.tcl, within the 35,624 um2 of the locked limits.
 
 ## Targets and results
 
-Every figure names the run that produced it; runs are recorded in runs/. Run 013 is rtl8 from an
-empty build folder with the closure changes of runs/013_closure_pass.rst, built stage by stage in
-one build folder: placement at `08181bc`, the clock stage to detailed routing at `8da1002`, the
-ECO's repair at `d8047c0`, its routing at `67b700f` and the ECO flavour stage at `3ea7fb2`, each
-stage's inputs unchanged since (the flow's content keys match at this commit). `make signoff
-SIGNOFF_ARGS=--record` at `da3a345` gives its routed and extracted figures. Run 018 is `make
-signoff` from an empty build folder in a clean checkout of tag `v1.0` (runs/018_release_rebuild.rst);
-the rows that name it come from its final database by `make targets`, `make scan-shift` and `make
-views`. Rows that name run 013 or run 018 describe rtl8's layout, not this commit's RTL. Bench,
+Every figure names the run that produced it; runs are recorded in runs/. The layout rows come
+from run 019's final database: sign-off's figures from `signoff run --record` (runs/signoff.csv),
+the others from `make targets`, `make scan-shift` and `make views` on the same database. Bench,
 mutant and coverage figures come from the RTL and bench of this commit.
 
 | Target | Specification | Result | Run |
@@ -58,55 +55,49 @@ mutant and coverage figures come from the RTL and bench of this commit.
 | Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read rate near the longest read latency (48 cycles) | 2.0 at most, windows as above | 2.000 at `read_latency` 45 (word 0 captured within 48 cycles of its RD) and at 44 | bench `test=workload,read_latency=44` and `45` (runs/014_read_rate_latency.rst, section 7), `T_FAW` 8, `T_CCD_L_WR` 9 |
-| Coverage | 90% of lines and branches | 100% and 100% (1,303 lines, 495 branches) | sign-off `coverage` on rtl9 (`e88a1d9`) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 19, 22, 92, 94) change only reset values that no output reads, as on rtl8 (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst) | sign-off `mutants` on rtl9 (`e88a1d9`) |
-| Cells | about 110,000 (locked 220,000) | 108,327 at synthesis (units' sum); 124,561 standard cells in the final database (run 013: 124,024) | run 018, `make targets` |
-| Utilization at floorplan | 52% | 51.73% (die 159.62 x 223.02 um) | run 018, `make targets` |
-| Setup at 900 MHz, SS, routed and extracted | slack 0 | +10.3 ps (the issue loop), write-lane outputs +10.5 ps | run 013, sign-off `slack` |
-| Hold, routed and extracted | slack 0 | pass in both modes at SS, TT and FF (least +6.4 ps) | run 013, sign-off `slack` |
-| core_clk skew and insertion | 80 ps, 350 ps | 77.2 ps, 352.7 ps at SS, insertion open (run 013: 68.0 ps, 345.0 ps); 49.6 ps, 233.5 ps at FF | run 018, `make targets` |
-| Read lanes: capture-clock spread, insertion | 25 ps, 150 ps | lane 0: 21.5 ps, 109.3 ps; lane 1: 14.2 ps, 113.1 ps at SS; 14.0 and 12.1 ps spread at FF | run 018, `make targets`, runs/lane_report.rst |
-| Write lanes: ±60 ps to tx_clk at the pins | margin 0 or more after uncertainty | +8.5 and +10.7 ps at SS, +15.0 and +17.1 ps at FF | run 018, `make targets`, runs/lane_report.rst |
-| Static IR drop | 2.5% per rail | 1.65% on VDD, 1.70% on VSS | run 013, sign-off `ir` |
-| Slew and capacitance | 0.32 ns | pass at every corner | run 013, sign-off `electrical` |
-| Signals on M1 to M7 | M7 at most | pass, 0 router and antenna violations, 924,241 um of wire | run 013, sign-off `routing` |
-| SLVT share | 28% at most | 12.01% | run 018, `make targets` |
-| Power, workload activity, TT | - | 155.22 mW | run 013, sign-off `power` |
-| DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 013, sign-off `drc`, `lvs` |
-| Scan shift through the 20 chains | pass | pass on the final netlist, 14,687 flops | run 018, `make scan-shift` |
-| Hand-off views read back | pass | LEF, three netlists and all five Liberty models pass (`p0_req_ready` +1.3 ps at SS) | run 018, `make views` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS at `da3a345`, 28 checks passed | run 013, `make signoff` |
+| Coverage | 90% of lines and branches | 100% and 100% (1,303 lines, 495 branches) | run 019, sign-off `coverage` (bench of `21d731a`) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 19, 22, 92, 94) change only reset values that no output reads, as on rtl8 (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst) | run 019, sign-off `mutants` (bench of `21d731a`) |
+| Cells | about 110,000 (locked 220,000) | 111,149 at synthesis; 130,760 standard cells in the final database | run 019, sign-off `size`, `make targets` |
+| Utilization at floorplan | 52% | 52.70% (die 159.62 x 223.02 um), open: rtl9's 329 um2 in the outline frozen at RTL freeze | run 019, `make targets` |
+| Setup at 900 MHz, SS, routed and extracted | slack 0 | +10.2 ps (the issue loop), write-lane outputs +10.7 ps | run 019, sign-off `slack` |
+| Hold, routed and extracted | slack 0 | pass in both modes at SS, TT and FF (least +7.2 ps, shift mode at FF) | run 019, sign-off `slack` |
+| core_clk skew and insertion | 80 ps, 350 ps | 56.9 ps, 344.9 ps at SS; 42.3 ps, 226.2 ps at FF | run 019, `make targets` |
+| Read lanes: capture-clock spread, insertion | 25 ps, 150 ps | lane 0: 21.3 ps, 108.8 ps; lane 1: 16.6 ps, 108.9 ps at SS; 13.3 and 11.8 ps spread at FF | run 019, `make targets`, runs/lane_report.rst |
+| Write lanes: ±60 ps to tx_clk at the pins | margin 0 or more after uncertainty | +10.7 and +13.9 ps at SS, +17.0 and +18.1 ps at FF | run 019, `make targets`, runs/lane_report.rst |
+| Static IR drop | 2.5% per rail | 1.70% on VDD, 1.72% on VSS | run 019, sign-off `ir` |
+| Slew and capacitance | 0.32 ns | pass at every corner | run 019, sign-off `electrical` |
+| Signals on M1 to M7 | M7 at most | pass, 0 router and antenna violations, 1,041,120 um of wire | run 019, sign-off `routing` |
+| SLVT share | 28% at most | 12.32% | run 019, `make targets` |
+| Power, workload activity, TT | - | 155.97 mW, 109.93 mW of it in the register files | run 019, sign-off `power` |
+| DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 019, sign-off `drc`, `lvs` |
+| Scan shift through the 20 chains | pass | pass on the final netlist, 14,812 flops | run 019, `make scan-shift` |
+| Hand-off views read back | pass | LEF, three netlists and all five Liberty models pass (`p0_req_ready` +0.4 ps at SS) | run 019, `make views` |
+| Sign-off in both modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; `lock` N/A in the run's clone, which lies outside the project folder, and passed in the project folder | run 019, `signoff run --record` |
 
 ## What is closed and what is open
 
 Closed: the interface specification (doc/interface.rst), the micro-architecture specification
 (doc/spec.rst), the review record (doc/design_review.rst), two Murphi models of the ordering and
 issue rules (doc/protocol_models.rst), the reference model and the bench with twelve runs that all
-pass on the RTL, coverage and the mutant score at their bars, the flow from synthesis to GDS with
-its floorplan, grid, scan, constraint and early sign-off checks, repair after global routing and
+pass on the RTL, coverage and the mutant score at their bars, the read rate at the longest read
+latencies over the specification's refresh windows, the flow from synthesis to GDS with its
+floorplan, grid, scan, constraint and early sign-off checks, repair after global routing and
 three ECO stages on the routed database, the integration notes (doc/integration.rst), and the
-hand-off views and per-lane report (`make views`, `make lane-report`). Run 013, rtl8's layout,
-is signed off: SIGNOFF PASS, scan shift, reset check and every target pass, and the views read
-back.
+hand-off views and per-lane report (`make views`, `make lane-report`). Run 019, rtl9's layout,
+gives SIGNOFF PASS, and the scan shift, the reset check, the views' read-back and the per-lane
+report pass on its final database. `core_clk` insertion at SS, open in run 018 at 352.7 ps, is
+344.9 ps.
 
 Open, each listed in signoff/pending or in the records with its figure:
 
-- rtl9's layout and sign-off: run 019 has reached detailed routing's end; the ECO stages, the
-  final database, `make signoff`, the own scripts, the views and the per-lane report remain
-  (runs/019_rtl9_layout.rst). Until then no layout figure here is of this commit's RTL. The
-  starting utilization rises to 52.6% with rtl9's 329 um2 in the frozen outline, against the
-  specification's 52%; `make targets` will judge it at the run's end.
-- core_clk insertion at SS: 352.7 ps in run 018 (rtl8) against 350 ps (run 013: 345.0 ps). The
-  latest sinks in both runs are port 2's spare data registers behind their RVT clock gate; the tree
-  came out a few ps slower on run 018's placement of the same netlist (runs/018_release_rebuild.rst,
-  section 9). The ECO flavour stage now gives the cells above the latest sink a faster flavour
-  where the insertion is over 345 ps (flow/eco_vt.tcl); run 019 is its first use.
-- Run 018's sign-off call (rtl8): every check but the timing group (sdc, constrained, clocks,
-  exceptions) had passed when that work landed, and the call ended with it
-  (runs/018_release_rebuild.rst, section 12). Run 018's build folder is no longer available, and
-  rtl9's run takes its place.
+- Starting utilization: 52.70% at floorplan in run 019 against the specification's 52%. rtl9 adds
+  329 um2 of cells to the outline frozen at RTL freeze, and the locked die area leaves 25.5 um2
+  beyond that outline (runs/019_rtl9_layout.rst, section 4).
 - Mutant survivors: five (9, 19, 22, 92, 94 on rtl9) change only register values that no output
   depends on (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst).
+- The refresh run's case of `T_RFC_DLR` across rounds has not been seen failing on rtl8 with the
+  bench as it stands: on rtl8 the run reaches the bench's error limit in the earlier `CID_MASK`
+  case, so it never gets there (runs/019_rtl9_layout.rst, section 2).
 - CI time: the CI at `aa10f7c` took 3,107 s, against an aim of 20 minutes. A bench build now
   takes about 67 s at three threads, and the six bad-input cases of `make bench-cases` run side
   by side (runs/016_ci_time.rst, section 8). A clean clone of `84298c1` with an empty HOME then
