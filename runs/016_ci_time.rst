@@ -218,3 +218,7 @@ A clean clone of ``84298c1``, which holds both changes, ran ``.ci/run`` with an 
 threads, and passed in 866 s (``CI rc=0 seconds=866``). Within it sign-off's function checks
 passed (bench 79 s, coverage 83 s, mutants 296 s, 27 of 30 and 18 of 20 caught), every bench case
 failed with its message, and the flow to global placement passed its checks and early sign-off.
+
+A clean clone of ``eb04785``, with run 019's records and the documents at its figures, ran
+``.ci/run`` the same way on an otherwise idle machine and passed in 880 s (``CI rc=0
+seconds=880``).
