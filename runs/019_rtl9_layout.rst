@@ -100,10 +100,16 @@ wrote ``CID_MASK`` 0x0007 before the mixes that use chip IDs 1 and 2 (commits ``
 (runs/014_read_rate_latency.rst, section 7). All 12 runs pass on rtl9 at ``9dc085b``. On rtl8 the
 same three runs fail: the turnaround lines are as above, and the hazards lines are the same checks
 4,140 cycles later (first at cycle 22990), because the run now refreshes three chip IDs. The
-refresh run on rtl8 reaches the bench's error limit among the lines of the ``CID_MASK`` case, from
-cycle 18528 on, with the bench of ``aa10f7c`` and with the new one alike, so the ``T_RFC_DLR``
-line above is not reached in the run as it stands, and that case has not been seen failing on
-rtl8 with this bench.
+refresh run on rtl8 reaches the bench's limit of 20 failures among the lines of the ``CID_MASK``
+case, from cycle 18528 on, with the bench of ``aa10f7c`` and with the new one alike, so it stops
+before the ``T_RFC_DLR`` case. The limit is now a plusarg (``error_limit``, 20 unless set), and
+``RTL_SOURCES=<rtl8> tb/run_bench.sh test=refresh,error_limit=400`` runs the whole refresh run on
+rtl8: 71 failures, the ``T_RFC_DLR`` case's first at
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 23307: T_RFC_DLR: cmd 6 cid 0 bg 0 ba 0 only 140 cycles after cycle 23167, needs 255
+   BENCH FAIL: cycle 27992: T_RFC_DLR: cmd 6 cid 0 bg 0 ba 0 only 78 cycles after cycle 27914, needs 200
 
 The bench takes at most 12 runs (sign-off's design check read ``14 runs (at most 12)`` when the
 cases had runs of their own), so the cases run inside the turnaround, hazards and refresh runs,
@@ -403,5 +409,4 @@ clone, passes in the project folder (``signoff run signoff/ksch.toml --only lock
 ================
 
 The starting utilization (section 4) stays in signoff/pending. The ECO routing of every net read
-setup 22.1 ps under the repair's estimate, and the ECO flavour stage made up the difference. The
-refresh run's ``T_RFC_DLR`` case is not reached on rtl8 with the present bench (section 2).
+setup 22.1 ps under the repair's estimate, and the ECO flavour stage made up the difference.

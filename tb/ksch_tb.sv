@@ -3130,6 +3130,9 @@ module ksch_tb;
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 1.111;
         end
+        if (!$value$plusargs("error_limit=%d", error_limit)) begin
+            error_limit = 20;
+        end
         void'($urandom(seed));
 
         model  = new();

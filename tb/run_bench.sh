@@ -29,6 +29,7 @@ test=murphi
 
 # Runs named on the command line replace the list, for example: tb/run_bench.sh test=hazards,seed=3
 # read_latency=N fixes the read latency of a run in core cycles, for example: test=workload,read_latency=44
+# error_limit=N stops a run after N failures, 20 unless set, for example: test=refresh,error_limit=400
 # RTL_SOURCES names another folder of RTL, for example an exported earlier version
 # BENCH_JOBS sets the build threads and the runs at a time, 4 unless set
 # BENCH_BUILD names the build folder, build/bench unless set, so that two builds can run at once

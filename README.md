@@ -55,8 +55,8 @@ mutant and coverage figures come from the RTL and bench of this commit.
 | Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read rate near the longest read latency (48 cycles) | 2.0 at most, windows as above | 2.000 at `read_latency` 45 (word 0 captured within 48 cycles of its RD) and at 44 | bench `test=workload,read_latency=44` and `45` (runs/014_read_rate_latency.rst, section 7), `T_FAW` 8, `T_CCD_L_WR` 9 |
-| Coverage | 90% of lines and branches | 100% and 100% (1,303 lines, 495 branches) | run 019, sign-off `coverage` (bench of `21d731a`) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 19, 22, 92, 94) change only reset values that no output reads, as on rtl8 (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst) | run 019, sign-off `mutants` (bench of `21d731a`) |
+| Coverage | 90% of lines and branches | 100% and 100% (1,303 lines, 495 branches) | run 019's sign-off (bench of `21d731a`), and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 19, 22, 92, 94) change only reset values that no output reads, as on rtl8 (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst) | run 019's sign-off (bench of `21d731a`), and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
 | Cells | about 110,000 (locked 220,000) | 111,149 at synthesis; 130,760 standard cells in the final database | run 019, sign-off `size`, `make targets` |
 | Utilization at floorplan | 52% | 52.70% (die 159.62 x 223.02 um), open: rtl9's 329 um2 in the outline frozen at RTL freeze | run 019, `make targets` |
 | Setup at 900 MHz, SS, routed and extracted | slack 0 | +10.2 ps (the issue loop), write-lane outputs +10.7 ps | run 019, sign-off `slack` |
@@ -95,9 +95,6 @@ Open, each listed in signoff/pending or in the records with its figure:
   beyond that outline (runs/019_rtl9_layout.rst, section 4).
 - Mutant survivors: five (9, 19, 22, 92, 94 on rtl9) change only register values that no output
   depends on (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst).
-- The refresh run's case of `T_RFC_DLR` across rounds has not been seen failing on rtl8 with the
-  bench as it stands: on rtl8 the run reaches the bench's error limit in the earlier `CID_MASK`
-  case, so it never gets there (runs/019_rtl9_layout.rst, section 2).
 - CI time: the CI at `aa10f7c` took 3,107 s, against an aim of 20 minutes. A bench build now
   takes about 67 s at three threads, and the six bad-input cases of `make bench-cases` run side
   by side (runs/016_ci_time.rst, section 8). A clean clone of `84298c1` with an empty HOME then
