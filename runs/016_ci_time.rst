@@ -221,4 +221,5 @@ failed with its message, and the flow to global placement passed its checks and 
 
 A clean clone of ``eb04785``, with run 019's records and the documents at its figures, ran
 ``.ci/run`` the same way on an otherwise idle machine and passed in 880 s (``CI rc=0
-seconds=880``).
+seconds=880``), and a clean clone of ``947c4c5``, with the bench's failure limit as a plusarg,
+passed in 831 s.

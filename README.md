@@ -99,8 +99,8 @@ Open, each listed in signoff/pending or in the records with its figure:
   takes about 67 s at three threads, and the six bad-input cases of `make bench-cases` run side
   by side (runs/016_ci_time.rst, section 8). A clean clone of `84298c1` with an empty HOME then
   passed `.ci/run` in 866 s at `NUM_CORES=4` and `nice -n 10`, beside detailed routing at 12
-  threads, and a clean clone of `eb04785` in 880 s on an otherwise idle machine
-  (runs/016_ci_time.rst, section 9). CI itself has not run on this change.
+  threads, and clean clones of `eb04785` and `947c4c5` in 880 s and 831 s on an otherwise idle
+  machine (runs/016_ci_time.rst, section 9). CI itself has not run on this change.
 
 ## Own checks
 
