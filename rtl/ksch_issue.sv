@@ -273,10 +273,14 @@ module ksch_issue #(
     // The oldest entry that wants a column command is stuck when only the
     // read-write turnaround holds it. After turn_limit such cycles the other
     // direction stops until a column command of its own direction issues.
-    // Which entries want a column command and which are held by turnaround
-    // alone are registered first, and the oldest of them is found in the
-    // next cycle, which keeps the age compare out of the command's cycle.
-    assign column_wanted = common_ready & entry_row_hit & ~older_miss_pending;
+    // A read behind an older request of its own port waits for that
+    // request, not for turnaround, so only the reads that their port allows
+    // take part. Which entries want a column command and which are held by
+    // turnaround alone are registered first, and the oldest of them is found
+    // in the next cycle, which keeps the age compare out of the command's
+    // cycle.
+    assign column_wanted = common_ready & entry_row_hit & ~older_miss_pending
+                         & (entry_write | ~port_blocked);
 
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
