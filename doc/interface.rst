@@ -209,7 +209,8 @@ Bank rows                Row hits younger than a row miss on their bank wait for
                          does not close a row that another request hits
 Bus turnaround           A column command held only by turnaround for ``TURN_LIMIT`` cycles
                          blocks column commands of the other direction until it issues. The
-                         count is kept while it stays the oldest column request
+                         count is kept while it stays the oldest column request among the
+                         writes and the reads next in their port's order
 ======================== ==================================================================
 
 5. PHY interface

@@ -342,18 +342,20 @@ issued, so landing slots are always released.
 The weight slot advances with every command that issues, PREA and REF included (design review
 DR-4), and the eligible classes of the next slot are registered at each grant.
 
-The oldest entry that wants a column command on a row hit, and is not held by an older active
-row miss, is found from the age relation. The wait count advances in each cycle in which that
-entry is held only by ``T_RTW`` or ``WL + 2 + T_WTR``, keeps its value in other cycles, and is
-cleared when a different entry becomes the oldest. The readiness does not see the last grant
-(section 5.3), so in the cycle after each command of the other direction the held entry reads as
-free of turnaround. That command is then in the command stage, and the cycle counts as held
-because every turnaround is at least two cycles. When the count reaches
-``TURN_LIMIT`` the column commands of the other direction stop being ready. They start again when
-a column command of the held direction issues, or when no entry of that direction wants one any
-more. The stuck flags are registered, so the count and the end of a block follow one cycle later.
-Without the second condition an entry whose row was closed under it would block the other
-direction, while a row hit of that direction blocked its PRE.
+The oldest entry that wants a column command on a row hit, is not held by an older active row miss
+and, for a read, is the one that its port allows, is found from the age relation. A read behind an
+older request of its own port waits for that request, not for turnaround, so it takes no part in the
+count. The wait count advances in each cycle in which that entry is held only by ``T_RTW`` or
+``WL + 2 + T_WTR``, keeps its value in other cycles, and is cleared when a different entry becomes
+the oldest. The readiness does not see the last grant (section 5.3), so in the cycle after each
+command of the other direction the held entry reads as free of turnaround. That command is then in
+the command stage, and the cycle counts as held because every turnaround is at least two cycles.
+When the count reaches ``TURN_LIMIT`` the column commands of the other direction stop being ready.
+They start again when a column command of the held direction issues, or when no entry of that
+direction that takes part in the count wants one any more. The stuck flags are registered, so the
+count and the end of a block follow one cycle later. Without the second condition an entry whose row
+was closed under it would block the other direction, while a row hit of that direction blocked its
+PRE.
 
 5.5 Command and launch stages
 -----------------------------
