@@ -143,3 +143,14 @@ and Verilator 5.046, Yosys 0.69 with `read_slang`, OpenROAD with OpenROAD-flow-s
 `build/` is a scratch folder. A stage runs again when the content of its inputs changes.
 `FLOW_VARIANT` names a separate set of results, and `signoff run signoff/ksch.toml -D variant=NAME`
 judges that set.
+
+## Retired ECO scripts
+
+The scripts in flow/retired/ served earlier layouts and run in neither the build nor CI. Each runs
+as it stands in the flow of the commit named below, the last commit whose Makefile calls it.
+
+| Files | What they did | Runs | Commit |
+|---|---|---|---|
+| eco.tcl, eco_route.tcl, eco_tx_hold.tcl, eco_round.tcl | The two-round ECO: repair on the routed database, routing of the changed nets, then a second round of write-lane hold, slew, setup and hold repair and its routing | 011, 012 | `6dcb1a4` |
+| eco_route_nets.txt, eco_route2_nets.txt | Nets whose wires the ECO routing took off first, named after the DRT-1231 stops of run 012 | 012 | `bed0529` |
+| eco_access.tcl, eco_route_round.tcl, eco_route_attempts.mk | ECO routing that keeps the wires of unchanged nets, with up to three attempts: after a DRT-1231 stop the pin from the router's log loses its net's wires for the next attempt (the Makefile rule, taken out as it stood) | 013 to 018, and run 019's two stopped attempts | `5da57fe` |
