@@ -2784,6 +2784,148 @@ module ksch_tb;
         end
     endtask
 
+    // A column command held only by turnaround while an older row-hit read of port 0 waits for port
+    // 0's write, whose data comes 3,000 cycles after its request. That write wants no column command
+    // without its data (specification 5.1), and the read waits for its port's order, not for
+    // turnaround, so the held command is the oldest column request among the writes and the reads
+    // that their port allows (specification 5.4). Once every stream request older than it has its
+    // column command, it must issue within TURN_LIMIT, the turnaround and the allowance (interface
+    // specification 4.2). The stream then stops and port 0's data is sent, so the run goes on.
+    task automatic turn_behind_port_order(bit held_write, int limit, int row);
+        ksch_op opening [$];
+        ksch_op late_write;
+        ksch_op blocked_read;
+        ksch_op held;
+        longint oldest;
+        longint column;
+        longint stopped;
+        longint previous;
+        int     turn;
+        int     bound;
+        int     lag;
+        int     others;
+        int     closest;
+        int     widest;
+        string  held_kind;
+        string  held_name;
+        string  other;
+        string  turn_name;
+        bit     timed_out;
+
+        cfg_set(ADDR_TURN_LIMIT, limit);
+        // A held read of bank group 0 waits on writes of other groups, so T_WTR_S applies
+        turn      = held_write ? model.value(ADDR_T_RTW) : model.value(ADDR_WL) + 2 + model.value(ADDR_T_WTR_S);
+        turn_name = held_write ? string'("T_RTW") : string'("WL + 2 + T_WTR_S");
+        bound     = limit + turn + TURN_ALLOWANCE;
+        lag       = held_write ? model.value(ADDR_WL) + 2 : 1;
+        held_kind = held_write ? string'("write") : string'("read");
+        held_name = held_write ? string'("WR") : string'("RD");
+        other     = held_write ? string'("RD") : string'("WR");
+        clear_of_refresh(2000);
+
+        // Row opened on every bank group
+        for (int g = 0; g < BANK_GROUPS; g++) begin
+            opening.push_back(send(g % PORTS, 0, make_address(0, row, 127, 0, g)));
+        end
+        wait_done(opening, 2000, "rows opened beside a read behind its port's order");
+
+        // Port 0: a write of bank group 0 with late data, then a read of bank group 1
+        late_write = send(0, 1, make_address(0, row, 126, 0, 0), 0, 0, DATA_AFTER, 3000);
+        wait_cycles(2);
+        blocked_read = send(0, 0, make_address(0, row, 126, 0, 1));
+
+        // Row hits of the other direction from ports 2 to 5 over bank groups 2 to 7
+        wait_cycles(38);
+        feed_ops.delete();
+        feed_run   = 1;
+        feed_depth = 8;
+        fork
+            feed(2, 4, !held_write, row, 0, 2, 6);
+        join_none
+
+        // Held command from port 1 to bank group 0
+        wait_cycles(held_write ? 200 : 250);
+        held = send(1, held_write, make_address(0, row, 125, 0, 0));
+
+        // Watchdog, well before port 0's data is due
+        oldest = 0;
+        while (column_cycle(held) == 0) begin
+            @(posedge core_clk);
+            oldest = older_column(held);
+            if ((oldest > 0 && cycle > oldest + bound + lag) || cycle - late_write.transfer_cycle > 2500) begin
+                break;
+            end
+        end
+        feed_run  = 0;
+        stopped   = cycle;
+        column    = column_cycle(held);
+        timed_out = column == 0;
+        if (timed_out) begin
+            others = commands_between(held_write ? OP_RD : OP_WR, -1, oldest, cycle);
+            fail({$sformatf("turnaround limit behind port order: held %s, the oldest column request from ", held_kind),
+                  $sformatf("cycle %0d, has no %s by cycle %0d, bound %0d (TURN_LIMIT %0d, %s %0d, allowance %0d), ",
+                            oldest, held_name, cycle - lag, bound, limit, turn_name, turn, TURN_ALLOWANCE),
+                  $sformatf("%0d %ss meanwhile, while port 0's read waits for its write's data", others, other)});
+            while (column_cycle(held) == 0 && cycle - stopped < 2000) begin
+                @(posedge core_clk);
+            end
+            column = column_cycle(held);
+            note($sformatf("turnaround limit behind port order: held %s, %s at %0d once the stream stopped at %0d",
+                           held_kind, held_name, column, stopped));
+        end
+        oldest = older_column(held);
+        if (column_cycle(blocked_read) != 0) begin
+            fail("turnaround limit behind port order: stimulus, port 0's read had its RD before the data");
+        end
+
+        // Port 0's data, then the drain
+        late_write.data_delay = 0;
+        wait_idle(4000, "turnaround limit behind port order");
+        if (timed_out) begin
+            return;
+        end
+
+        // The other direction between the two, to show the stream held the command
+        others   = 0;
+        closest  = 1000;
+        widest   = 0;
+        previous = 0;
+        foreach (command_log[i]) begin
+            if (command_log[i] > oldest && command_log[i] < column &&
+                command_op[i] == (held_write ? OP_RD : OP_WR)) begin
+                others++;
+                if (previous > 0 && command_log[i] - previous < closest) begin
+                    closest = int'(command_log[i] - previous);
+                end
+                if (previous > 0 && command_log[i] - previous > widest) begin
+                    widest = int'(command_log[i] - previous);
+                end
+                previous = command_log[i];
+            end
+        end
+        note({$sformatf("turnaround limit behind port order: held %s oldest from cycle %0d, %s at %0d, ", held_kind,
+                        oldest, held_name, column),
+              $sformatf("%0d cycles later (bound %0d, TURN_LIMIT %0d), %0d %ss between, spaced %0d to %0d; ",
+                        column - oldest, bound, limit, others, other, closest, widest),
+              $sformatf("port 0's WR at %0d and RD at %0d", late_write.issue_cycle, column_cycle(blocked_read))});
+        if (oldest <= 0) begin
+            fail($sformatf("turnaround limit behind port order: no older request found for the held %s", held_kind));
+        end else if (refresh_between(oldest, column)) begin
+            fail($sformatf("turnaround limit behind port order: stimulus, a refresh round between cycles %0d and %0d",
+                           oldest, column));
+        end else if (column - oldest > bound) begin
+            fail({$sformatf("turnaround limit behind port order: %s of the held %s at cycle %0d, ", held_name,
+                            held_kind, column),
+                  $sformatf("%0d cycles after it became the oldest column request at cycle %0d, ", column - oldest,
+                            oldest),
+                  $sformatf("bound %0d (TURN_LIMIT %0d, %s %0d, allowance %0d)", bound, limit, turn_name, turn,
+                            TURN_ALLOWANCE)});
+        end else if (others < limit / 3 - 2) begin
+            fail($sformatf("turnaround limit behind port order: stimulus, only %0d %ss after the held %s was oldest",
+                           others, other, held_kind));
+        end
+    endtask
+
     // Back to the register reset values, for the directed cases that start from them
     task automatic reset_values();
         wait_idle(4000, "before the core reset");
@@ -2823,6 +2965,28 @@ module ksch_tb;
         end
         cfg_set(ADDR_T_CCD_L_WR, 18);
         cfg_set(ADDR_TURN_LIMIT, 16);
+
+        // Turnaround limit: a write held by reads beside an older read of port 0 behind its write
+        // with late data, from the register reset values
+        reset_values();
+        cfg_set(ADDR_T_CCD_S, 2);
+        cfg_set(ADDR_T_CCD_L, 2);
+        cfg_set(ADDR_T_RTW, 6);
+        cfg_set(ADDR_T_REFI, 8191);
+        enable();
+        turn_behind_port_order(1, 0, 5);
+        turn_behind_port_order(1, 40, 6);
+
+        // The same with a read held by writes
+        reset_values();
+        cfg_set(ADDR_T_CCD_L_WR, 8);
+        cfg_set(ADDR_WL, 13);
+        cfg_set(ADDR_T_WTR_S, 8);
+        cfg_set(ADDR_T_WTR_L, 8);
+        cfg_set(ADDR_T_REFI, 8191);
+        enable();
+        turn_behind_port_order(0, 16, 7);
+        turn_behind_port_order(0, 255, 8);
     endtask
 
     task automatic test_bank_rows();
