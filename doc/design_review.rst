@@ -9,13 +9,12 @@ Kolkwitzia-SCH design review record
 1. Scope
 ========
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked
-concrete cases through it. A second review of the plan added cases SR-1 to SR-5, and DR-20 was
-found by the designers from the first workload run. Directed tests at the pins of the RTL found
-DT-1 to DT-4 and a case of SR-5 that its first fix left open. Each finding
-below names the failing case, its severity, the fix now in the specification, and the test or
-run that covers it. Bench runs are named by their ``+test`` argument. A cover marked *planned*
-has not run yet.
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete
+cases through it. A second review of the plan added cases SR-1 to SR-5, and DR-20 was found by the
+designers from the first workload run. Directed tests at the pins of the RTL found DT-1 to DT-5 and
+a case of SR-5 that its first fix left open. Each finding below names the failing case, its
+severity, the fix now in the specification, and the test or run that covers it. Bench runs are named
+by their ``+test`` argument. A cover marked *planned* has not run yet.
 
 2. Findings
 ===========
@@ -82,25 +81,30 @@ SR-3  high     A lane reset between a line's two words       Word phase is the c
                leaves count and phase inconsistent           reset rounds the count down to a whole line
 SR-4  high     Two ports with landed lines delay a third     Beat 0 of a newly landed line that is next    ``test=latency`` (uneven bursts, three ports)
                port's next line past 9 cycles                in its port's order goes first
-SR-5  high     Younger reads starve the oldest write         After ``TURN_LIMIT`` cycles blocked only by   ``test=turnaround``; ``test=starvation``
-               through turnaround, and the reverse. Spaced   turnaround, the other direction is held. The  (spacing one under the turnaround, both
-               one cycle under the turnaround, the other     count is kept while the same entry is the     directions, ``TURN_LIMIT`` 0 to 255)
+SR-5  high     Younger reads starve the oldest write         After ``TURN_LIMIT`` cycles blocked only by   ``test=turnaround`` (spacing one under the
+               through turnaround, and the reverse. Spaced   turnaround, the other direction is held. The  turnaround, both directions, ``TURN_LIMIT``
+               one cycle under the turnaround, the other     count is kept while the same entry is the     0 to 255)
                direction's commands reset the wait count     oldest, and the cycle after each command of
                                                              the other direction counts
 DR-20 medium   With the window from the first PREA, a        The window starts at the last column command  ``test=workload``
                perfect scheduler measures 2.02 cycles per    before the round and ends after the reopening
                line: write recovery before PREA and          ACTs; rates count only spans without row or
                reopening at the ``T_FAW`` rate fall outside  refresh commands
-DT-1  high     Younger row hits reload their bank's PRE      An older active row miss holds the column     ``test=starvation`` (read and write hit
+DT-1  high     Younger row hits reload their bank's PRE      An older active row miss holds the column     ``test=hazards`` (read and write hit
                timer with each RD or WR, so an older row     commands of younger entries on its bank       streams, ACT within the bank-timer bound)
                miss waits for the next refresh round
-DT-2  medium   Two reads, each behind a write of its port    The PRE of a read behind its port's order     ``test=starvation`` (``T_RAS`` and ``T_RP`` 1
+DT-2  medium   Two reads, each behind a write of its port    The PRE of a read behind its port's order     ``test=hazards`` (``T_RAS`` and ``T_RP`` 1
                whose data is late, open and close one bank   waits while another pending entry hits the    to 8, the bank opened once)
                for as long as the data is held               open row
-DT-3  medium   A ``CID_MASK`` write during a refresh round   A round takes its chip IDs from ``CID_MASK``  ``test=refresh_rounds``; the reference model
+DT-3  medium   A ``CID_MASK`` write during a refresh round   A round takes its chip IDs from ``CID_MASK``  ``test=refresh``; the reference model
                gives a chip ID a REF without its PREA        as it starts                                  checks that a REF finds its chip's banks
                                                                                                            closed
-DT-4  low      The first REF of a round follows the last     A REF-to-REF timer spans rounds               ``test=refresh_rounds``; the bench's timing
+DT-4  low      The first REF of a round follows the last     A REF-to-REF timer spans rounds               ``test=refresh``; the bench's timing
                REF of the round before by less than                                                        checker tests ``T_RFC_DLR`` across rounds
                ``T_RFC_DLR``
+DT-5  high     A read behind its port's write whose data is  The count follows the oldest column request   ``test=turnaround`` (a write held by reads at
+               late is the oldest column request, so the     among the writes and the reads next in their  ``TURN_LIMIT`` 0 and 40, a read held by
+               count stays at 0 and a younger command held   port's order                                  writes at 16 and 255, beside a read behind
+               only by turnaround waits for a gap in the                                                   its port's write with data 3,000 cycles late)
+               other direction's stream
 ===== ======== ============================================= ============================================= ===============================================
