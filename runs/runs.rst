@@ -171,12 +171,14 @@ Record                          Contents
 =============
 
 The RTL was frozen at rtl7, the RTL of commit ``66d51b2``. The runs that called for RTL changes
-ended with it: the worst routed setup path of run 009g lies in the issue loop (-126.0 ps), which
-the ECO stage's sizing repaired to +5.3 ps before routing (run 011c), and the rtl check's failure
-was mended in synthesis (run 010c). rtl8 (commit ``e329a35``) is the one change since, made for run
+ended with it: the worst routed setup path of run 009g lies in the issue loop (-126.0 ps), which the
+ECO stage's sizing repaired to +5.3 ps before routing (run 011c), and the rtl check's failure was
+mended in synthesis (run 010c). Three changes followed. rtl8 (commit ``e329a35``) was made for run
 012's sign-off timing: registered copies of the queue's walk index, a registered write-pending flag
 and per-slice copies of each port's spare valid flag, each checked against its original by an
-assertion in its unit that the bench runs (runs/013_closure_pass.rst, section 2). Coverage stands
-at 100% of lines and branches in CI. The floorplan outline, 159.62 x 223.02 um (35,598.5 um2), is
-fixed in ``flow/outline.tcl`` and stays under the specification's 35,624 um2, a goal of the locked
-limits.
+assertion in its unit that the bench runs (runs/013_closure_pass.rst, section 2). rtl9 (commit
+``43c18bd``) mends five scheduling and refresh faults (runs/019_rtl9_layout.rst, section 2), and
+rtl10 (commit ``2ea0d01``) mends the turnaround limit beside a read that waits for its port's order
+(runs/020_rtl10_layout.rst, section 2). Coverage stands at 100% of lines and branches in CI. The
+floorplan outline, 159.62 x 223.02 um (35,598.5 um2), is fixed in ``flow/outline.tcl`` and stays
+under the specification's 35,624 um2, a goal of the locked limits.
