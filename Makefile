@@ -146,9 +146,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
 # (5_2_route.odb, before fill) in a session of its own, then repairs it with
 # flow/eco_repair.tcl: the write-lane pins with the slow corner alone, then
 # slew, setup and hold with both corners, each step's changed nets judged on
-# their incremental global routes. The second routes the changed nets
-# (flow/eco_route_round.tcl), fills and extracts; its result takes the place
-# of the route stage's.
+# their incremental global routes. The second takes the wires off every
+# signal net and routes them all again on their global routes
+# (flow/eco_route_round.tcl), then fills and extracts; its result takes the
+# place of the route stage's.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	rm -f $@ $(RESULTS)/5_4_eco.spef $(RESULTS)/5_4_eco_tx.odb $(RESULTS)/5_4_eco_tx.sdc \
 	    $(RESULTS)/5_4_eco_repaired.odb $(RESULTS)/5_4_eco_repaired.sdc
