@@ -64,3 +64,71 @@ Write     40             30829       WR 30879         50 (52)          22 RDs
 Read      16             32720       RD 32763         43 (45)          10 WRs
 Read      255            33293       RD 33574         281 (284)        129 WRs
 ========= ============== =========== ================ ================ ============================
+
+3. Figures by stage
+===================
+
+The table gives run 020's figures at each stage beside run 019's (rtl9).
+
+============================================ ==================== ====================
+Figure                                       Run 019 (rtl9)       Run 020 (rtl10)
+============================================ ==================== ====================
+Synthesis, chip area                         17,117.0 um2         17,103.5 um2
+Utilization at floorplan (outline report)    52.6%                52.5%
+Setup after placement, scan_en at 0          -4.4 ps              -7.0 ps
+Drop estimate at placement, VDD / VSS        2.08% / 2.09%        2.00% / 2.11%
+Setup / hold after the clock stage's repair  +0.0 / +9.1 ps       +0.5 / +8.6 ps
+Setup / TNS after global routing             -113.2 ps / -6.78 ns -249.5 ps / -20.06 ns
+Global-route overflow                        0                    0
+Setup / hold after the global-route repair   +17.0 / +11.0 ps     +19.2 / +14.1 ps
+============================================ ==================== ====================
+
+At placement the worst setup paths run from the queue to the issue unit (-7.0 ps, seven
+endpoints) and inside the issue unit (-3.9 ps, nine endpoints). The clock stage's estimate at SS
+puts the ungated core_clk registers at a mean of 340.8 ps (run 019: 323.6 ps) and the gated ones
+at 293.9 to 363.8 ps after its trims (run 019: 292.4 to 347.4 ps), with the same register tree:
+10,314 sinks, 838 leaf buffers and a path depth of 6 to 7 (run 019: 10,295 and 828).
+
+4. Global and detailed routing
+==============================
+
+Global routing ended with no overflow and 1,313,627 um of global routes (run 019: 1,272,489 um).
+On global-route parasitics setup read -249.5 ps with 79 slew or capacitance violations at SS and
+36 at FF. The global-route repair's slew split placed one buffer on one net, repair_design 115
+buffers on 70 nets, and the setup rounds took the worst setup slack from -154.5 ps after the slew
+repair to +19.2 ps, through the issue unit's ready, held-write and loop registers. Hold repair
+inserted 679 buffers, and the stage passed its gate with setup at +19.2 ps, hold at +14.1 ps and
+no overflow at 22:41 UTC, 73 minutes after the start.
+
+Detailed routing took 1 h 21 min at 12 threads (``Took 4889 seconds: detailed_route``; run 019:
+1 h 29 min) and peaked at 42.9 GB. Its passes left 45,926, 7,840, 6,491, 232, 41 and 2 violations
+and then one to the end, with 11 once, and the router ended with 0 violations and 0 antenna
+violations (``ANT-0002 Found 0 net violations``), 1,074,100 um of wire (run 019: 1,040,778 um) and
+1,450,322 vias. The route stage ended at 00:04 UTC. The make was then stopped between stages and
+called again with ``NUM_CORES=15`` in the same clone and build folder, so that the ECO stages use
+every core; the thread count is no stage key.
+
+5. ECO repair
+=============
+
+The ECO stage read the routed database on its own extraction, one SPEF a corner:
+
+.. code-block:: text
+
+   eco repair start: 11 slew or capacitance violations at slow
+   worst slack max -41.8
+   worst slack min 15.9
+   eco repair lanes: worst write-lane setup 10.6 ps, output hold 16.3 ps, SS
+
+Run 019's routed database read -37.2 ps at this point. The write-lane step changed nothing. The
+slew step buffered two nets (15 buffers), and the setup step placed 52 buffers on nine nets of 45
+to 90 loads, resized 199 cells (28 of them to a faster flavour) and swapped the pins of 77, from
+-41.8 ps at ``u_issue.held_write_q[19]``. The hold step added 276 buffers from -1.9 ps, the worst
+endpoint being a read-lane capture register. The legalizer moved cells at most 1.1 um. The
+stage ended at 00:31 UTC with 1,268 nets without wires for the ECO routing, on estimates:
+
+.. code-block:: text
+
+   worst slack max 15.2
+   tns max 0.0
+   worst slack min 10.1
