@@ -37,7 +37,10 @@ issue unit and the refresh sequencer: the turnaround count is kept while the sam
 oldest column command, younger row hits wait behind an older active row miss on their bank, a read
 behind its port's order does not close a row that another pending entry hits, a refresh round
 takes its chip IDs from `CID_MASK` as it starts, and `T_RFC_DLR` holds across rounds (specification
-sections 5.1, 5.4 and 6.2). The bench's turnaround, hazards and refresh runs test each case.
+sections 5.1, 5.4 and 6.2). rtl10 (commit `2ea0d01`) changes the issue unit once more: only the
+writes and the reads that their port allows take part in the turnaround count, so a read that
+waits behind its port's late write no longer holds the count at 0 (specification section 5.4,
+design review DT-5). The bench's turnaround, hazards and refresh runs test each case.
 Coverage stays at 100% of lines and branches in CI. The outline, 159.62 x 223.02 um (35,598.5
 um2), is fixed in flow/outline.tcl, within the 35,624 um2 of the locked limits.
 
