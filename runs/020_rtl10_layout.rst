@@ -132,3 +132,53 @@ stage ended at 00:31 UTC with 1,268 nets without wires for the ECO routing, on e
    worst slack max 15.2
    tns max 0.0
    worst slack min 10.1
+
+6. ECO routing
+==============
+
+The ECO routing took the wires off 130,002 signal nets and routed them all on their global routes
+at 15 threads in 1 h 13 min, with a peak of 43.6 GB. Its passes left 46,329, 8,241, 6,353, 260,
+23, 13 and 13 violations, then one to the end, and it ended with 0 violations and 0 antenna
+violations, 1,074,189 um of wire and 1,453,018 vias. On the stage's own extraction:
+
+.. code-block:: text
+
+   worst slack max -38.2
+   tns max -843.6
+   worst slack min 7.4
+
+Setup read 53.4 ps under the repair's estimate of +15.2 ps (run 019: 22.1 ps under). The worst
+endpoints are registers of the issue loop (``u_issue.loop_ready_q[7]`` at -38.2 ps, ``[11]`` at
+-35.9 ps), the turnaround flag ``u_issue.stuck_direction_wanted_q`` (-33.8 ps) and the
+held-write flags (``u_issue.held_write_q[19]``, -24.3 ps), read with OpenSTA from the stage's
+database and SPEF with ``scan_en`` at 0.
+
+7. ECO flavour and final stages
+===============================
+
+The ECO flavour stage started from setup -38.2 ps, hold +5.4 ps and one slew violation at SS. Its
+setup step changed the flavour of 105 cells on paths under the 10 ps margin, over two passes, and
+brought setup to +6.7 ps with hold at +5.4 ps:
+
+.. code-block:: text
+
+   eco vt routed: setup -38.2 ps, hold 5.4 ps, 1 slew or capacitance violations
+   eco vt: 105 cells changed flavour on setup paths
+   eco vt setup: setup 6.7 ps, hold 5.4 ps, 1 slew or capacitance violations
+   eco vt core_clk routed: insertion 365.1 ps (u_port2.request_address[14]$_SDFF_PN0_/CLK), skew 76.6 ps
+   eco vt core_clk final: insertion 358.5 ps (u_port2.data_spare_valid_q$_DFF_P_/CLK), skew 70.0 ps
+   eco vt rx_clk0: spread 11.6 ps
+   eco vt rx_clk1: spread 10.0 ps
+
+The insertion step changed three of port 1's and port 2's clock gates to SLVT and took the
+core_clk insertion at SS from 365.1 to 358.5 ps, over the specification's 350 ps, and found no
+other faster flavour above the latest sink that lowered it. The slew violation, which the ECO
+routing's result already had, stays, read with OpenSTA's ``report_check_types -max_slew`` on the
+flavour stage's database and the ECO routing's SPEF:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   u_issue.cell_28913/A                  320.00  329.81   -9.81 (VIOLATED)
+
+The stage has no step for slew or capacitance. The final stage ended at 02:24 UTC.
