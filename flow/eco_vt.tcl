@@ -429,6 +429,73 @@ foreach lane {0 1} {
 eco_vt_figures lanes
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+
+# Pins over their slew or capacitance limit at either corner, by name.
+proc eco_vt_slew_pins {} {
+    set names {}
+    set file $::env(REPORTS_DIR)/5_6_eco_vt_slew.rpt
+    foreach corner {slow fast} {
+        report_check_types -max_slew -max_capacitance -violators -corner $corner > $file
+        set stream [open $file]
+        foreach line [split [read $stream] "\n"] {
+            if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+                lappend names $name
+            }
+        }
+        close $stream
+    }
+    return [lsort -unique $names]
+}
+
+# The report prints bus bits with or without escapes.
+proc eco_vt_find_pin {name} {
+    foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+        set pin [get_pins -quiet $pattern]
+        if {[llength $pin] == 1} {
+            return $pin
+        }
+    }
+    error "eco vt: pin $name of the slew report not found"
+}
+
+# The driver of each such pin's net takes a faster flavour, which has the
+# stronger output, and keeps it when the violations fall and setup and hold
+# keep their floors. The wires stay as they are.
+foreach name [eco_vt_slew_pins] {
+    if {[string first / $name] < 0} {
+        puts "eco vt slew: port $name left alone"
+        continue
+    }
+    set pin      [eco_vt_find_pin $name]
+    set net      [get_nets -of_objects $pin]
+    set driver   [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        puts "eco vt slew: $name has no driving pin, left alone"
+        continue
+    }
+    set inst     [$driver instance]
+    set original [get_property [get_property $inst liberty_cell] name]
+    set before   [eco_vt_slew_violations]
+    set kept     $original
+    foreach master [eco_vt_faster $original] {
+        eco_vt_swap $inst $master
+        if {[eco_vt_slew_violations] < $before && [eco_vt_worst min] >= $hold_floor
+            && [eco_vt_worst max] >= [eco_vt_worst_setup_floor]} {
+            set kept $master
+            break
+        }
+        eco_vt_swap $inst $original
+    }
+    set line [format "eco vt slew: %-28s driver %-28s %-22s to %-22s violations %d to %d" \
+                  $name [get_full_name $inst] $original $kept $before [eco_vt_slew_violations]]
+    puts $line
+    puts $report $line
+}
+eco_vt_figures slew
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
