@@ -17,9 +17,13 @@ from west to east. The outline and the bands are frozen in the flow. The port ba
 x = 46.872 um, the scheduler band at 105.948 um and the macro band at 150.552 um, and the PHY band
 runs on to the core edge at 158.544 um.
 
-The figures below are those of rtl9, the current RTL, unless a run of rtl8, the RTL of release
-1.0, is named. rtl9 mends five scheduling and refresh faults of rtl8 (the design review record,
-SR-5 and DT-1 to DT-4) and changes no pin, clock or reset.
+The figures below are those of rtl9 and its layout, run 019, the last layout with SIGNOFF PASS,
+unless a run of rtl8, the RTL of release 1.0, is named. rtl9 mends five scheduling and refresh
+faults of rtl8 (the design review record, SR-5 and DT-1 to DT-4) and changes no pin, clock or
+reset. The current RTL, rtl10, mends the turnaround limit of rtl9 (DT-5) and changes no pin,
+clock or reset either. Its layout, run 020, comes from the same outline, pin and grid scripts but is
+not signed off: one pin's slew, core_clk insertion (358.5 ps at SS) and the starting utilization are open
+(the record of run 020, section 8), so these notes keep run 019's figures.
 
 Unless another source is named, the figures come from run 019, the layout of rtl9 from an empty
 build folder to the final database and sign-off. It is ``make signoff`` in a clean clone, started
@@ -485,19 +489,26 @@ figures and what their Liberty states. Every figure that rests on these models i
 10. Open items
 ==============
 
-In run 019 sign-off gave SIGNOFF PASS in both modes on the final database,
-the scan shift on the final netlist, the reset check and the read-back of the views passed, and
-``make targets`` failed on one target, the utilization at floorplan. The utilization miss is the
-one row of the pending list.
+In run 019 sign-off gave SIGNOFF PASS in both modes on the final database, the scan shift on the
+final netlist, the reset check and the read-back of the views passed, and ``make targets`` failed
+on one target, the utilization at floorplan. Run 020, the layout of rtl10, leaves the three rows
+below in the pending list.
 
 ============================== =============================================================
 Pending row                    Figure and consequence for the chip
 ============================== =============================================================
-``ksch_utilization_floorplan`` 52.70% of cells and register files over the core at
-                               floorplan in run 019, against the specification's 52%, which
-                               ``make targets`` holds to 51.5% to 52.5%. The mends of rtl9
-                               add 329 um2 of cells to the outline frozen at RTL freeze, and
-                               the locked die area leaves 25.5 um2 beyond that outline,
-                               about 0.04 point. The outline stays that of section 1, so the
-                               chip sees the same footprint
+``ksch_utilization_floorplan`` 52.66% of cells and register files over the core at
+                               floorplan in run 020 (run 019: 52.70%), against the
+                               specification's 52%, which ``make targets`` holds to 51.5% to
+                               52.5%. The mends of rtl9 and rtl10 add about 316 um2 of cells
+                               to the outline frozen at RTL freeze, and the locked die area
+                               leaves 25.5 um2 beyond that outline, about 0.04 point. The
+                               outline stays that of section 1, so the chip sees the same
+                               footprint
+``ksch_core_clk``              core_clk insertion 358.5 ps at SS in run 020 against the
+                               specification's 350 ps (run 019: 344.9 ps). The chip's clock
+                               budget for the block would need the larger figure until a layout
+                               meets it
+``ksch:electrical``            One pin of run 020 over the slew limit, 0.3298 ns at SS against
+                               0.32 ns, inside the issue unit. No pin of the block is affected
 ============================== =============================================================

@@ -341,13 +341,10 @@ then repairs in two sessions:
 them all again on the global routes that the database keeps, which the ECO's global routing
 updated for the changed nets, then fills, connects the supplies and extracts; its result becomes
 the route stage's (``5_route.odb``). Routing only the changed nets, with the others' wires kept,
-stopped with DRT-1231 at a pin of a net that kept its wires, about half an hour into routing and
-at a new pin in each attempt once the last one's net had been unwired: at scan inputs and enables
-of SDFHx1 flops on runs 012 and 013, and at flop data inputs on run 018 and twice on run 019
-(runs/019_rtl9_layout.rst). The partial routing took 1 h 11 min for 15,916 nets on run 013, with
-the 15,093 scan input and enable nets among them. On run 019 the route stage's routing of every
-net took 1 h 29 min and the ECO stage's 1 h 0 min, with no violation, and setup read 22.1 ps under
-the repair's estimate, all at twelve threads.
+stopped with DRT-1231 at pins of nets that kept their wires; those scripts are kept in
+flow/retired/ (README, retired ECO scripts). Routing every net again also changes the wires of
+the nets that the repair judged on their extraction: setup read 22.1 ps under the repair's
+estimate on run 019 and 53.4 ps under it on run 020, which the ECO flavour stage carries.
 
 ``make eco-vt`` (``flow/eco_vt.tcl``) is the last ECO stage. The R, L and SL flavours of a cell
 differ only in their implant layers, so a change of flavour keeps every wire, and the stage
@@ -367,4 +364,6 @@ from -8.9 to +10.3 ps and rx_clk0's spread from 25.7 to 21.3 ps in 12 minutes, w
 unchanged at +8.3 ps (runs/013_closure_pass.rst, section 17). On run 018 it changed 9 cells on
 setup paths and one register file's write-clock buffer of rx_clk0, and took setup from -17.7 to
 +10.6 ps and rx_clk0's spread from 23.4 to 21.5 ps in 7 minutes, with hold at +8.7 ps
-(runs/018_release_rebuild.rst, section 7).
+(runs/018_release_rebuild.rst, section 7). Last, the driver of each pin over its slew or capacitance limit at
+either corner takes a faster flavour, kept when the violations fall and setup and hold keep their
+floors; the faster flavour has the stronger output.
