@@ -182,3 +182,76 @@ flavour stage's database and the ECO routing's SPEF:
    u_issue.cell_28913/A                  320.00  329.81   -9.81 (VIOLATED)
 
 The stage has no step for slew or capacitance. The final stage ended at 02:24 UTC.
+
+8. Sign-off and own checks
+==========================
+
+The clone was brought to commit ``1bdde34``, which changes no input of any stage (``make final``
+ran no stage), and ``signoff run signoff/ksch.toml -D variant=base`` ran on the final database
+beside ``make targets``, ``make scan-shift``, ``make reset-xcheck`` and ``make views``.
+
+The call gave SIGNOFF FAIL, with 26 checks passed, ``lock`` N/A (the clone lies outside the
+project's folder) and two failed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 664 s
+           fail slew/func/SS: 1 pins over; worst u_issue.cell_28913/A 0.3298 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_issue.cell_28913/A 0.3298 ns (at most 0.32)
+   FAIL  record       26 of 27 items passed, 0 s
+           fail wire_length_um: 1.0742e+06, recorded as 1.0411e+06 (within 2.08e+04)
+   SIGNOFF FAIL ksch (not signed off): 26 passed; failed: electrical, record; not applicable:
+     lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compares with the figures recorded from run 019, and only the wire moved beyond
+its tolerance (global routes 1,313,627 um against 1,272,489 um). Both failures are rows of
+signoff/pending. The figures of the other checks, with run 019's beside them:
+
+============================================ ==================== ====================
+Figure                                       Run 019 (rtl9)       Run 020 (rtl10)
+============================================ ==================== ====================
+Setup, func, SS                              +10.2 ps             +6.7 ps
+Write-lane output setup, SS                  +10.7 ps             +10.6 ps
+Least hold (shift mode, FF)                  +7.2 ps              +6.6 ps
+Drop, VDD / VSS                              1.70% / 1.72%        1.69% / 1.71%
+Power, workload, TT                          155.97 mW            156.60 mW
+Synthesized cells                            111,149              110,867
+Placed standard cells                        130,760              130,138
+Cell area                                    16,397 um2           16,389 um2
+Wire                                         1,041,120 um         1,074,189 um
+DRC windows                                  0 on 74 of 368       0 on 74 of 368
+============================================ ==================== ====================
+
+The own checks on the same database:
+
+- ``make scan-shift``: SCAN SHIFT PASS, 20 chains, 14,812 flops, 867 cycles per clock.
+- ``make reset-xcheck``: RESET XCHECK PASS.
+- ``make views``: VIEWS CHECK PASS, ``p0_req_ready`` +0.3 ps at SS (run 019: +0.4 ps).
+- ``make lane-report LANE_RUN=020``: LANES PASS, all 16 figures within their targets
+  (runs/lane_report.rst); read-lane spreads 11.6 and 10.0 ps at SS, write-lane margins +10.6
+  and +11.0 ps at SS.
+- ``make targets``: TARGETS FAIL on two targets, core_clk insertion 358.5 ps at SS (limit 350 ps;
+  skew 70.0 ps) and utilization at floorplan 52.66% (51.5% to 52.5%). SLVT share 12.27%.
+
+With rtl10 and the bench of ``b202b2c`` in the project folder, ``signoff run --only
+lock,design,bench,mutants,coverage`` passes: 27 of 30 mutants (90%) and 18 of 20 in control logic
+(90%), the same five survivors, and 1,303 of 1,303 lines and 495 of 495 branches. The read rate
+at read latencies 44 and 45 is 2.000 (``tb/run_bench.sh test=workload,read_latency=44
+test=workload,read_latency=45``).
+
+9. What is left
+===============
+
+- The slew violation. The ECO flavour stage gained a slew step (``cd3baa4``): the driver of each
+  pin over its slew or capacitance limit at either corner takes a faster flavour, kept when the
+  violations fall and setup and hold keep their floors. The same step run by hand in OpenSTA on
+  the flavour stage's database, at SS with the ECO routing's SPEF, changed ``place19609`` from
+  BUFx2 L to SL and took ``u_issue.cell_28913/A`` from 329.8 to 294.7 ps, with setup unchanged at
+  +6.65 ps. The stage has not run with it. ``make signoff`` in this run's build folder at a commit
+  with the step runs the ECO flavour stage, the final stage and sign-off again.
+- core_clk insertion, 358.5 ps at SS. The clock stage's estimate put the ungated registers 17 ps
+  later than in run 019 with the same tree depth; why was not read. A change there starts the flow
+  again from the clock stage.
+- The starting utilization, as in run 019 (runs/019_rtl9_layout.rst, section 4).
+- The ECO routing of every net lost 53.4 ps against the repair's estimate, against 22.1 ps on run
+  019, and left the ECO flavour stage 6.7 ps of setup.

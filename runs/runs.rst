@@ -73,7 +73,10 @@ database. Run 019 lays out rtl9 from an empty build folder (runs/019_rtl9_layout
 second that attempt's end, under the gate; the third is the stage run again at ``7b50e76``. Its
 detailed-routing row is the ECO stage's own extraction of the router's database. Its first
 ECO-routing row is the partial routing that stopped twice with DRT-1231, and the second the
-routing of every net at ``21d731a``.
+routing of every net at ``21d731a``. Run 020 lays out rtl10 from an empty build folder (runs/020_rtl10_layout.rst),
+read as run 019's, at 12 threads to detailed routing and 15 from the ECO stage on; its
+ECO-routing row is the routing of every net, and its sign-off row gives the figures of a sign-off
+that failed on one pin's slew.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -150,6 +153,16 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 019    21d731a  ECO routing         -6.7      -0.03      6.5    -        0     -             019_rtl9_layout.rst
 019    21d731a  ECO flavour         10.2      0          8.2    -        -     -             019_rtl9_layout.rst
 019    21d731a  GDS, sign-off       10.2      0          7.2    -        0     16,397        019_rtl9_layout.rst
+020    2ea0d01  synthesis           -         -          -      -        -     17,104        020_rtl10_layout.rst
+020    2ea0d01  detailed placement  -7.0      -0.04      -      -        -     -             020_rtl10_layout.rst
+020    2ea0d01  clock-stage repair  0.5       -          8.6    -        -     -             020_rtl10_layout.rst
+020    2ea0d01  global routing      -249.5    -20.06     -0.9   0        -     -             020_rtl10_layout.rst
+020    2ea0d01  global-route repair 19.2      0          14.1   0        -     -             020_rtl10_layout.rst
+020    2ea0d01  detailed routing    -41.8     -1.55      5.1    0        0     -             020_rtl10_layout.rst
+020    2ea0d01  ECO repair          15.2      0          10.1   -        -     -             020_rtl10_layout.rst
+020    2ea0d01  ECO routing         -38.2     -0.84      7.4    -        0     -             020_rtl10_layout.rst
+020    2ea0d01  ECO flavour         6.7       0          5.4    -        -     -             020_rtl10_layout.rst
+020    1bdde34  GDS, sign-off       6.7       0          6.6    -        0     16,389        020_rtl10_layout.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.
