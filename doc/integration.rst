@@ -22,7 +22,8 @@ unless a run of rtl8, the RTL of release 1.0, is named. rtl9 mends five scheduli
 faults of rtl8 (the design review record, SR-5 and DT-1 to DT-4) and changes no pin, clock or
 reset. The current RTL, rtl10, mends the turnaround limit of rtl9 (DT-5) and changes no pin,
 clock or reset either. Its layout, run 020, comes from the same outline, pin and grid scripts but is
-not signed off: one pin's slew, core_clk insertion (358.5 ps at SS) and the starting utilization are open
+not signed off: one pin's slew, the recorded wire length, core_clk insertion (358.5 ps at SS) and the starting
+utilization are open
 (the record of run 020, section 8), so these notes keep run 019's figures.
 
 Unless another source is named, the figures come from run 019, the layout of rtl9 from an empty
@@ -491,7 +492,7 @@ figures and what their Liberty states. Every figure that rests on these models i
 
 In run 019 sign-off gave SIGNOFF PASS in both modes on the final database, the scan shift on the
 final netlist, the reset check and the read-back of the views passed, and ``make targets`` failed
-on one target, the utilization at floorplan. Run 020, the layout of rtl10, leaves the three rows
+on one target, the utilization at floorplan. Run 020, the layout of rtl10, leaves the four rows
 below in the pending list.
 
 ============================== =============================================================
@@ -511,4 +512,6 @@ Pending row                    Figure and consequence for the chip
                                meets it
 ``ksch:electrical``            One pin of run 020 over the slew limit, 0.3298 ns at SS against
                                0.32 ns, inside the issue unit. No pin of the block is affected
+``ksch:record``                Run 020's wire, 1,074,189 um, 3.2% over the figure recorded
+                               from run 019. No figure that the chip reads is affected
 ============================== =============================================================
