@@ -19,12 +19,11 @@ runs on to the core edge at 158.544 um.
 
 The figures below are those of rtl9 and its layout, run 019, the last layout with SIGNOFF PASS,
 unless a run of rtl8, the RTL of release 1.0, is named. rtl9 mends five scheduling and refresh
-faults of rtl8 (the design review record, SR-5 and DT-1 to DT-4) and changes no pin, clock or
-reset. The current RTL, rtl10, mends the turnaround limit of rtl9 (DT-5) and changes no pin,
-clock or reset either. Its layout, run 020, comes from the same outline, pin and grid scripts but is
-not signed off: one pin's slew, the recorded wire length, core_clk insertion (358.5 ps at SS) and the starting
-utilization are open
-(the record of run 020, section 8), so these notes keep run 019's figures.
+faults of rtl8 (the design review record, SR-5 and DT-1 to DT-4) and changes no pin, clock or reset.
+The current RTL, rtl10, mends the turnaround limit of rtl9 (DT-5) and changes no pin, clock or reset
+either. Its layout, run 020, comes from the same outline, pin and grid scripts but is not signed
+off: one pin's slew, the recorded wire length, core_clk insertion (358.5 ps at SS) and the starting
+utilization are open (the record of run 020, section 8), so these notes keep run 019's figures.
 
 Unless another source is named, the figures come from run 019, the layout of rtl9 from an empty
 build folder to the final database and sign-off. It is ``make signoff`` in a clean clone, started
