@@ -301,6 +301,234 @@ eco_parasitics start
 eco_figures start
 
 # ----------------------------------------------------------------------------
+# Core clock delay chains, slow corner alone
+# ----------------------------------------------------------------------------
+
+# The tree builder pads the register tree's root and the clock gates'
+# branches with delay buffers (delaybuf_*) against its own estimate of the
+# clock gates' tree, and the clock stage (flow/clock_post.tcl) moves the
+# loads of the gated branches' delay buffers up only as far as the mean of
+# the ungated registers. Where the root gets more padding than the built
+# tree needs, the ungated registers come late and the gated branches kept
+# to match them too: run 020's register tree had two delay buffers at its
+# root, and its routed tree's latest sink came at 366.0 ps at SS against
+# the specification's 350 ps. Here, on the extracted tree, each load of a
+# delay buffer with sinks over the aim moves to the buffer's input where
+# that keeps every sink below it at or after the floor, root first, so
+# that a move takes the chains below it along and they are judged with
+# that delay taken off. A buffer left without loads goes. The aim leaves
+# 10 ps for the ECO's routing and repair, and the floor keeps the skew
+# within 72 ps of the 80 ps allowed once the latest sink is at the aim.
+# Loads above some write-lane launch registers or forwarded clocks but not
+# above all of them are left alone, so that each lane's data and its
+# forwarded clock keep their relation at the pins, as in the flavour stage
+# (flow/eco_vt.tcl), which trims the insertion once more on the routed
+# tree.
+set eco_clock_aim   340.0
+set eco_clock_floor 268.0
+
+proc eco_clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The tree cells that drive a clock pin, nearest first.
+proc eco_clock_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [eco_clock_driver $net]
+        if {$driver eq ""} break
+        lappend path $driver
+        set input_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set input [$driver findITerm $input_name]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $path
+}
+
+# The register that drives a port through buffers and inverters.
+proc eco_clock_launch_register {bterm} {
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [eco_clock_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[[$driver getMaster] isSequential]} {
+            return $driver
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Late arrivals at SS of core_clk's register and register-file clock pins.
+proc eco_clock_sinks {} {
+    set pins [all_registers -clock_pins -edge_triggered -clock core_clk]
+    foreach inst [get_cells -quiet -filter "is_memory == 1" *] {
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin is_clock]
+                && "core_clk" in [lmap item [get_property $pin clocks] {get_name $item}]} {
+                lappend pins $pin
+            }
+        }
+    }
+    set sinks {}
+    foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late] || abs($late) > 1e6} {
+            error "eco repair clock: no arrival of core_clk at [get_full_name $pin]"
+        }
+        lappend sinks [list [sta::sta_to_db_pin $pin] $late]
+    }
+    if {![llength $sinks]} {
+        error "eco repair clock: core_clk has no sinks"
+    }
+    return $sinks
+}
+
+proc eco_clock_figures {label} {
+    set arrivals [lmap sink [eco_clock_sinks] {lindex $sink 1}]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    puts [format "eco repair clock %s: core_clk insertion %.1f ps, skew %.1f ps over %d sinks, SS" \
+              $label $latest [expr {$latest - $earliest}] [llength $arrivals]]
+    return [list $latest [expr {$latest - $earliest}]]
+}
+
+proc eco_clock_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "eco repair clock: no clock arrival at $name"
+    }
+    return $arrival
+}
+
+if {$step eq "lanes"} {
+    set placed [eco_placed_masters]
+    set before [eco_signatures]
+    eco_clock_figures extracted
+
+    # Tree cells above some write-lane launch register or forwarded clock
+    # (lane_any), and those above all of them (lane_common).
+    set lane_any    [dict create]
+    set lane_common {}
+    set lane_paths  0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[string match {tx_clk[01]} $name]} {
+            set path [eco_clock_path $bterm]
+        } elseif {[string match {tx[01]_*} $name]} {
+            set register [eco_clock_launch_register $bterm]
+            if {$register eq ""} {
+                error "eco repair clock: no launch register behind $name"
+            }
+            set path [eco_clock_path [$register findITerm CLK]]
+        } else {
+            continue
+        }
+        set names [lmap inst $path {$inst getName}]
+        if {$lane_paths == 0} {
+            set lane_common $names
+        } else {
+            set lane_common [lmap cell $lane_common {expr {$cell in $names ? $cell : [continue]}}]
+        }
+        incr lane_paths
+        foreach cell $names {
+            dict set lane_any $cell 1
+        }
+    }
+    if {$lane_paths == 0} {
+        error "eco repair clock: no write-lane pins found"
+    }
+    puts "eco repair clock: [llength $lane_common] tree cells above all $lane_paths write-lane pins,\
+          [dict size $lane_any] above some"
+
+    # late arrivals below every cell of the tree, by the cell's name
+    set below [dict create]
+    foreach sink [eco_clock_sinks] {
+        lassign $sink iterm arrival
+        dict lappend below [[$iterm getInst] getName] $arrival
+        foreach inst [eco_clock_path $iterm] {
+            dict lappend below [$inst getName] $arrival
+        }
+    }
+
+    set candidates {}
+    dict for {name arrivals} $below {
+        if {![string match delaybuf_* $name]} continue
+        lappend candidates [list [eco_clock_arrival $name/A] $name]
+    }
+    set saved [dict create]
+    set moves {}
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set name  [lindex $candidate 1]
+        set inst  [$block findInst $name]
+        set delay [expr {[eco_clock_arrival $name/Y] - [eco_clock_arrival $name/A]}]
+        set above 0.0
+        foreach upper [concat [list $inst] [eco_clock_path [$inst findITerm A]]] {
+            if {[dict exists $saved [$upper getName]]} {
+                set above [expr {$above + [dict get $saved [$upper getName]]}]
+            }
+        }
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_name [[$load getInst] getName]
+            if {![dict exists $below $load_name]} continue
+            if {[dict exists $lane_any $load_name] && $load_name ni $lane_common} continue
+            set arrivals [dict get $below $load_name]
+            set latest   [expr {[tcl::mathfunc::max {*}$arrivals] - $above}]
+            set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $above}]
+            if {$latest > $eco_clock_aim && $earliest - $delay >= $eco_clock_floor} {
+                set before_saved [expr {[dict exists $saved $load_name] ? [dict get $saved $load_name] : 0.0}]
+                dict set saved $load_name [expr {$before_saved + $delay}]
+                lappend moves [list $load $inst]
+                puts [format "eco repair clock: %-32s from %-20s to its input, %d sinks %.1f to %.1f ps, %.1f ps earlier" \
+                          $load_name $name [llength $arrivals] $earliest $latest $delay]
+            }
+        }
+    }
+
+    # Loads move up one at a time, so a load that leaves a chain twice ends
+    # on the net above both buffers.
+    foreach move $moves {
+        lassign $move load inst
+        set input [[$inst findITerm A] getNet]
+        $load disconnect
+        $load connect $input
+    }
+    set removed 0
+    foreach candidate $candidates {
+        set inst   [$block findInst [lindex $candidate 1]]
+        set output [[$inst findITerm Y] getNet]
+        set loaded 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                set loaded 1
+            }
+        }
+        if {!$loaded} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    puts "eco repair clock: [llength $moves] loads of [llength $candidates] delay buffers moved up, $removed buffers removed"
+    eco_settle clock $placed $before
+    eco_clock_figures moved
+}
+
+# ----------------------------------------------------------------------------
 # Write-lane pins, slow corner alone
 # ----------------------------------------------------------------------------
 
