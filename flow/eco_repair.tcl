@@ -398,11 +398,13 @@ proc eco_clock_sinks {} {
 }
 
 proc eco_clock_figures {label} {
-    set arrivals [lmap sink [eco_clock_sinks] {lindex $sink 1}]
-    set latest   [tcl::mathfunc::max {*}$arrivals]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    puts [format "eco repair clock %s: core_clk insertion %.1f ps, skew %.1f ps over %d sinks, SS" \
-              $label $latest [expr {$latest - $earliest}] [llength $arrivals]]
+    set sinks    [lsort -real -index 1 [eco_clock_sinks]]
+    set latest   [lindex $sinks end 1]
+    set earliest [lindex $sinks 0 1]
+    set pin      [lindex $sinks end 0]
+    puts [format "eco repair clock %s: core_clk insertion %.1f ps (%s/%s), skew %.1f ps over %d sinks, SS" \
+              $label $latest [[$pin getInst] getName] [[$pin getMTerm] getName] \
+              [expr {$latest - $earliest}] [llength $sinks]]
     return [list $latest [expr {$latest - $earliest}]]
 }
 
@@ -415,10 +417,6 @@ proc eco_clock_arrival {name} {
 }
 
 if {$step eq "lanes"} {
-    set placed [eco_placed_masters]
-    set before [eco_signatures]
-    eco_clock_figures extracted
-
     # Tree cells above some write-lane launch register or forwarded clock
     # (lane_any), and those above all of them (lane_common).
     set lane_any    [dict create]
@@ -454,77 +452,89 @@ if {$step eq "lanes"} {
     puts "eco repair clock: [llength $lane_common] tree cells above all $lane_paths write-lane pins,\
           [dict size $lane_any] above some"
 
-    # late arrivals below every cell of the tree, by the cell's name
-    set below [dict create]
-    foreach sink [eco_clock_sinks] {
-        lassign $sink iterm arrival
-        dict lappend below [[$iterm getInst] getName] $arrival
-        foreach inst [eco_clock_path $iterm] {
-            dict lappend below [$inst getName] $arrival
-        }
-    }
+    # The moves are judged on the delay of each buffer, and a load that
+    # moves also loads the net above, so each round is routed, estimated
+    # and measured before the next.
+    for {set round 1} {$round <= 4} {incr round} {
+        lassign [eco_clock_figures "round $round"] latest skew
+        if {$latest <= $eco_clock_aim} break
+        set placed [eco_placed_masters]
+        set before [eco_signatures]
 
-    set candidates {}
-    dict for {name arrivals} $below {
-        if {![string match delaybuf_* $name]} continue
-        lappend candidates [list [eco_clock_arrival $name/A] $name]
-    }
-    set saved [dict create]
-    set moves {}
-    foreach candidate [lsort -real -index 0 $candidates] {
-        set name  [lindex $candidate 1]
-        set inst  [$block findInst $name]
-        set delay [expr {[eco_clock_arrival $name/Y] - [eco_clock_arrival $name/A]}]
-        set above 0.0
-        foreach upper [concat [list $inst] [eco_clock_path [$inst findITerm A]]] {
-            if {[dict exists $saved [$upper getName]]} {
-                set above [expr {$above + [dict get $saved [$upper getName]]}]
+        # late arrivals below every cell of the tree, by the cell's name
+        set below [dict create]
+        foreach sink [eco_clock_sinks] {
+            lassign $sink iterm arrival
+            dict lappend below [[$iterm getInst] getName] $arrival
+            foreach inst [eco_clock_path $iterm] {
+                dict lappend below [$inst getName] $arrival
             }
         }
-        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-            if {![$load isInputSignal]} continue
-            set load_name [[$load getInst] getName]
-            if {![dict exists $below $load_name]} continue
-            if {[dict exists $lane_any $load_name] && $load_name ni $lane_common} continue
-            set arrivals [dict get $below $load_name]
-            set latest   [expr {[tcl::mathfunc::max {*}$arrivals] - $above}]
-            set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $above}]
-            if {$latest > $eco_clock_aim && $earliest - $delay >= $eco_clock_floor} {
-                set before_saved [expr {[dict exists $saved $load_name] ? [dict get $saved $load_name] : 0.0}]
-                dict set saved $load_name [expr {$before_saved + $delay}]
-                lappend moves [list $load $inst]
-                puts [format "eco repair clock: %-32s from %-20s to its input, %d sinks %.1f to %.1f ps, %.1f ps earlier" \
-                          $load_name $name [llength $arrivals] $earliest $latest $delay]
-            }
-        }
-    }
 
-    # Loads move up one at a time, so a load that leaves a chain twice ends
-    # on the net above both buffers.
-    foreach move $moves {
-        lassign $move load inst
-        set input [[$inst findITerm A] getNet]
-        $load disconnect
-        $load connect $input
-    }
-    set removed 0
-    foreach candidate $candidates {
-        set inst   [$block findInst [lindex $candidate 1]]
-        set output [[$inst findITerm Y] getNet]
-        set loaded 0
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                set loaded 1
+        set candidates {}
+        dict for {name arrivals} $below {
+            if {![string match delaybuf_* $name]} continue
+            lappend candidates [list [eco_clock_arrival $name/A] $name]
+        }
+        set saved [dict create]
+        set moves {}
+        foreach candidate [lsort -real -index 0 $candidates] {
+            set name  [lindex $candidate 1]
+            set inst  [$block findInst $name]
+            set delay [expr {[eco_clock_arrival $name/Y] - [eco_clock_arrival $name/A]}]
+            set above 0.0
+            foreach upper [concat [list $inst] [eco_clock_path [$inst findITerm A]]] {
+                if {[dict exists $saved [$upper getName]]} {
+                    set above [expr {$above + [dict get $saved [$upper getName]]}]
+                }
+            }
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_name [[$load getInst] getName]
+                if {![dict exists $below $load_name]} continue
+                if {[dict exists $lane_any $load_name] && $load_name ni $lane_common} continue
+                set arrivals [dict get $below $load_name]
+                set latest   [expr {[tcl::mathfunc::max {*}$arrivals] - $above}]
+                set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $above}]
+                if {$latest > $eco_clock_aim && $earliest - $delay >= $eco_clock_floor} {
+                    set before_saved [expr {[dict exists $saved $load_name] ? [dict get $saved $load_name] : 0.0}]
+                    dict set saved $load_name [expr {$before_saved + $delay}]
+                    lappend moves [list $load $inst]
+                    puts [format "eco repair clock: %-32s from %-20s to its input, %d sinks %.1f to %.1f ps, %.1f ps earlier" \
+                              $load_name $name [llength $arrivals] $earliest $latest $delay]
+                }
             }
         }
-        if {!$loaded} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-            incr removed
+
+        # Loads move up one at a time, so a load that leaves a chain twice ends
+        # on the net above both buffers.
+        foreach move $moves {
+            lassign $move load inst
+            set input [[$inst findITerm A] getNet]
+            $load disconnect
+            $load connect $input
         }
+        set removed 0
+        foreach candidate $candidates {
+            set inst   [$block findInst [lindex $candidate 1]]
+            set output [[$inst findITerm Y] getNet]
+            set loaded 0
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set loaded 1
+                }
+            }
+            if {!$loaded} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+            }
+        }
+        puts "eco repair clock round $round: [llength $moves] loads of [llength $candidates] delay buffers moved up, $removed buffers removed"
+        if {![llength $moves]} break
+        eco_settle clock_$round $placed $before
+        global_route -start_incremental
     }
-    puts "eco repair clock: [llength $moves] loads of [llength $candidates] delay buffers moved up, $removed buffers removed"
-    eco_settle clock $placed $before
     eco_clock_figures moved
 }
 
