@@ -312,16 +312,19 @@ eco_figures start
 # tree needs, the ungated registers come late and the gated branches kept
 # to match them too: run 020's register tree had two delay buffers at its
 # root, and its routed tree's latest sink came at 366.0 ps at SS against
-# the specification's 350 ps. Here, on the extracted tree, each load of a
-# delay buffer with sinks over the aim moves to the buffer's input where
-# that keeps every sink below it at or after the floor, root first, so
-# that a move takes the chains below it along and they are judged with
-# that delay taken off. A buffer left without loads goes. The aim leaves
-# 10 ps for the ECO's routing and repair, and the floor keeps the skew
-# within 72 ps of the 80 ps allowed once the latest sink is at the aim.
-# Loads above some write-lane launch registers or forwarded clocks but not
-# above all of them are left alone, so that each lane's data and its
-# forwarded clock keep their relation at the pins, as in the flavour stage
+# the specification's 350 ps. Here, while the latest sink is over the aim,
+# the cell below each delay buffer above it, root first, is tried on the
+# buffer's input, and the first that lowers the insertion and keeps every
+# sink at or after the floor stays. A buffer left without loads goes. The
+# aim leaves 10 ps for the ECO's routing and repair, and the floor keeps
+# the skew within 72 ps of the 80 ps allowed once the latest sink is at
+# the aim. A trial is timed on placement parasitics, as in the clock
+# stage, because a moved load also loads the net above it: moving all
+# eight leaves of one delay buffer at once, judged on the buffer's delay
+# alone, made run 020's latest sink later, not earlier. Loads above some
+# write-lane launch registers or forwarded clocks but not above all of
+# them are left alone, so that each lane's data and its forwarded clock
+# keep their relation at the pins, as in the flavour stage
 # (flow/eco_vt.tcl), which trims the insertion once more on the routed
 # tree.
 set eco_clock_aim   340.0
@@ -452,89 +455,80 @@ if {$step eq "lanes"} {
     puts "eco repair clock: [llength $lane_common] tree cells above all $lane_paths write-lane pins,\
           [dict size $lane_any] above some"
 
-    # The moves are judged on the delay of each buffer, and a load that
-    # moves also loads the net above, so each round is routed, estimated
-    # and measured before the next.
-    for {set round 1} {$round <= 4} {incr round} {
-        lassign [eco_clock_figures "round $round"] latest skew
-        if {$latest <= $eco_clock_aim} break
-        set placed [eco_placed_masters]
-        set before [eco_signatures]
-
-        # late arrivals below every cell of the tree, by the cell's name
-        set below [dict create]
-        foreach sink [eco_clock_sinks] {
-            lassign $sink iterm arrival
-            dict lappend below [[$iterm getInst] getName] $arrival
-            foreach inst [eco_clock_path $iterm] {
-                dict lappend below [$inst getName] $arrival
+    set placed [eco_placed_masters]
+    set before [eco_signatures]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    lassign [eco_clock_figures estimated] latest skew
+    set moves 0
+    set trial 0
+    while {$trial < 40 && $latest > $eco_clock_aim} {
+        set pin  [lindex [lsort -real -index 1 [eco_clock_sinks]] end 0]
+        set path [lreverse [eco_clock_path $pin]]
+        set changed 0
+        for {set index 0} {$index < [llength $path] && $trial < 40} {incr index} {
+            set buffer [lindex $path $index]
+            if {![string match delaybuf_* [$buffer getName]]} continue
+            if {$index + 1 < [llength $path]} {
+                set cell [lindex $path [expr {$index + 1}]]
+                set load [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+            } else {
+                set load $pin
             }
-        }
-
-        set candidates {}
-        dict for {name arrivals} $below {
-            if {![string match delaybuf_* $name]} continue
-            lappend candidates [list [eco_clock_arrival $name/A] $name]
-        }
-        set saved [dict create]
-        set moves {}
-        foreach candidate [lsort -real -index 0 $candidates] {
-            set name  [lindex $candidate 1]
-            set inst  [$block findInst $name]
-            set delay [expr {[eco_clock_arrival $name/Y] - [eco_clock_arrival $name/A]}]
-            set above 0.0
-            foreach upper [concat [list $inst] [eco_clock_path [$inst findITerm A]]] {
-                if {[dict exists $saved [$upper getName]]} {
-                    set above [expr {$above + [dict get $saved [$upper getName]]}]
-                }
-            }
-            foreach load [[[$inst findITerm Y] getNet] getITerms] {
-                if {![$load isInputSignal]} continue
-                set load_name [[$load getInst] getName]
-                if {![dict exists $below $load_name]} continue
-                if {[dict exists $lane_any $load_name] && $load_name ni $lane_common} continue
-                set arrivals [dict get $below $load_name]
-                set latest   [expr {[tcl::mathfunc::max {*}$arrivals] - $above}]
-                set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $above}]
-                if {$latest > $eco_clock_aim && $earliest - $delay >= $eco_clock_floor} {
-                    set before_saved [expr {[dict exists $saved $load_name] ? [dict get $saved $load_name] : 0.0}]
-                    dict set saved $load_name [expr {$before_saved + $delay}]
-                    lappend moves [list $load $inst]
-                    puts [format "eco repair clock: %-32s from %-20s to its input, %d sinks %.1f to %.1f ps, %.1f ps earlier" \
-                              $load_name $name [llength $arrivals] $earliest $latest $delay]
-                }
-            }
-        }
-
-        # Loads move up one at a time, so a load that leaves a chain twice ends
-        # on the net above both buffers.
-        foreach move $moves {
-            lassign $move load inst
-            set input [[$inst findITerm A] getNet]
+            set load_name [[$load getInst] getName]
+            if {[dict exists $lane_any $load_name] && $load_name ni $lane_common} continue
+            set output [$load getNet]
+            set input  [[$buffer findITerm A] getNet]
             $load disconnect
             $load connect $input
+            estimate_parasitics -placement
+            incr trial
+            set sinks    [lsort -real -index 1 [eco_clock_sinks]]
+            set after    [lindex $sinks end 1]
+            set earliest [lindex $sinks 0 1]
+            if {$after < $latest - 0.05 && $earliest >= $eco_clock_floor} {
+                puts [format "eco repair clock: %-32s from %-20s to its input, insertion %.1f to %.1f ps, earliest %.1f ps" \
+                          $load_name [$buffer getName] $latest $after $earliest]
+                set latest  $after
+                set changed 1
+                incr moves
+                break
+            }
+            puts [format "eco repair clock: %-32s stays on %-20s, insertion %.1f ps, earliest %.1f ps on trial" \
+                      $load_name [$buffer getName] $after $earliest]
+            $load disconnect
+            $load connect $output
         }
-        set removed 0
-        foreach candidate $candidates {
-            set inst   [$block findInst [lindex $candidate 1]]
-            set output [[$inst findITerm Y] getNet]
-            set loaded 0
+        if {!$changed} {
+            puts "eco repair clock: no delay buffer above the latest sink lowers the insertion"
+            break
+        }
+    }
+
+    # delay buffers left without loads
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        set loaded 0
+        if {$output ne "NULL"} {
             foreach iterm [$output getITerms] {
                 if {[$iterm isInputSignal]} {
                     set loaded 1
                 }
             }
-            if {!$loaded} {
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $output
-                incr removed
-            }
         }
-        puts "eco repair clock round $round: [llength $moves] loads of [llength $candidates] delay buffers moved up, $removed buffers removed"
-        if {![llength $moves]} break
-        eco_settle clock_$round $placed $before
-        global_route -start_incremental
+        if {!$loaded} {
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+        }
     }
+    puts "eco repair clock: $moves loads moved up in $trial trials, $removed delay buffers removed"
+    eco_settle clock $placed $before
+    global_route -start_incremental
     eco_clock_figures moved
 }
 
