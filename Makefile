@@ -48,8 +48,8 @@ KEY_INPUTS_cts       = $(STAMPS)/place.key flow/config_route.mk flow/clock.tcl f
 KEY_INPUTS_grt       = $(STAMPS)/cts.key flow/grt_layers.tcl flow/grt_repair.tcl flow/via_rc.tcl \
                        flow/slew_split.tcl flow/hold_fix.tcl
 KEY_INPUTS_route     = $(STAMPS)/grt.key
-KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_figures.tcl flow/eco_nets.tcl \
-                       flow/via_rc.tcl flow/hold_fix.tcl flow/slew_split.tcl flow/grt_layers.tcl
+KEY_INPUTS_eco       = $(STAMPS)/route.key flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_clock.tcl flow/eco_figures.tcl \
+                       flow/eco_nets.tcl flow/via_rc.tcl flow/hold_fix.tcl flow/slew_split.tcl flow/grt_layers.tcl
 KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route_round.tcl flow/eco_access.tcl flow/eco_figures.tcl flow/via_rc.tcl
 KEY_INPUTS_ecovt     = $(STAMPS)/ecoroute.key flow/eco_vt.tcl
 KEY_INPUTS_final     = $(STAMPS)/ecovt.key flow/final_pre.tcl flow/via_rc.tcl
