@@ -246,11 +246,7 @@ pins one corner at a time.
 The tree builder balances the branches below the clock gates against the ungated ones with
 chains of delay buffers, so a register file joined to the nearest leaf could land at the end of
 such a chain (close to 800 ps in one trial). Nets inside those chains therefore take no register
-file. It also pads the register tree's root against its estimate of the gated branches, before
-either tree is final, and the clock stage moves the gated branches' delay buffers only as far as
-the ungated registers' mean. On rtl10's placement the root got two delay buffers where rtl9's got
-one, the ungated registers came 17 ps later at the clock stage and the gated branches were kept
-to match, so the ECO stage trims the insertion again on the routed tree (section 11, step 4).
+file.
 
 9. Constraints
 ==============
@@ -327,19 +323,11 @@ SPEF (``flow/eco_spef.tcl``), since extraction rewrites every wire of its sessio
 the router then reads them as broken (runs/012_full_pass.rst, section 7). ``flow/eco_repair.tcl``
 then repairs in two sessions:
 
-4. With the slow corner alone, the core_clk insertion is trimmed (``flow/eco_clock.tcl``). The
-   delay buffers at the register tree's root go while the earliest ungated register stays at
-   268 ps or later. Then, while the latest sink is later than 340 ps, the cell below each buffer
-   on its clock path, root first, is tried on that buffer's input, and the first that lowers the
-   insertion with no sink before 268 ps is kept. Every trial is timed on placement parasitics of
-   the whole tree, because a moved load also loads the net above it. A cell above some write-lane
-   pins but not all of them is left alone. The aim leaves 10 ps of the specification's 350 ps for
-   the ECO's routing and repair, and the floor keeps the skew within 72 ps.
-5. With the slow corner alone, as the clock stage aims the forwarded clocks, each write-lane pin
+4. With the slow corner alone, as the clock stage aims the forwarded clocks, each write-lane pin
    under a 10 ps margin on either side of its window gets the threshold voltage of its delay
    buffer that leaves the larger of its two slacks, or a delay buffer where hold is short and
    setup has room.
-6. With both corners, slew, setup and hold are repaired as in steps 1 to 3, and every net over
+5. With both corners, slew, setup and hold are repaired as in steps 1 to 3, and every net over
    40 loads with setup slack under the margin is split by location first. After each step the
    changed nets lose their wires and are routed again incrementally, every net is estimated from
    its global route, and the extraction is read again, one SPEF a corner, without the changed
@@ -351,7 +339,7 @@ then repairs in two sessions:
 
 ``make eco-route`` (``flow/eco_route_round.tcl``) takes the wires off every signal net and routes
 them all again on the global routes that the database keeps, which the ECO's global routing
-updated for the changed nets, clock nets included, then fills, connects the supplies and extracts; its result becomes
+updated for the changed nets, then fills, connects the supplies and extracts; its result becomes
 the route stage's (``5_route.odb``). Routing only the changed nets, with the others' wires kept,
 stopped with DRT-1231 at pins of nets that kept their wires; those scripts are kept in
 flow/retired/ (README, retired ECO scripts). Routing every net again also changes the wires of

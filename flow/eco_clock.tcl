@@ -89,9 +89,6 @@ proc eco_clock_sinks {} {
         if {![string is double -strict $late] || abs($late) > 1e6} {
             error "eco clock: no arrival of core_clk at [get_full_name $pin]"
         }
-        if {[info exists ::eco_clock_offsets]} {
-            set late [expr {$late + [dict get $::eco_clock_offsets [get_full_name $pin]]}]
-        }
         lappend sinks [list [sta::sta_to_db_pin $pin] $late]
     }
     if {![llength $sinks]} {
@@ -170,33 +167,9 @@ if {$lane_paths == 0} {
     error "eco clock: no write-lane pins found"
 }
 
-# Each sink's difference between the extraction and the placement estimate
-# is added back to its estimated arrival in every trial. Judged on the
-# estimate alone, run 020's trim read 337.8 ps estimated and 352.0 ps with
-# the changed nets on their global routes and the rest extracted.
-set clock_pins [all_registers -clock_pins -edge_triggered -clock core_clk]
-foreach inst [get_cells -quiet -filter "is_memory == 1" *] {
-    foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin is_clock]} {
-            lappend clock_pins $pin
-        }
-    }
-}
-set extracted [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
-eco_clock_figures extracted
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 eco_clock_figures estimated
-set eco_clock_offsets [dict create]
-foreach pin $clock_pins arrival $extracted {
-    set estimate [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || ![string is double -strict $estimate]
-        || abs($arrival) > 1e6 || abs($estimate) > 1e6} {
-        error "eco clock: no arrival at [get_full_name $pin]"
-    }
-    dict set eco_clock_offsets [get_full_name $pin] [expr {$arrival - $estimate}]
-}
-eco_clock_figures calibrated
 
 # ----------------------------------------------------------------------------
 # Register tree root
@@ -333,4 +306,3 @@ foreach inst [$block getInsts] {
     incr removed
 }
 puts "eco clock: $removed delay buffers without loads removed"
-unset eco_clock_offsets
