@@ -353,8 +353,9 @@ after it. Each endpoint under a setup margin of 10 ps has its path's combination
 slowest stage first, in a faster flavour. A change is kept when it lowers the sum of the
 endpoints' shortfalls against the margin and hold stays at 5 ps or more at both corners. Where
 the latest core_clk sink arrives later than 345 ps at SS, the cells on its clock path are then
-tried in a faster flavour, root first, and a change is kept when the insertion falls, the skew
-stays within 76 ps and setup and hold keep their floors. A cell that clocks some write-lane pins
+tried in a faster flavour, root first, and a change is kept when that sink's own arrival falls,
+the insertion does not rise, the skew stays within 76 ps and setup and hold keep their floors, so
+that branches tied at the latest arrival are taken one after another. A cell that clocks some write-lane pins
 but not every launch register is left alone, since the stage does not time the lane pins, and the
 tree's own buffers are SLVT already, so the step can act only on cells such as the RTL's clock
 gates. The earliest leaf buffer of a read-lane tree whose spread exceeds 22 ps then takes a slower flavour,

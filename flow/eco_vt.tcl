@@ -312,9 +312,13 @@ foreach bterm [$block getBTerms] {
 }
 puts $report "eco vt core_clk: [llength $lane_common] tree cells clock all $lane_registers write-lane launch registers, [dict size $lane_any] clock some lane pins"
 
+# Several branches can share the latest arrival, so a change is kept when
+# the latest sink's own arrival falls and the insertion does not rise.
 lassign [eco_vt_insertion_figures routed] insertion skew
 for {set step 0} {$step < 40 && $insertion > $insertion_aim} {incr step} {
-    set latest [sta::sta_to_db_pin [lindex [eco_vt_core_sinks] end 0]]
+    set latest_pin [lindex [eco_vt_core_sinks] end 0]
+    set latest     [sta::sta_to_db_pin $latest_pin]
+    set own        [get_property $latest_pin arrival_max_rise]
     set changed 0
     foreach inst [lreverse [eco_vt_clock_path $latest]] {
         if {[dict exists $lane_any [$inst getName]] && [$inst getName] ni $lane_common} continue
@@ -323,7 +327,8 @@ for {set step 0} {$step < 40 && $insertion > $insertion_aim} {incr step} {
         foreach master [eco_vt_faster $original] {
             eco_vt_swap $sta_inst $master
             lassign [eco_vt_insertion_figures "try [$inst getName] $master"] after after_skew
-            if {$after < $insertion - 0.05 && $after_skew <= $skew_aim
+            set own_after [get_property $latest_pin arrival_max_rise]
+            if {$own_after < $own - 0.05 && $after <= $insertion && $after_skew <= $skew_aim
                 && [eco_vt_worst min] >= $hold_floor && [eco_vt_worst max] >= [eco_vt_worst_setup_floor]} {
                 set line [format "eco vt core_clk: %-32s %-22s to %-22s insertion %.1f to %.1f ps" \
                               [$inst getName] $original $master $insertion $after]
@@ -338,7 +343,7 @@ for {set step 0} {$step < 40 && $insertion > $insertion_aim} {incr step} {
         if {$changed} break
     }
     if {!$changed} {
-        puts $report "eco vt core_clk: no faster flavour above the latest sink lowers the insertion"
+        puts $report "eco vt core_clk: no faster flavour above the latest sink lowers its arrival"
         break
     }
 }
