@@ -106,6 +106,14 @@ proc eco_vt_shortfall {} {
 eco_vt_figures routed
 set unwired_before [eco_vt_unwired]
 
+# A flavour change never repairs hold, so where the routed database holds
+# less than the floor, its own hold is the floor: run 021's ECO routing left
+# +3.6 ps, under which no setup change could have been kept.
+set hold_floor [expr {min($hold_floor, [eco_vt_worst min])}]
+if {$hold_floor < 0.0} {
+    error "eco vt: the routed database misses hold by [expr {-$hold_floor}] ps"
+}
+
 # Worst setup that a later step may leave: the setup step's own result.
 proc eco_vt_worst_setup_floor {} {
     return [expr {min($::setup_margin, $::setup_after) - 0.05}]

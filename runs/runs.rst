@@ -76,7 +76,9 @@ ECO-routing row is the partial routing that stopped twice with DRT-1231, and the
 routing of every net at ``21d731a``. Run 020 lays out rtl10 from an empty build folder (runs/020_rtl10_layout.rst),
 read as run 019's, at 12 threads to detailed routing and 15 from the ECO stage on; its
 ECO-routing row is the routing of every net, and its sign-off row gives the figures of a sign-off
-that failed on one pin's slew.
+that failed on one pin's slew. Run 021 runs the ECO stages again on run 020's routed database
+with the core_clk insertion step (runs/021_clock_insertion.rst), read as run 020's rows; its ECO
+repair row is the stage's last figures on estimates.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -163,6 +165,7 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 020    2ea0d01  ECO routing         -38.2     -0.84      7.4    -        0     -             020_rtl10_layout.rst
 020    2ea0d01  ECO flavour         6.7       0          5.4    -        -     -             020_rtl10_layout.rst
 020    1bdde34  GDS, sign-off       6.7       0          6.6    -        0     16,389        020_rtl10_layout.rst
+021    6feed7f  ECO repair          15.4      0          10.0   -        -     -             021_clock_insertion.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.

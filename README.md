@@ -149,7 +149,7 @@ and Verilator 5.046, Yosys 0.69 with `read_slang`, OpenROAD with OpenROAD-flow-s
 | `make test` | The bench alone, every run, with Verilator (`tb/run_bench.sh`) |
 | `make model` | The Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitch, global and detailed placement |
-| `make final` | The flow on from placement: the tree and forwarded clocks with the slow corner, repair with both corners, global routing and its repair on global-route parasitics (flow/grt_repair.tcl, which stops before detailed routing unless setup reads 12 ps or more), detailed routing, the ECO's repair on the routed database (`make eco`, flow/eco_repair.tcl), its routing (`make eco-route`, flow/eco_route_round.tcl) and the flavour stage on the routed database (`make eco-vt`, flow/eco_vt.tcl), the final database and GDS |
+| `make final` | The flow on from placement: the tree and forwarded clocks with the slow corner, repair with both corners, global routing and its repair on global-route parasitics (flow/grt_repair.tcl, which stops before detailed routing unless setup reads 12 ps or more), detailed routing, the ECO's core_clk insertion step and repair on the routed database (`make eco`, flow/eco_clock.tcl and flow/eco_repair.tcl), its routing (`make eco-route`, flow/eco_route_round.tcl) and the flavour stage on the routed database (`make eco-vt`, flow/eco_vt.tcl), the final database and GDS |
 | `make views` | The hand-off views of the final database into build/views/: GDS, LEF abstract, Liberty models of both modes at SS and FF (and TT for `func`), netlists with and without supply pins, SPEF and the constraints of both modes, then reads them back (`make views-check`) |
 | `make lane-report LANE_RUN=N` | The per-lane report of `make targets`' figures, under runs/ |
 | `make picture` | The placed picture, doc/ksch_placed.png, with the cells colored by unit (`PICTURE_ODB` names another placed database) |
