@@ -143,3 +143,40 @@ under which it could keep no setup change and would have stopped at its last che
 ``8c314d4`` its floor is the lower of 5 ps and the routed database's own hold, since a flavour
 change never repairs hold. The make was stopped as the stage began and called again at that
 commit; only the ECO flavour and final stages ran.
+
+6. ECO flavour and final stages
+===============================
+
+The ECO flavour stage started from setup -27.5 ps, hold +3.6 ps and one slew violation at SS. Its
+setup step changed the flavour of 98 cells over four passes and brought setup to +0.2 ps. The
+core_clk insertion read 340.9 ps on the routed tree, under the step's aim of 345 ps, so the
+insertion step changed nothing. The slew step changed the driver of the one pin over its limit:
+
+.. code-block:: text
+
+   eco vt routed: setup -27.5 ps, hold 3.6 ps, 1 slew or capacitance violations
+   eco vt setup: setup 0.2 ps, hold 3.6 ps, 1 slew or capacitance violations
+   eco vt core_clk routed: insertion 340.9 ps (u_port5.request_address[6]$_SDFF_PN0_/CLK), skew 75.5 ps
+   eco vt rx_clk0: spread 11.1 ps
+   eco vt rx_clk1: spread 9.9 ps
+   eco vt slew: u_issue.cell_28913/A driver place19609 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL violations 1 to 0
+   eco vt slew: setup 0.2 ps, hold 3.6 ps, 0 slew or capacitance violations
+
+The final stage ended at 08:53 UTC.
+
+7. Own checks
+=============
+
+The own checks ran on the final database at commit ``8c314d4`` in the same clone, beside sign-off.
+
+- ``make targets``: every clock, lane and SLVT target passes. core_clk insertion 340.9 ps and skew
+  75.5 ps at SS (run 020: 358.5 and 70.0 ps), 229.5 and 54.9 ps at FF. The starting utilization,
+  52.66% against 51.5% to 52.5%, fails as in run 020, so the script's verdict is TARGETS FAIL.
+  SLVT share 12.21% of 130,644 standard cells.
+- ``make scan-shift``: SCAN SHIFT PASS, 20 chains, 14,812 flops, 867 cycles per clock.
+- ``make reset-xcheck``: RESET XCHECK PASS.
+- ``make views``: VIEWS CHECK PASS, ``p0_req_ready`` +0.3 ps at SS.
+- ``make lane-report LANE_RUN=021``: LANES PASS, all 16 figures within their targets
+  (runs/lane_report.rst); read-lane spreads 11.1 and 9.9 ps at SS, write-lane margins +10.9 and
+  +10.7 ps at SS. The report names the clone as having uncommitted changes, which were the routed
+  picture that ``make picture-routed`` had just written.
