@@ -344,14 +344,16 @@ the route stage's (``5_route.odb``). Routing only the changed nets, with the oth
 stopped with DRT-1231 at pins of nets that kept their wires; those scripts are kept in
 flow/retired/ (README, retired ECO scripts). Routing every net again also changes the wires of
 the nets that the repair judged on their extraction: setup read 22.1 ps under the repair's
-estimate on run 019 and 53.4 ps under it on run 020, which the ECO flavour stage carries.
+estimate on run 019, 53.4 ps under it on run 020 and 42.9 ps on run 021, which the ECO flavour
+stage carries.
 
 ``make eco-vt`` (``flow/eco_vt.tcl``) is the last ECO stage. The R, L and SL flavours of a cell
 differ only in their implant layers, so a change of flavour keeps every wire, and the stage
 judges its changes on the routed database's own extraction, one SPEF a corner, with no routing
 after it. Each endpoint under a setup margin of 10 ps has its path's combinational cells tried,
 slowest stage first, in a faster flavour. A change is kept when it lowers the sum of the
-endpoints' shortfalls against the margin and hold stays at 5 ps or more at both corners. Where
+endpoints' shortfalls against the margin and hold stays at 5 ps or more at both corners, or at
+the routed database's own hold where that is less, since a change of flavour never repairs hold. Where
 the latest core_clk sink arrives later than 345 ps at SS, the cells on its clock path are then
 tried in a faster flavour, root first, and a change is kept when that sink's own arrival falls,
 the insertion does not rise, the skew stays within 76 ps and setup and hold keep their floors, so

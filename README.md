@@ -10,27 +10,21 @@ with 14 register-file macros.
 
 ![Routed layout](doc/ksch_routed.png)
 
-The picture shows the signal routing of run 020's final database (runs/020_rtl10_layout.rst) on
+The picture shows the signal routing of run 021's final database (runs/021_clock_insertion.rst) on
 M2 (light blue) to M7 (teal) with cell and macro outlines, drawn by `make picture-routed` from
 that run's final DEF: the port band to the west, the scheduler band, the macro band with the two
 lane halves of the register files, and the PHY band to the east. The placed picture,
-doc/ksch_placed.png, is the same run's placement with the cells colored by unit.
+doc/ksch_placed.png, is run 020's placement, which run 021 keeps, with the cells colored by unit.
 
 **Sign-off.** This commit's RTL is rtl10, which mends the turnaround limit of rtl9 (design review
-DT-5). Its layout, run 020, is `make final` from an empty build folder in a clean clone at
-`2ea0d01`, with 12 threads to detailed routing and 15 from the ECO stage on
-(runs/020_rtl10_layout.rst). `signoff run` on its final database, at `1bdde34` in the same clone and
-with the stage keys unchanged, gave SIGNOFF FAIL: 26 checks passed, `lock` was N/A in the clone, and
-two failed, `electrical` with one pin over the slew limit and `record` with run 020's wire 3.2% over
-the figure recorded from run 019. The scan shift, the reset check, the views' read-back and the
-per-lane report pass on that database. `make targets` misses two targets, core_clk insertion (358.5
-ps at SS against 350 ps) and the starting utilization (52.66% against 52%). Run 020 is therefore not
-signed off; its four open items are in signoff/pending. The ECO flavour stage gained a slew step at
-`cd3baa4`, tried by hand on run 020's database (section 9 of its record) but not yet run as a stage;
-with it, `make signoff` in run 020's build folder runs the ECO flavour stage, the final stage and
-sign-off again. The last layout with SIGNOFF PASS is run 019 of rtl9 (`21d731a`,
-runs/019_rtl9_layout.rst). Release 1.0, the tag `v1.0` (runs/017_release_1_0.rst), is rtl8, signed
-off by run 013.
+DT-5). Its layout is run 021: run 020's synthesis to detailed routing, `make final` from an empty
+build folder in a clean clone at `2ea0d01` (runs/020_rtl10_layout.rst), then the ECO stages again
+in the same clone and folder, with a core_clk insertion step first (flow/eco_clock.tcl) and the
+flavour stage's tie and slew steps (runs/021_clock_insertion.rst). @@SIGNOFF@@ The scan shift, the
+reset check, the views' read-back and the per-lane report pass on its final database, and `make
+targets` meets every clock and lane target (core_clk insertion 340.9 ps, skew 75.5 ps at SS). The
+one target missed is the starting utilization (52.66% against 52%), which is in signoff/pending.
+Release 1.0, the tag `v1.0` (runs/017_release_1_0.rst), is rtl8, signed off by run 013.
 
 **RTL freeze.** The RTL was frozen at rtl7 (commit `66d51b2`). rtl8 (commit `e329a35`) adds
 registered copies of three registers whose loads run 012's sign-off timing named, each checked
@@ -49,10 +43,9 @@ um2), is fixed in flow/outline.tcl, within the 35,624 um2 of the locked limits.
 ## Targets and results
 
 Every figure names the run that produced it; runs are recorded in runs/. The layout rows come
-from run 020's final database: sign-off's figures from `signoff run` at `1bdde34`, the others from
-`make targets`, `make scan-shift` and `make views` on the same database. runs/signoff.csv still
-holds run 019's recorded figures. Bench, mutant and coverage figures come from the RTL and bench
-of this commit.
+from run 021's final database: sign-off's figures from `signoff run --record` at `@@SOCOMMIT@@`, the
+others from `make targets`, `make scan-shift` and `make views` at `8c314d4`, on the same database.
+Bench, mutant and coverage figures come from the RTL and bench of this commit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -61,24 +54,24 @@ of this commit.
 | Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read rate near the longest read latency (48 cycles) | 2.0 at most, windows as above | 2.000 at `read_latency` 45 (word 0 captured within 48 cycles of its RD) and at 44 | bench `test=workload,read_latency=44` and `45` on this commit's RTL and bench (method: runs/014_read_rate_latency.rst, section 7), `T_FAW` 8, `T_CCD_L_WR` 9 |
-| Coverage | 90% of lines and branches | 100% and 100% (1,303 lines, 495 branches) | run 020's sign-off, and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 19, 22, 92, 94) change only reset values that no output reads, as on rtl8 (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst) | run 020's sign-off, and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
-| Cells | about 110,000 (locked 220,000) | 110,867 at synthesis; 130,138 standard cells in the final database | run 020, sign-off `size`, `make targets` |
-| Utilization at floorplan | 52% | 52.66% (die 159.62 x 223.02 um), open: the mends of rtl9 and rtl10 in the outline frozen at RTL freeze | run 020, `make targets` |
-| Setup at 900 MHz, SS, routed and extracted | slack 0 | +6.7 ps (the issue loop), write-lane outputs +10.6 ps | run 020, sign-off `slack` |
-| Hold, routed and extracted | slack 0 | pass in both modes at SS, TT and FF (least +6.6 ps, shift mode at FF) | run 020, sign-off `slack` |
-| core_clk skew and insertion | 80 ps, 350 ps | 70.0 ps, 358.5 ps at SS, open; 53.0 ps, 239.7 ps at FF | run 020, `make targets` |
-| Read lanes: capture-clock spread, insertion | 25 ps, 150 ps | lane 0: 11.6 ps, 100.9 ps; lane 1: 10.0 ps, 105.0 ps at SS; 10.3 and 9.3 ps spread at FF | run 020, `make targets`, runs/lane_report.rst |
-| Write lanes: ±60 ps to tx_clk at the pins | margin 0 or more after uncertainty | +10.6 and +11.0 ps at SS, +16.5 and +16.3 ps at FF | run 020, `make targets`, runs/lane_report.rst |
-| Static IR drop | 2.5% per rail | 1.69% on VDD, 1.71% on VSS | run 020, sign-off `ir` |
-| Slew and capacitance | 0.32 ns | fails on one pin at SS in both modes: u_issue.cell_28913/A 0.3298 ns, open | run 020, sign-off `electrical` |
-| Signals on M1 to M7 | M7 at most | pass, 0 router and antenna violations, 1,074,189 um of wire | run 020, sign-off `routing` |
-| SLVT share | 28% at most | 12.27% | run 020, `make targets` |
-| Power, workload activity, TT | - | 156.60 mW, 110.01 mW of it in the register files | run 020, sign-off `power` |
-| DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 020, sign-off `drc`, `lvs` |
-| Scan shift through the 20 chains | pass | pass on the final netlist, 14,812 flops | run 020, `make scan-shift` |
-| Hand-off views read back | pass | LEF, three netlists and all five Liberty models pass (`p0_req_ready` +0.3 ps at SS) | run 020, `make views` |
-| Sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, `electrical` (one pin, 0.3298 ns against 0.32 ns) and `record` (wire 3.2% over run 019's recorded figure) failed, both open in signoff/pending; `lock` N/A in the run's clone | run 020, `signoff run` |
+| Coverage | 90% of lines and branches | 100% and 100% (1,303 lines, 495 branches) | @@COVRUN@@, and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 19, 22, 92, 94) change only reset values that no output reads, as on rtl8 (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst) | @@COVRUN@@, and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
+| Cells | about 110,000 (locked 220,000) | 110,867 at synthesis; 130,644 standard cells in the final database | run 020 (synthesis), run 021, `make targets` |
+| Utilization at floorplan | 52% | 52.66% (die 159.62 x 223.02 um), open: the mends of rtl9 and rtl10 in the outline frozen at RTL freeze | run 020 (run 021's floorplan), `make targets` |
+| Setup at 900 MHz, SS, routed and extracted | slack 0 | @@SETUP@@ | run 021, @@SETUPSRC@@ |
+| Hold, routed and extracted | slack 0 | @@HOLD@@ | run 021, @@HOLDSRC@@ |
+| core_clk skew and insertion | 80 ps, 350 ps | 75.5 ps, 340.9 ps at SS; 54.9 ps, 229.5 ps at FF | run 021, `make targets` |
+| Read lanes: capture-clock spread, insertion | 25 ps, 150 ps | lane 0: 11.1 ps, 101.1 ps; lane 1: 9.9 ps, 105.2 ps at SS; 10.1 and 8.9 ps spread at FF | run 021, `make targets`, runs/lane_report.rst |
+| Write lanes: ±60 ps to tx_clk at the pins | margin 0 or more after uncertainty | +10.9 and +10.7 ps at SS, +16.5 and +16.2 ps at FF | run 021, `make targets`, runs/lane_report.rst |
+| Static IR drop | 2.5% per rail | @@IR@@ | run 021, sign-off `ir` |
+| Slew and capacitance | 0.32 ns | @@SLEW@@ | run 021, @@SLEWSRC@@ |
+| Signals on M1 to M7 | M7 at most | @@ROUTING@@ | run 021, @@ROUTINGSRC@@ |
+| SLVT share | 28% at most | 12.21% | run 021, `make targets` |
+| Power, workload activity, TT | - | @@POWER@@ | run 021, sign-off `power` |
+| DRC and LVS | pass | @@DRC@@ | run 021, sign-off `drc`, `lvs` |
+| Scan shift through the 20 chains | pass | pass on the final netlist, 14,812 flops | run 021, `make scan-shift` |
+| Hand-off views read back | pass | LEF, three netlists and all five Liberty models pass (`p0_req_ready` +0.3 ps at SS) | run 021, `make views` |
+| Sign-off in both modes | SIGNOFF PASS | @@VERDICT@@ | run 021, `signoff run` |
 
 ## What is closed and what is open
 
@@ -89,34 +82,25 @@ pass on the RTL, coverage and the mutant score at their bars, the read rate at t
 latencies over the specification's refresh windows, the flow from synthesis to GDS with its
 floorplan, grid, scan, constraint and early sign-off checks, repair after global routing and
 three ECO stages on the routed database, the integration notes (doc/integration.rst), and the
-hand-off views and per-lane report (`make views`, `make lane-report`). Run 019, rtl9's layout,
-gave SIGNOFF PASS. On run 020, rtl10's layout, the scan shift, the reset check, the views'
-read-back and the per-lane report pass.
+hand-off views and per-lane report (`make views`, `make lane-report`). On run 021, rtl10's
+layout, the clock and lane targets, the scan shift, the reset check, the views' read-back and the
+per-lane report pass. @@CLOSEDSO@@
 
 Open, each listed in signoff/pending or in the records with its figure:
 
-- Sign-off of rtl10: run 020's sign-off fails on one pin's slew (u_issue.cell_28913/A, 0.3298 ns
-  at SS against 0.32 ns). The ECO flavour stage's slew step of `cd3baa4` changes that pin's driver
-  to SLVT and read 294.7 ps in a trial by hand, but has not run as a stage
-  (runs/020_rtl10_layout.rst, sections 7 and 8).
-- Recorded figures: run 020's wire, 1,074,189 um, is 3.2% over the 1,041,120 um that
-  runs/signoff.csv holds from run 019, beyond the record check's 2%; the other recorded figures
-  hold. They are to be recorded again on rtl10's layout once it passes.
-- core_clk insertion: 358.5 ps at SS in run 020 against the specification's 350 ps. The clock
-  stage's estimate put the ungated registers 17 ps later than in run 019 with the same tree depth,
-  and the ECO flavour stage's insertion step took 365.1 ps to 358.5 ps (runs/020_rtl10_layout.rst,
-  sections 3 and 7).
-- Starting utilization: 52.66% at floorplan in run 020 against the specification's 52%. The mends
-  of rtl9 and rtl10 add about 316 um2 of cells to the outline frozen at RTL freeze, and the locked
-  die area leaves 25.5 um2 beyond that outline (runs/019_rtl9_layout.rst, section 4).
-- ECO routing: routing every net again read setup 53.4 ps under the ECO repair's estimate on run
-  020 (run 019: 22.1 ps), and the ECO flavour stage recovered it to +6.7 ps with 105 flavour
-  changes (runs/020_rtl10_layout.rst, sections 6 and 7).
+@@OPENSO@@- Starting utilization: 52.66% at floorplan in runs 020 and 021 against the specification's 52%.
+  The mends of rtl9 and rtl10 add about 316 um2 of cells to the outline frozen at RTL freeze, and
+  the locked die area leaves 25.5 um2 beyond that outline (runs/019_rtl9_layout.rst, section 4).
+- Setup margin: routing every net again read setup 42.9 ps under the ECO repair's estimate on run
+  021 (run 020: 53.4 ps), and the ECO flavour stage recovered it to +0.2 ps with 98 flavour
+  changes. Hold after the ECO routing was +3.6 ps, under the flavour stage's usual floor of 5 ps
+  (runs/021_clock_insertion.rst, sections 5 and 6).
 - Mutant survivors: five (9, 19, 22, 92, 94) change only register values that no output depends
   on (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst).
-- CI time: CI passed in 998 s on the commit landed before this work, `87599cc`, against an aim of
-  20 minutes (runs/016_ci_time.rst, sections 8 and 9). `.ci/run` on a clean clone of `ff32e99` with an empty
-  HOME passed in 1,041 s at `NUM_CORES=4` and `nice -n 10`, beside the flow's global routing.
+- CI time: CI passed in 1,174 s on the commit landed before this work, `35b697f`, against an aim
+  of 20 minutes (runs/016_ci_time.rst, sections 8 and 9). `.ci/run` on a clean clone of `6890dc8`
+  with an empty HOME passed in 1,287 s at `NUM_CORES=4` and `nice -n 10`, beside the flow's ECO
+  repair; the later commits change the ECO scripts, which CI does not run, documents and records.
 
 ## Own checks
 
