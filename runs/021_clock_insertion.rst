@@ -180,3 +180,52 @@ The own checks ran on the final database at commit ``8c314d4`` in the same clone
   (runs/lane_report.rst); read-lane spreads 11.1 and 9.9 ps at SS, write-lane margins +10.9 and
   +10.7 ps at SS. The report names the clone as having uncommitted changes, which were the routed
   picture that ``make picture-routed`` had just written.
+
+8. Sign-off
+===========
+
+``signoff run signoff/ksch.toml -D variant=base --record`` started on the final database at
+08:54 UTC, at commit ``8c314d4`` in the same clone, beside the own checks. It had not ended when
+this record was written, and it was stopped unfinished before the repository's next landing, so
+there is no verdict and nothing was recorded to runs/signoff.csv. The checks that had ended:
+
+.. code-block:: text
+
+   PASS  placement, design, size, structure, grid, bench, coverage, equiv, crossings, lvs,
+         parasitics, corners, macros, gatesim, power, drc, rtl, mutants, ir, routing
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row ksch:electrical: remove the row
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.000693 ns (at least 0), p4_wd_data[52] to
+             u_port4.data_spare_q[52]$_SDFF_PN0_/D; 6 of 30705 endpoints miss, by 0.002511 ns in all
+           fail hold/shift/FF: the same six endpoints
+   N/A   rebuilt, frozen, lock (the clone lies outside the project's folder), antenna
+
+The slew pin of run 020 passes, so the ``ksch:electrical`` row goes. Setup at SS in the functional
+mode is +0.2 ps, and the worst drop 1.69% on VDD and 1.71% on VSS. Hold at FF misses by 0.7 ps at
+six client inputs of port 4. The path's input delay counts from the mean arrival of the ungated
+registers, which the ECO core_clk step moved earlier by taking a delay buffer off their root,
+while the capture register sits below port 4's clock gate, whose branch the step left alone:
+
+.. code-block:: text
+
+   0.1829   u_wdata.schedule_q[3][7]$_SDFFCE_PN0P_/CLK   input external delay from here
+   0.2017   hold34080/Y (BUFx2_ASAP7_75t_R)
+   0.2142   input2180/Y (BUFx2_ASAP7_75t_L)
+   0.2265   u_port4.data_spare_q[52]$_SDFF_PN0_/D        data arrival
+   0.2117   u_port4.data_spare_q[52]$_SDFF_PN0_/CLK      via u_port4.clock_gate_3 (ICGx1 R)
+   0.2272   data required time (10 ps uncertainty, 5.5 ps hold)
+
+The ECO flavour stage timed hold on the flow's constraints at +3.6 ps and did not see these
+endpoints under 0.
+
+9. What is left
+===============
+
+- Hold at FF, -0.7 ps at six inputs of port 4 (``ksch:slack``). A slower flavour of the input
+  buffer ``input2180`` (L to R) on each such path keeps every wire. The ECO flavour stage has no
+  hold step yet. With one, the flavour and final stages and sign-off run again in this build
+  folder (about 1 h 30 min).
+- Sign-off of run 021 to its end, then ``--record`` on rtl10's layout (``ksch:record``).
+- The starting utilization, as in runs 019 and 020.
+- Setup is +0.2 ps after the ECO flavour stage, and hold +3.6 ps on the flow's constraints.

@@ -20,7 +20,7 @@ doc/ksch_placed.png, is run 020's placement, which run 021 keeps, with the cells
 DT-5). Its layout is run 021: run 020's synthesis to detailed routing, `make final` from an empty
 build folder in a clean clone at `2ea0d01` (runs/020_rtl10_layout.rst), then the ECO stages again
 in the same clone and folder, with a core_clk insertion step first (flow/eco_clock.tcl) and the
-flavour stage's tie and slew steps (runs/021_clock_insertion.rst). `signoff run` on its final database had not ended when this commit was made, so run 021 is not yet signed off; the last layout with SIGNOFF PASS is run 019 of rtl9 (`21d731a`, runs/019_rtl9_layout.rst). The scan shift, the
+flavour stage's tie and slew steps (runs/021_clock_insertion.rst). `signoff run` on its final database was stopped unfinished, with two checks failed: `slack`, by 0.7 ps of hold at FF at six client inputs of port 4, and `electrical`, only because the pending row of run 020's slew pin no longer has a failure under it. Run 021 is therefore not signed off; the last layout with SIGNOFF PASS is run 019 of rtl9 (`21d731a`, runs/019_rtl9_layout.rst). The scan shift, the
 reset check, the views' read-back and the per-lane report pass on its final database, and `make
 targets` meets every clock and lane target (core_clk insertion 340.9 ps, skew 75.5 ps at SS). The
 one target missed is the starting utilization (52.66% against 52%), which is in signoff/pending.
@@ -43,7 +43,7 @@ um2), is fixed in flow/outline.tcl, within the 35,624 um2 of the locked limits.
 ## Targets and results
 
 Every figure names the run that produced it; runs are recorded in runs/. The layout rows come
-from run 021's final database: sign-off's figures from `signoff run --record` at `8c314d4`, the
+from run 021's final database: sign-off's figures from the checks of `signoff run` at `8c314d4` that ended before it was stopped (runs/021_clock_insertion.rst, section 8), the
 others from `make targets`, `make scan-shift` and `make views` at `8c314d4`, on the same database.
 Bench, mutant and coverage figures come from the RTL and bench of this commit.
 
@@ -54,24 +54,24 @@ Bench, mutant and coverage figures come from the RTL and bench of this commit.
 | Request rate | 1.0 cycle per request at most | 0.933 | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read return | 9 cycles at most | 5.21 (2,103 lines) | bench `test=workload`, seed 1, `T_FAW` 8, `T_CCD_L_WR` 9 |
 | Read rate near the longest read latency (48 cycles) | 2.0 at most, windows as above | 2.000 at `read_latency` 45 (word 0 captured within 48 cycles of its RD) and at 44 | bench `test=workload,read_latency=44` and `45` on this commit's RTL and bench (method: runs/014_read_rate_latency.rst, section 7), `T_FAW` 8, `T_CCD_L_WR` 9 |
-| Coverage | 90% of lines and branches | 100% and 100% (1,303 lines, 495 branches) | run 020's sign-off, and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 19, 22, 92, 94) change only reset values that no output reads, as on rtl8 (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst) | run 020's sign-off, and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
+| Coverage | 90% of lines and branches | 100% and 100% (1,303 lines, 495 branches) | run 021's sign-off (`coverage`), and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 in control logic; the five survivors (9, 19, 22, 92, 94) change only reset values that no output reads, as on rtl8 (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst) | run 021's sign-off (`mutants`), and `signoff run --only lock,design,bench,mutants,coverage` with this commit's bench |
 | Cells | about 110,000 (locked 220,000) | 110,867 at synthesis; 130,644 standard cells in the final database | run 020 (synthesis), run 021, `make targets` |
 | Utilization at floorplan | 52% | 52.66% (die 159.62 x 223.02 um), open: the mends of rtl9 and rtl10 in the outline frozen at RTL freeze | run 020 (run 021's floorplan), `make targets` |
-| Setup at 900 MHz, SS, routed and extracted | slack 0 | +0.2 ps after the ECO flavour stage on its own extraction; sign-off not ended | run 021, flow/eco_vt.tcl |
-| Hold, routed and extracted | slack 0 | +3.6 ps after the ECO flavour stage on its own extraction; sign-off not ended | run 021, flow/eco_vt.tcl |
+| Setup at 900 MHz, SS, routed and extracted | slack 0 | +0.2 ps | run 021, sign-off `slack` |
+| Hold, routed and extracted | slack 0 | fails at FF in both modes by 0.7 ps at six client inputs of port 4 (`p4_wd_data[52]`), open; passes at SS and TT | run 021, sign-off `slack` |
 | core_clk skew and insertion | 80 ps, 350 ps | 75.5 ps, 340.9 ps at SS; 54.9 ps, 229.5 ps at FF | run 021, `make targets` |
 | Read lanes: capture-clock spread, insertion | 25 ps, 150 ps | lane 0: 11.1 ps, 101.1 ps; lane 1: 9.9 ps, 105.2 ps at SS; 10.1 and 8.9 ps spread at FF | run 021, `make targets`, runs/lane_report.rst |
 | Write lanes: ±60 ps to tx_clk at the pins | margin 0 or more after uncertainty | +10.9 and +10.7 ps at SS, +16.5 and +16.2 ps at FF | run 021, `make targets`, runs/lane_report.rst |
-| Static IR drop | 2.5% per rail | sign-off not ended | run 021, sign-off `ir` |
-| Slew and capacitance | 0.32 ns | no pin over the limit after the ECO flavour stage on its own extraction; sign-off not ended | run 021, flow/eco_vt.tcl |
-| Signals on M1 to M7 | M7 at most | 0 router and antenna violations, 1,075,552 um of wire (ECO routing); sign-off not ended | run 021, ECO routing log |
+| Static IR drop | 2.5% per rail | 1.69% on VDD, 1.71% on VSS | run 021, sign-off `ir` |
+| Slew and capacitance | 0.32 ns | pass: no pin over the limit (the check fails only on the stale pending row of run 020's pin) | run 021, sign-off `electrical` |
+| Signals on M1 to M7 | M7 at most | pass, 0 router and antenna violations, 1,075,552 um of wire at the ECO routing | run 021, sign-off `routing` |
 | SLVT share | 28% at most | 12.21% | run 021, `make targets` |
-| Power, workload activity, TT | - | sign-off not ended | run 021, sign-off `power` |
-| DRC and LVS | pass | sign-off not ended | run 021, sign-off `drc`, `lvs` |
+| Power, workload activity, TT | - | passes; the figure was not read before the run was stopped (run 020: 156.60 mW) | run 021, sign-off `power` |
+| DRC and LVS | pass | pass (DRC on 74 of 368 windows) | run 021, sign-off `drc`, `lvs` |
 | Scan shift through the 20 chains | pass | pass on the final netlist, 14,812 flops | run 021, `make scan-shift` |
 | Hand-off views read back | pass | LEF, three netlists and all five Liberty models pass (`p0_req_ready` +0.3 ps at SS) | run 021, `make views` |
-| Sign-off in both modes | SIGNOFF PASS | not ended | run 021, `signoff run` |
+| Sign-off in both modes | SIGNOFF PASS | not signed off: the run was stopped unfinished; `slack` failed on hold at FF and `electrical` on a stale pending row, 20 checks passed | run 021, `signoff run` |
 
 ## What is closed and what is open
 
@@ -88,7 +88,11 @@ per-lane report pass.
 
 Open, each listed in signoff/pending or in the records with its figure:
 
-- Sign-off of run 021: `signoff run` on its final database had not ended at this commit.
+- Sign-off of run 021: hold at FF misses by 0.7 ps at six client inputs of port 4, whose
+  minimum input delay counts from the ungated registers' mean arrival, which the ECO core_clk step
+  moved earlier. A slower flavour of each path's input buffer keeps every wire; the ECO flavour
+  stage has no hold step yet. Sign-off then runs again to its end, with `--record` on rtl10's
+  layout (runs/021_clock_insertion.rst, sections 8 and 9).
 - Starting utilization: 52.66% at floorplan in runs 020 and 021 against the specification's 52%.
   The mends of rtl9 and rtl10 add about 316 um2 of cells to the outline frozen at RTL freeze, and
   the locked die area leaves 25.5 um2 beyond that outline (runs/019_rtl9_layout.rst, section 4).
