@@ -21,9 +21,10 @@ The figures below are those of rtl9 and its layout, run 019, the last layout wit
 unless a run of rtl8, the RTL of release 1.0, is named. rtl9 mends five scheduling and refresh
 faults of rtl8 (the design review record, SR-5 and DT-1 to DT-4) and changes no pin, clock or reset.
 The current RTL, rtl10, mends the turnaround limit of rtl9 (DT-5) and changes no pin, clock or reset
-either. Its layout, run 020, comes from the same outline, pin and grid scripts but is not signed
-off: one pin's slew, the recorded wire length, core_clk insertion (358.5 ps at SS) and the starting
-utilization are open (the record of run 020, section 8), so these notes keep run 019's figures.
+either. Its layout, run 021, comes from the same outline, pin and grid scripts and meets the clock
+and lane targets (core_clk insertion 340.9 ps and skew 75.5 ps at SS), but is not signed off: hold
+at FF at six client inputs of port 4, the recorded wire length and the starting utilization are
+open (the record of run 021, sections 7 and 8), so these notes keep run 019's figures.
 
 Unless another source is named, the figures come from run 019, the layout of rtl9 from an empty
 build folder to the final database and sign-off. It is ``make signoff`` in a clean clone, started
@@ -491,26 +492,25 @@ figures and what their Liberty states. Every figure that rests on these models i
 
 In run 019 sign-off gave SIGNOFF PASS in both modes on the final database, the scan shift on the
 final netlist, the reset check and the read-back of the views passed, and ``make targets`` failed
-on one target, the utilization at floorplan. Run 020, the layout of rtl10, leaves the four rows
+on one target, the utilization at floorplan. Run 021, the layout of rtl10, leaves the three rows
 below in the pending list.
 
 ============================== =============================================================
 Pending row                    Figure and consequence for the chip
 ============================== =============================================================
 ``ksch_utilization_floorplan`` 52.66% of cells and register files over the core at
-                               floorplan in run 020 (run 019: 52.70%), against the
+                               floorplan in runs 020 and 021 (run 019: 52.70%), against the
                                specification's 52%, which ``make targets`` holds to 51.5% to
                                52.5%. The mends of rtl9 and rtl10 add about 316 um2 of cells
                                to the outline frozen at RTL freeze, and the locked die area
                                leaves 25.5 um2 beyond that outline, about 0.04 point. The
                                outline stays that of section 1, so the chip sees the same
                                footprint
-``ksch_core_clk``              core_clk insertion 358.5 ps at SS in run 020 against the
-                               specification's 350 ps (run 019: 344.9 ps). The chip's clock
-                               budget for the block would need the larger figure until a layout
-                               meets it
-``ksch:electrical``            One pin of run 020 over the slew limit, 0.3298 ns at SS against
-                               0.32 ns, inside the issue unit. No pin of the block is affected
-``ksch:record``                Run 020's wire, 1,074,189 um, 3.2% over the figure recorded
+``ksch:slack``                 Hold at FF misses by 0.7 ps at six client inputs of port 4
+                               (``p4_wd_data[52]`` among them) in run 021, against their
+                               minimum input delay of 0 ps. The chip should keep at least
+                               1 ps of hold margin at port 4's client inputs at FF until a
+                               layout of rtl10 passes
+``ksch:record``                Run 021's wire, 1,075,552 um, 3.3% over the figure recorded
                                from run 019. No figure that the chip reads is affected
 ============================== =============================================================
