@@ -3,8 +3,12 @@
 # ============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
-NUM_CORES    ?= 8
 FLOW_VARIANT ?= base
+
+# Every stage of the flow runs at this thread count, whatever the machine has,
+# so that a run repeats exactly: placement and routing results depend on the
+# count. The count is one of the stage keys' settings. NUM_CORES is not read.
+FLOW_THREADS := 12
 
 # Buffer entries, the RTL's default. Fewer entries miss the read rate at the
 # longest read latency (runs/001_sizing.rst).
@@ -22,7 +26,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-       NUM_CORES=$(NUM_CORES) KSCH_ENTRIES=$(ENTRIES) DONT_USE_CELLS='$(DONT_USE)'
+       NUM_CORES=$(FLOW_THREADS) KSCH_ENTRIES=$(ENTRIES) DONT_USE_CELLS='$(DONT_USE)'
 
 
 .PHONY: all synth floorplan global-place place cts grt route eco eco-route eco-vt final picture picture-routed flow-ci check-floorplan early clean FORCE
@@ -54,7 +58,7 @@ KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route_round.tcl flow/eco_acces
 KEY_INPUTS_ecovt     = $(STAMPS)/ecoroute.key flow/eco_vt.tcl
 KEY_INPUTS_final     = $(STAMPS)/ecovt.key flow/final_pre.tcl flow/via_rc.tcl
 
-KEY_SETTINGS = ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME)
+KEY_SETTINGS = ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS)
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.key
 $(STAMPS)/gp.key: $(STAMPS)/floorplan.key
