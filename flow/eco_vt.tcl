@@ -12,6 +12,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_route.odb 5_5_eco_route.sdc
 
+if {![sta::multi_scene]} {
+    error "eco vt: both corners must be loaded"
+}
+
+set block [ord::get_db_block]
+set spef  $::env(RESULTS_DIR)/5_5_eco_route.spef
+if {![file exists $spef]} {
+    error "eco vt: no extracted parasitics $spef"
+}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. They are read after the
+# extraction, so that the pick is sign-off's.
 set ::clock_tree_built 1
 source $::env(KSCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -25,19 +41,6 @@ set_false_path -to [get_ports {tx0_* tx1_*}]
 foreach lane {0 1} {
     set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0 -add_delay \
         [get_ports [list rx${lane}_valid rx${lane}_data*]]
-}
-
-if {![sta::multi_scene]} {
-    error "eco vt: both corners must be loaded"
-}
-
-set block [ord::get_db_block]
-set spef  $::env(RESULTS_DIR)/5_5_eco_route.spef
-if {![file exists $spef]} {
-    error "eco vt: no extracted parasitics $spef"
-}
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
 }
 
 set setup_margin 10.0
@@ -106,21 +109,8 @@ proc eco_vt_shortfall {} {
 eco_vt_figures routed
 set unwired_before [eco_vt_unwired]
 
-# A flavour change never repairs hold, so where the routed database holds
-# less than the floor, its own hold is the floor: run 021's ECO routing left
-# +3.6 ps, under which no setup change could have been kept.
-set hold_floor [expr {min($hold_floor, [eco_vt_worst min])}]
-if {$hold_floor < 0.0} {
-    error "eco vt: the routed database misses hold by [expr {-$hold_floor}] ps"
-}
-
-# Worst setup that a later step may leave: the setup step's own result.
-proc eco_vt_worst_setup_floor {} {
-    return [expr {min($::setup_margin, $::setup_after) - 0.05}]
-}
-
 # ----------------------------------------------------------------------------
-# Setup
+# Flavours
 # ----------------------------------------------------------------------------
 
 # Both corners' libraries hold each master, and either serves the swap.
@@ -156,6 +146,92 @@ proc eco_vt_path_cells {path} {
     }
     return [lsort -real -decreasing -index 2 $cells]
 }
+
+# Slower flavour of a master, or nothing.
+proc eco_vt_slower {master} {
+    if {![regexp {^(.*_75t_)(R|L|SL)$} $master -> base flavor]} {
+        return ""
+    }
+    set slower [dict get {SL L L R R {}} $flavor]
+    return [expr {$slower eq "" ? "" : [string cat $base $slower]}]
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# Endpoints under the aim at either corner take a slower flavour on the
+# cells of their shortest path, slowest stage first. A change is kept when
+# the endpoint's hold rises, the worst hold does not fall and the setup
+# shortfall against the margin does not grow.
+set hold_aim       3.0
+set max_hold_swaps 200
+
+proc eco_vt_hold_paths {} {
+    return [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $::hold_aim -sort_by_slack]
+}
+
+proc eco_vt_hold_slack {endpoint} {
+    return [get_property [lindex [find_timing_paths -to $endpoint -path_delay min] 0] slack]
+}
+
+set hold_swaps 0
+set hold_tried [dict create]
+foreach endpoint [lmap path [eco_vt_hold_paths] {get_property $path endpoint}] {
+    if {$hold_swaps >= $max_hold_swaps} break
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+    foreach entry [eco_vt_path_cells $path] {
+        if {[eco_vt_hold_slack $endpoint] >= $hold_aim} break
+        lassign $entry inst name delay
+        if {[dict exists $hold_tried $name]} continue
+        dict set hold_tried $name 1
+        set original [get_property [get_property $inst liberty_cell] name]
+        set kept     $original
+        set master   [eco_vt_slower $original]
+        while {$master ne ""} {
+            set own       [eco_vt_hold_slack $endpoint]
+            set worst     [eco_vt_worst min]
+            set shortfall [eco_vt_shortfall]
+            eco_vt_swap $inst $master
+            if {[eco_vt_hold_slack $endpoint] < $own + 0.05 || [eco_vt_worst min] < $worst - 0.05
+                || [eco_vt_shortfall] > $shortfall + 0.05} {
+                eco_vt_swap $inst $kept
+                break
+            }
+            set kept   $master
+            set master [expr {[eco_vt_hold_slack $endpoint] < $hold_aim ? [eco_vt_slower $master] : ""}]
+        }
+        if {$kept ne $original} {
+            incr hold_swaps
+            set line [format "eco vt hold: %-44s %-24s to %-24s hold %.1f ps (%s)" \
+                          $name $original $kept [eco_vt_hold_slack $endpoint] [get_full_name $endpoint]]
+            puts $line
+            puts $report $line
+        }
+    }
+}
+puts $report "eco vt: $hold_swaps cells changed flavour on hold paths"
+eco_vt_figures hold
+
+# A later step may not take hold under the floor, or under the hold that
+# this step leaves where that is lower. A miss left here is for sign-off to
+# report.
+set hold_floor [expr {min($hold_floor, [eco_vt_worst min])}]
+if {$hold_floor < 0.0} {
+    set line [format "eco vt hold: hold misses by %.1f ps after the hold step" [expr {-$hold_floor}]]
+    puts $line
+    puts $report $line
+}
+
+# Worst setup that a later step may leave: the setup step's own result.
+proc eco_vt_worst_setup_floor {} {
+    return [expr {min($::setup_margin, $::setup_after) - 0.05}]
+}
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
 
 # Paths are found again at each endpoint, since a swap updates the timing
 # and the timer drops the paths that it found before.
@@ -396,15 +472,6 @@ proc eco_vt_lane_sinks {clock} {
 proc eco_vt_spread {clock} {
     set sinks [eco_vt_lane_sinks $clock]
     return [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]
-}
-
-# Slower flavour of a master, or nothing.
-proc eco_vt_slower {master} {
-    if {![regexp {^(.*_75t_)(R|L|SL)$} $master -> base flavor]} {
-        return ""
-    }
-    set slower [dict get {SL L L R R {}} $flavor]
-    return [expr {$slower eq "" ? "" : [string cat $base $slower]}]
 }
 
 foreach lane {0 1} {

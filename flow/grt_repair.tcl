@@ -142,6 +142,21 @@ for {set round 1} {$round <= 2} {incr round} {
 grt_figures after
 
 # ----------------------------------------------------------------------------
+# Setup recovery
+# ----------------------------------------------------------------------------
+
+# The hold steps can take setup back under the gate, through the cells that
+# legalization moves and the nets routed again. Setup is then repaired once
+# more. Buffer removal is skipped, so that the hold buffers stay.
+for {set round 1} {$round <= 2} {incr round} {
+    if {[worst_setup_ps] >= $setup_gate} break
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -verbose
+    grt_reroute recovery$round
+    grt_figures "setup recovery round $round"
+}
+
+# ----------------------------------------------------------------------------
 # Result and gate
 # ----------------------------------------------------------------------------
 
