@@ -6,9 +6,12 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 
 # Every stage of the flow runs at this thread count, whatever the machine has,
-# so that a run repeats exactly: placement and routing results depend on the
-# count. The count is one of the stage keys' settings. NUM_CORES is not read.
+# because global placement gives another result at another count. The count
+# is one of the stage keys' settings, and NUM_CORES is not read. Yosys runs
+# its ABC calls one at a time, since their order of completion changes the
+# netlist's names and with them the placement.
 FLOW_THREADS := 12
+export YOSYS_MAX_THREADS := 1
 
 # Buffer entries, the RTL's default. Fewer entries miss the read rate at the
 # longest read latency (runs/001_sizing.rst).
@@ -58,7 +61,8 @@ KEY_INPUTS_ecoroute  = $(STAMPS)/eco.key flow/eco_route_round.tcl flow/eco_acces
 KEY_INPUTS_ecovt     = $(STAMPS)/ecoroute.key flow/eco_vt.tcl
 KEY_INPUTS_final     = $(STAMPS)/ecovt.key flow/final_pre.tcl flow/via_rc.tcl
 
-KEY_SETTINGS = ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS)
+KEY_SETTINGS = ENTRIES=$(ENTRIES) DONT_USE=$(DONT_USE) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) \
+               YOSYS_MAX_THREADS=$(YOSYS_MAX_THREADS)
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.key
 $(STAMPS)/gp.key: $(STAMPS)/floorplan.key

@@ -310,6 +310,8 @@ them:
 2. Setup is repaired to a margin of 20 ps, in up to two rounds.
 3. Hold is repaired to the flow's 15 ps margin, then by a delay buffer at each endpoint still
    under 10 ps (``flow/hold_fix.tcl``).
+4. Where the hold steps leave setup under 12 ps, setup is repaired again, in up to two rounds,
+   without buffer removal, so that the hold buffers stay.
 
 Run 012's worst setup read 11.6 ps worse once routed and extracted than on global-route
 parasitics, so detailed routing starts only when setup reads 12 ps or more, with no overflow; the
@@ -323,11 +325,11 @@ SPEF (``flow/eco_spef.tcl``), since extraction rewrites every wire of its sessio
 the router then reads them as broken (runs/012_full_pass.rst, section 7). ``flow/eco_repair.tcl``
 then repairs in two sessions:
 
-4. With the slow corner alone, as the clock stage aims the forwarded clocks, each write-lane pin
+5. With the slow corner alone, as the clock stage aims the forwarded clocks, each write-lane pin
    under a 10 ps margin on either side of its window gets the threshold voltage of its delay
    buffer that leaves the larger of its two slacks, or a delay buffer where hold is short and
    setup has room.
-5. With both corners, slew, setup and hold are repaired as in steps 1 to 3, and every net over
+6. With both corners, slew, setup and hold are repaired as in steps 1 to 3, and every net over
    40 loads with setup slack under the margin is split by location first. After each step the
    changed nets lose their wires and are routed again incrementally, every net is estimated from
    its global route, and the extraction is read again, one SPEF a corner, without the changed
@@ -335,7 +337,9 @@ then repairs in two sessions:
    too, and the extraction read again without the changed nets restored the others' slacks to
    0.1 ps on run 012's routed result. So the changed nets are judged on their own global routes
    and the rest on their wires. The earlier ECO rounds judged their new nets without parasitics
-   (EST-0027) and missed by 41 and 55 ps once routed.
+   (EST-0027) and missed by 41 and 55 ps once routed. The constraints are read again once the
+   extraction is in place, because ``at_mean_arrival`` picks the port budgets' reference
+   register from the timing at hand as they are read, and sign-off picks it on the extraction.
 
 ``make eco-route`` (``flow/eco_route_round.tcl``) takes the wires off every signal net and routes
 them all again on the global routes that the database keeps, which the ECO's global routing
@@ -350,10 +354,15 @@ stage carries.
 ``make eco-vt`` (``flow/eco_vt.tcl``) is the last ECO stage. The R, L and SL flavours of a cell
 differ only in their implant layers, so a change of flavour keeps every wire, and the stage
 judges its changes on the routed database's own extraction, one SPEF a corner, with no routing
-after it. Each endpoint under a setup margin of 10 ps has its path's combinational cells tried,
-slowest stage first, in a faster flavour. A change is kept when it lowers the sum of the
-endpoints' shortfalls against the margin and hold stays at 5 ps or more at both corners, or at
-the routed database's own hold where that is less, since a change of flavour never repairs hold. Where
+after it. It reads the constraints after the extraction, so that the port budgets count from the
+register that sign-off picks. Each endpoint under 3 ps of hold at either corner first has its
+shortest path's combinational cells tried, slowest stage first, in a slower flavour, kept when
+the endpoint's hold rises, the worst hold does not fall and the setup shortfall against the
+margin below does not grow. Each endpoint under a setup margin of 10 ps then has its path's
+combinational cells tried, slowest stage first, in a faster flavour. A change is kept when it
+lowers the sum of the endpoints' shortfalls against the margin and hold stays at 5 ps or more at
+both corners, or at the hold that the hold step left where that is less. A hold miss that the
+hold step leaves is reported and left to sign-off. Where
 the latest core_clk sink arrives later than 345 ps at SS, the cells on its clock path are then
 tried in a faster flavour, root first, and a change is kept when that sink's own arrival falls,
 the insertion does not rise, the skew stays within 76 ps and setup and hold keep their floors, so
