@@ -44,7 +44,7 @@ all: place
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each key holds a hash of the stage's inputs, its settings and the key of the
 # stage before it, and is rewritten only when that hash changes.
-KEY_INPUTS_synth     = $(sort $(wildcard rtl/ksch*.sv)) flow/config.mk flow/synth.tcl \
+KEY_INPUTS_synth     = $(sort $(wildcard rtl/ksch*.sv)) flow/config.mk flow/synth.tcl flow/synth_netlist.tcl \
                        flow/ksch_flow.sdc $(sort $(wildcard constraints/*.sdc))
 KEY_INPUTS_floorplan = $(STAMPS)/synth.key flow/outline.tcl flow/pins.tcl \
                        flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
