@@ -5,11 +5,10 @@
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 
-# Every stage of the flow runs at this thread count, whatever the machine has,
-# because global placement gives another result at another count. The count
-# is one of the stage keys' settings, and NUM_CORES is not read. Yosys runs
-# its ABC calls one at a time, since their order of completion changes the
-# netlist's names and with them the placement.
+# Every stage runs at this thread count whatever the machine has, so that a
+# run repeats on any machine. The count is one of the stage keys' settings,
+# and NUM_CORES is not read. Yosys runs with one thread, and the netlist steps
+# of synthesis run in a Yosys of their own (flow/synth_netlist.tcl).
 FLOW_THREADS := 12
 export YOSYS_MAX_THREADS := 1
 
