@@ -24,7 +24,9 @@ The current RTL, rtl10, mends the turnaround limit of rtl9 (DT-5) and changes no
 either. Its layout, run 021, comes from the same outline, pin and grid scripts and meets the clock
 and lane targets (core_clk insertion 340.9 ps and skew 75.5 ps at SS), but is not signed off: hold
 at FF at six client inputs of port 4, the recorded wire length and the starting utilization are
-open (the record of run 021, sections 7 and 8), so these notes keep run 019's figures.
+open (the record of run 021, sections 7 and 8), so these notes keep run 019's figures. Run 021's
+netlist came from a synthesis that did not repeat from run to run. The flow now repeats, and its
+layout of rtl10 from a clean checkout, run 022, is not yet finished (the record of run 022).
 
 Unless another source is named, the figures come from run 019, the layout of rtl9 from an empty
 build folder to the final database and sign-off. It is ``make signoff`` in a clean clone, started
