@@ -78,7 +78,9 @@ read as run 019's, at 12 threads to detailed routing and 15 from the ECO stage o
 ECO-routing row is the routing of every net, and its sign-off row gives the figures of a sign-off
 that failed on one pin's slew. Run 021 runs the ECO stages again on run 020's routed database
 with the core_clk insertion step (runs/021_clock_insertion.rst), read as run 020's rows; its ECO
-repair row is the stage's last figures on estimates.
+repair row is the stage's last figures on estimates. Run 022 lays out rtl10 with the flow that
+repeats, from an empty build folder at 12 threads throughout (runs/022_repeatable_flow.rst), read
+as run 020's; it was in detailed routing when its record was written.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -166,6 +168,11 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 020    2ea0d01  ECO flavour         6.7       0          5.4    -        -     -             020_rtl10_layout.rst
 020    1bdde34  GDS, sign-off       6.7       0          6.6    -        0     16,389        020_rtl10_layout.rst
 021    6feed7f  ECO repair          15.4      0          10.0   -        -     -             021_clock_insertion.rst
+022    f97d1fe  synthesis           -         -          -      -        -     17,104        022_repeatable_flow.rst
+022    f97d1fe  detailed placement  -6.7      -0.03      -      -        -     -             022_repeatable_flow.rst
+022    f97d1fe  clock-stage repair  0.2       -          9.6    -        -     -             022_repeatable_flow.rst
+022    f97d1fe  global routing      -175.9    -24.69     -26.7  0        -     -             022_repeatable_flow.rst
+022    f97d1fe  global-route repair 13.6      0          10.1   0        -     -             022_repeatable_flow.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.

@@ -17,14 +17,18 @@ lane halves of the register files, and the PHY band to the east. The placed pict
 doc/ksch_placed.png, is run 020's placement, which run 021 keeps, with the cells colored by unit.
 
 **Sign-off.** This commit's RTL is rtl10, which mends the turnaround limit of rtl9 (design review
-DT-5). Its layout is run 021: run 020's synthesis to detailed routing, `make final` from an empty
-build folder in a clean clone at `2ea0d01` (runs/020_rtl10_layout.rst), then the ECO stages again
-in the same clone and folder, with a core_clk insertion step first (flow/eco_clock.tcl) and the
-flavour stage's tie and slew steps (runs/021_clock_insertion.rst). `signoff run` on its final database was stopped unfinished, with two checks failed: `slack`, by 0.7 ps of hold at FF at six client inputs of port 4, and `electrical`, only because the pending row of run 020's slew pin no longer has a failure under it. Run 021 is therefore not signed off; the last layout with SIGNOFF PASS is run 019 of rtl9 (`21d731a`, runs/019_rtl9_layout.rst). The scan shift, the
-reset check, the views' read-back and the per-lane report pass on its final database, and `make
-targets` meets every clock and lane target (core_clk insertion 340.9 ps, skew 75.5 ps at SS). The
-one target missed is the starting utilization (52.66% against 52%), which is in signoff/pending.
-Release 1.0, the tag `v1.0` (runs/017_release_1_0.rst), is rtl8, signed off by run 013.
+DT-5). Its flow repeats from a clean checkout: synthesis writes the same netlist on every run, and
+every stage runs at a fixed 12 threads (runs/022_repeatable_flow.rst). Run 022 is this flow from an
+empty build folder; it had passed the global-route gate (+13.6 ps) and was in detailed routing when this commit was
+made, so this commit's layout has
+no final database, no GDS and no sign-off yet. The layout figures below are run 021's, whose
+netlist came from the earlier synthesis (commit `8c314d4`), so a clean checkout of this commit
+builds another layout. `signoff run` on run 021 was stopped unfinished after two checks had
+failed: `slack`, by 0.7 ps of hold at FF at six client inputs of port 4, and `electrical`, only
+because the pending row of run 020's slew pin no longer had a failure under it. The last layout
+with SIGNOFF PASS is run 019 of rtl9 (`21d731a`, runs/019_rtl9_layout.rst), and runs/signoff.csv
+holds the figures that `signoff run --record` wrote for it. Release 1.0, the tag `v1.0`
+(runs/017_release_1_0.rst), is rtl8, signed off by run 013.
 
 **RTL freeze.** The RTL was frozen at rtl7 (commit `66d51b2`). rtl8 (commit `e329a35`) adds
 registered copies of three registers whose loads run 012's sign-off timing named, each checked
@@ -43,9 +47,10 @@ um2), is fixed in flow/outline.tcl, within the 35,624 um2 of the locked limits.
 ## Targets and results
 
 Every figure names the run that produced it; runs are recorded in runs/. The layout rows come
-from run 021's final database: sign-off's figures from the checks of `signoff run` at `8c314d4` that ended before it was stopped (runs/021_clock_insertion.rst, section 8), the
-others from `make targets`, `make scan-shift` and `make views` at `8c314d4`, on the same database.
-Bench, mutant and coverage figures come from the RTL and bench of this commit.
+from run 021's final database, built by the flow of commit `8c314d4`: sign-off's figures from the
+checks of `signoff run` that ended before it was stopped (runs/021_clock_insertion.rst, section
+8), the others from `make targets`, `make scan-shift` and `make views` on the same database. Bench,
+mutant and coverage figures come from the RTL and bench of this commit.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -88,11 +93,15 @@ per-lane report pass.
 
 Open, each listed in signoff/pending or in the records with its figure:
 
-- Sign-off of run 021: hold at FF misses by 0.7 ps at six client inputs of port 4, whose
-  minimum input delay counts from the ungated registers' mean arrival, which the ECO core_clk step
-  moved earlier. A slower flavour of each path's input buffer keeps every wire; the ECO flavour
-  stage has no hold step yet. Sign-off then runs again to its end, with `--record` on rtl10's
-  layout (runs/021_clock_insertion.rst, sections 8 and 9).
+- Layout and sign-off of this commit: run 022 had passed the global-route gate at +13.6 ps and was in detailed
+  routing (runs/022_repeatable_flow.rst, section 4). The ECO stages, the final stage, `signoff run --record` and the own checks are still
+  to run on it. Whole runs were not compared: synthesis and global placement are shown to repeat,
+  and a second clean run gave databases identical byte for byte with run 022's through the clock
+  stage; global routing and the later stages were not compared.
+- Hold at FF on run 021: -0.7 ps at six client inputs of port 4. The ECO repair and flavour
+  stages counted the input delays from another register than sign-off's, since they read the
+  constraints before the extraction. Both now read them after it, and the flavour stage has a hold
+  step (runs/022_repeatable_flow.rst, section 3), which has not yet run on a routed layout.
 - Starting utilization: 52.66% at floorplan in runs 020 and 021 against the specification's 52%.
   The mends of rtl9 and rtl10 add about 316 um2 of cells to the outline frozen at RTL freeze, and
   the locked die area leaves 25.5 um2 beyond that outline (runs/019_rtl9_layout.rst, section 4).
@@ -102,10 +111,10 @@ Open, each listed in signoff/pending or in the records with its figure:
   (runs/021_clock_insertion.rst, sections 5 and 6).
 - Mutant survivors: five (9, 19, 22, 92, 94) change only register values that no output depends
   on (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst).
-- CI time: CI passed in 1,174 s on the commit landed before this work, `35b697f`, against an aim
-  of 20 minutes (runs/016_ci_time.rst, sections 8 and 9). `.ci/run` on a clean clone of `6890dc8`
-  with an empty HOME passed in 1,287 s at `NUM_CORES=4` and `nice -n 10`, beside the flow's ECO
-  repair; the later commits change the ECO scripts, which CI does not run, documents and records.
+- CI time: CI passed in 1,399 s on the commit landed before this work, `5a2b92c`, against an aim
+  of 20 minutes (runs/016_ci_time.rst, sections 8 and 9). `.ci/run` on a clean clone of `f97d1fe`
+  with an empty HOME passed in 1,931 s at `nice -n 10`, beside the flow's placement and clock tree
+  stages and two other placements. Synthesis now runs Yosys with one thread (8 min 40 s alone).
 
 ## Own checks
 
@@ -138,14 +147,16 @@ and Verilator 5.046, Yosys 0.69 with `read_slang`, OpenROAD with OpenROAD-flow-s
 | `make test` | The bench alone, every run, with Verilator (`tb/run_bench.sh`) |
 | `make model` | The Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan swap and stitch, global and detailed placement |
-| `make final` | The flow on from placement: the tree and forwarded clocks with the slow corner, repair with both corners, global routing and its repair on global-route parasitics (flow/grt_repair.tcl, which stops before detailed routing unless setup reads 12 ps or more), detailed routing, the ECO's core_clk insertion step and repair on the routed database (`make eco`, flow/eco_clock.tcl and flow/eco_repair.tcl), its routing (`make eco-route`, flow/eco_route_round.tcl) and the flavour stage on the routed database (`make eco-vt`, flow/eco_vt.tcl), the final database and GDS |
+| `make final` | The flow on from placement: the tree and forwarded clocks with the slow corner, repair with both corners, global routing and its repair on global-route parasitics (flow/grt_repair.tcl, which repairs setup again where its hold steps leave it under 12 ps and stops before detailed routing unless setup reads 12 ps or more), detailed routing, the ECO's core_clk insertion step and repair on the routed database (`make eco`, flow/eco_clock.tcl and flow/eco_repair.tcl), its routing (`make eco-route`, flow/eco_route_round.tcl) and the flavour stage on the routed database (`make eco-vt`, flow/eco_vt.tcl), the final database and GDS |
 | `make views` | The hand-off views of the final database into build/views/: GDS, LEF abstract, Liberty models of both modes at SS and FF (and TT for `func`), netlists with and without supply pins, SPEF and the constraints of both modes, then reads them back (`make views-check`) |
 | `make lane-report LANE_RUN=N` | The per-lane report of `make targets`' figures, under runs/ |
 | `make picture` | The placed picture, doc/ksch_placed.png, with the cells colored by unit (`PICTURE_ODB` names another placed database) |
 | `make feeds` | Writes the chip grid's feed points for sign-off's drop analysis (signoff/ksch_feeds.toml) |
 | `make signoff` | `make final`, then `signoff run` in full and the own checks above; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 
-`build/` is a scratch folder. A stage runs again when the content of its inputs changes.
+`build/` is a scratch folder. A stage runs again when the content of its inputs or of the flow's
+settings changes. Every stage runs at 12 threads (`FLOW_THREADS` in the Makefile) on any machine,
+and Yosys with one thread, so that a run repeats; `NUM_CORES` is not read.
 `FLOW_VARIANT` names a separate set of results, and `signoff run signoff/ksch.toml -D variant=NAME`
 judges that set.
 
