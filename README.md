@@ -18,10 +18,10 @@ doc/ksch_placed.png, is run 020's placement, which run 021 keeps, with the cells
 
 **Sign-off.** This commit's RTL is rtl10, which mends the turnaround limit of rtl9 (design review
 DT-5). Its flow repeats from a clean checkout: synthesis writes the same netlist on every run, and
-every stage runs at a fixed 12 threads (runs/022_repeatable_flow.rst). Run 022 is this flow from an
-empty build folder; it had passed the global-route gate (+13.6 ps) and was in detailed routing when this commit was
-made, so this commit's layout has
-no final database, no GDS and no sign-off yet. The layout figures below are run 021's, whose
+every stage runs at a fixed 12 threads (runs/022_repeatable_flow.rst). Run 022 is this flow from
+an empty build folder; it had passed the global-route gate (+13.6 ps) and was in detailed routing
+when this commit was made, so this commit's layout has no final database, no GDS and no sign-off
+yet. The layout figures below are run 021's, whose
 netlist came from the earlier synthesis (commit `8c314d4`), so a clean checkout of this commit
 builds another layout. `signoff run` on run 021 was stopped unfinished after two checks had
 failed: `slack`, by 0.7 ps of hold at FF at six client inputs of port 4, and `electrical`, only
