@@ -355,7 +355,12 @@ stage carries.
 differ only in their implant layers, so a change of flavour keeps every wire, and the stage
 judges its changes on the routed database's own extraction, one SPEF a corner, with no routing
 after it. It reads the constraints after the extraction, so that the port budgets count from the
-register that sign-off picks. Each endpoint under 3 ps of hold at either corner first has its
+register nearest the mean clock arrival on the extracted tree, and reads them again after the
+insertion and spread steps below, which move clock arrivals and with them the mean, and runs its
+hold step again against the new pick. Sign-off times each corner in a session of its own and
+picks the register nearest that corner's mean. The stage holds both corners and picks the one
+nearest both means, and it reports each pick's distance from each corner's mean. Each endpoint
+under 3 ps of hold at either corner first has its
 shortest path's combinational cells tried, slowest stage first, in a slower flavour, kept when
 the endpoint's hold rises, the worst hold does not fall and the setup shortfall against the
 margin below does not grow. Each endpoint under a setup margin of 10 ps then has its path's

@@ -25,28 +25,65 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick as they are read. They are read after the
-# extraction, so that the pick is sign-off's.
-set ::clock_tree_built 1
-source $::env(KSCH_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-# The write-lane pins are timed with the slow corner alone (flow/repair.tcl).
-# No cell that this stage changes lies on their paths.
-set_false_path -to [get_ports {tx0_* tx1_*}]
-
-# The shift mode's minimum input delay of the read lanes, for hold, as in
-# the repair of flow/eco_repair.tcl.
-foreach lane {0 1} {
-    set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0 -add_delay \
-        [get_ports [list rx${lane}_valid rx${lane}_data*]]
-}
-
 set setup_margin 10.0
 set hold_floor   5.0
 set max_swaps    300
 set report       [open $::env(REPORTS_DIR)/5_6_eco_vt.rpt w]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Each clock's reference register, and its distance from the mean arrival
+# at each corner. Sign-off times each corner in a session of its own and
+# picks the register nearest that corner's mean, while this session holds
+# both corners and picks the one nearest both means.
+proc eco_vt_reference_figures {label} {
+    foreach {clock words} [list core_clk $::core_outside rx_clk0 $::rx_outside(0) rx_clk1 $::rx_outside(1)] {
+        set index [lsearch -exact $words -reference_pin]
+        if {$index < 0} {
+            error "eco vt: $clock has no reference register ($words)"
+        }
+        set pin [lindex $words [expr {$index + 1}]]
+        set line [format "eco vt reference %s: %-8s %s" $label $clock [get_full_name $pin]]
+        set means    [lindex [::clock_arrival::measure $clock] 2]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        foreach corner $::env(CORNERS) {
+            set offset [expr {[dict get $arrivals $clock $corner] - [dict get $means $corner]}]
+            append line [format ", %+.2f ps from the mean at %s" [sta::time_sta_ui $offset] $corner]
+        }
+        puts $line
+        puts $::report $line
+    }
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. They are read after the
+# extraction, and again after the clock steps, so that the pick is made on
+# the arrivals that sign-off times. Inside a proc the timer reads each
+# constraint command's text as a Tcl list to find its line, so no command
+# here takes a bracketed argument in braces.
+proc eco_vt_constraints {label} {
+    set ::clock_tree_built 1
+    uplevel #0 [list source $::env(KSCH_FLOW_SDC)]
+    set_propagated_clock [all_clocks]
+
+    # The write-lane pins are timed with the slow corner alone
+    # (flow/repair.tcl). No cell that this stage changes lies on their paths.
+    set lane_outputs [get_ports {tx0_* tx1_*}]
+    set_false_path -to $lane_outputs
+
+    # The shift mode's minimum input delay of the read lanes, for hold, as in
+    # the repair of flow/eco_repair.tcl.
+    foreach lane {0 1} {
+        set reference   [at_mean_arrival rx_clk$lane]
+        set lane_inputs [get_ports [list rx${lane}_valid rx${lane}_data*]]
+        set_input_delay {*}$reference -min 0 -add_delay $lane_inputs
+    }
+    eco_vt_reference_figures $label
+}
+
+eco_vt_constraints routed
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -176,53 +213,58 @@ proc eco_vt_hold_slack {endpoint} {
     return [get_property [lindex [find_timing_paths -to $endpoint -path_delay min] 0] slack]
 }
 
-set hold_swaps 0
-set hold_tried [dict create]
-foreach endpoint [lmap path [eco_vt_hold_paths] {get_property $path endpoint}] {
-    if {$hold_swaps >= $max_hold_swaps} break
-    set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
-    foreach entry [eco_vt_path_cells $path] {
-        if {[eco_vt_hold_slack $endpoint] >= $hold_aim} break
-        lassign $entry inst name delay
-        if {[dict exists $hold_tried $name]} continue
-        dict set hold_tried $name 1
-        set original [get_property [get_property $inst liberty_cell] name]
-        set kept     $original
-        set master   [eco_vt_slower $original]
-        while {$master ne ""} {
-            set own       [eco_vt_hold_slack $endpoint]
-            set worst     [eco_vt_worst min]
-            set shortfall [eco_vt_shortfall]
-            eco_vt_swap $inst $master
-            if {[eco_vt_hold_slack $endpoint] < $own + 0.05 || [eco_vt_worst min] < $worst - 0.05
-                || [eco_vt_shortfall] > $shortfall + 0.05} {
-                eco_vt_swap $inst $kept
-                break
+proc eco_vt_hold_step {label} {
+    set swaps 0
+    set tried [dict create]
+    foreach endpoint [lmap path [eco_vt_hold_paths] {get_property $path endpoint}] {
+        if {$swaps >= $::max_hold_swaps} break
+        set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+        foreach entry [eco_vt_path_cells $path] {
+            if {[eco_vt_hold_slack $endpoint] >= $::hold_aim} break
+            lassign $entry inst name delay
+            if {[dict exists $tried $name]} continue
+            dict set tried $name 1
+            set original [get_property [get_property $inst liberty_cell] name]
+            set kept     $original
+            set master   [eco_vt_slower $original]
+            while {$master ne ""} {
+                set own       [eco_vt_hold_slack $endpoint]
+                set worst     [eco_vt_worst min]
+                set shortfall [eco_vt_shortfall]
+                eco_vt_swap $inst $master
+                if {[eco_vt_hold_slack $endpoint] < $own + 0.05 || [eco_vt_worst min] < $worst - 0.05
+                    || [eco_vt_shortfall] > $shortfall + 0.05} {
+                    eco_vt_swap $inst $kept
+                    break
+                }
+                set kept   $master
+                set master [expr {[eco_vt_hold_slack $endpoint] < $::hold_aim ? [eco_vt_slower $master] : ""}]
             }
-            set kept   $master
-            set master [expr {[eco_vt_hold_slack $endpoint] < $hold_aim ? [eco_vt_slower $master] : ""}]
-        }
-        if {$kept ne $original} {
-            incr hold_swaps
-            set line [format "eco vt hold: %-44s %-24s to %-24s hold %.1f ps (%s)" \
-                          $name $original $kept [eco_vt_hold_slack $endpoint] [get_full_name $endpoint]]
-            puts $line
-            puts $report $line
+            if {$kept ne $original} {
+                incr swaps
+                set line [format "eco vt hold %s: %-44s %-24s to %-24s hold %.1f ps (%s)" $label \
+                              $name $original $kept [eco_vt_hold_slack $endpoint] [get_full_name $endpoint]]
+                puts $line
+                puts $::report $line
+            }
         }
     }
-}
-puts $report "eco vt: $hold_swaps cells changed flavour on hold paths"
-eco_vt_figures hold
+    puts $::report "eco vt hold $label: $swaps cells changed flavour on hold paths"
+    eco_vt_figures "hold $label"
 
-# A later step may not take hold under the floor, or under the hold that
-# this step leaves where that is lower. A miss left here is for sign-off to
-# report.
-set hold_floor [expr {min($hold_floor, [eco_vt_worst min])}]
-if {$hold_floor < 0.0} {
-    set line [format "eco vt hold: hold misses by %.1f ps after the hold step" [expr {-$hold_floor}]]
-    puts $line
-    puts $report $line
+    # A later step may not take hold under the floor, or under the hold that
+    # this step leaves where that is lower. A miss left here is for sign-off
+    # to report.
+    set worst [eco_vt_worst min]
+    set ::hold_floor [expr {min($::hold_floor, $worst)}]
+    if {$worst < 0.0} {
+        set line [format "eco vt hold %s: hold misses by %.1f ps after the hold step" $label [expr {-$worst}]]
+        puts $line
+        puts $::report $line
+    }
 }
+
+eco_vt_hold_step routed
 
 # Worst setup that a later step may leave: the setup step's own result.
 proc eco_vt_worst_setup_floor {} {
@@ -507,6 +549,20 @@ foreach lane {0 1} {
     }
 }
 eco_vt_figures lanes
+
+# ----------------------------------------------------------------------------
+# Constraints again
+# ----------------------------------------------------------------------------
+
+# The insertion and spread steps move clock arrivals, and with them the
+# mean that the port budgets count from. The constraints are read again so
+# that the reference register is picked on the arrivals that sign-off
+# times, and the hold step runs again against it. The setup floor of the
+# later steps follows the new reading.
+eco_vt_constraints clocks
+eco_vt_figures clocks
+eco_vt_hold_step clocks
+set setup_after [expr {min($setup_after, [eco_vt_worst max])}]
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance
