@@ -79,9 +79,20 @@ stages.
   endpoint's hold rises, the worst hold does not fall and the setup shortfall does not grow. A
   hold miss left after it is reported and becomes the later steps' floor.
 
+- ``flow/eco_vt.tcl`` (commit ``103983c``) reads the constraints again after its insertion and
+  spread steps, which change the flavour of clock cells and so move the mean arrival, and runs its
+  hold step again against the new pick. Each reading reports its picks' distance from each
+  corner's mean, because sign-off times each corner in a session of its own and picks the
+  register nearest that corner's mean, while the stage holds both corners and picks the one
+  nearest both means.
+
 The hold step was run once on the clock-stage database of an earlier form of run 022, on
 placement parasitics, to check that it runs: it changed 110 input buffers of the read lanes from L
-to R, and the worst hold, -17.0 ps, was on a path that it could not change.
+to R, and the worst hold, -17.0 ps, was on a path that it could not change. The stage of
+``103983c`` was run once to its end on run 022's global-route database with placement parasitics
+and its swap counts cut to three. The core_clk pick lay 0.25 ps after the mean at SS and 0.25 ps
+before it at FF, and after two clock-gate changes of the insertion step it moved from
+``u_port3.beat_data[57]`` to ``u_port3.beat_data[60]`` and the hold step ran again.
 
 4. Run
 ======
