@@ -398,6 +398,11 @@ if {$step eq "lanes"} {
             set net   [$input getNet]
             lassign [$output getLocation] x y
             $net setDoNotTouch 0
+
+            # After the core_clk step's edits the resizer refused this
+            # insertion on nets still waiting for new parasitics (EST-0104,
+            # run 022), so they are estimated and the extraction read again.
+            eco_parasitics lanes_insert
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$output getName]/A"] \
                 -buffer_name tx_hold_3_$inserted -net_name tx_hold_net_3_$inserted \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
