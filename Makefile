@@ -151,20 +151,25 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
 
 # The ECO is two stages. The first extracts the router's database
 # (5_2_route.odb, before fill) in a session of its own, then repairs it with
-# flow/eco_repair.tcl: the write-lane pins with the slow corner alone, then
+# flow/eco_repair.tcl: the core_clk insertion (flow/eco_clock.tcl) and the
+# write-lane pins, each in a session with the slow corner alone, then
 # slew, setup and hold with both corners, each step's changed nets judged on
 # their incremental global routes. The second takes the wires off every
 # signal net and routes them all again on their global routes
 # (flow/eco_route_round.tcl), then fills and extracts; its result takes the
 # place of the route stage's.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
-	rm -f $@ $(RESULTS)/5_4_eco.spef $(RESULTS)/5_4_eco_tx.odb $(RESULTS)/5_4_eco_tx.sdc \
+	rm -f $@ $(RESULTS)/5_4_eco.spef $(RESULTS)/5_4_eco_clock.odb $(RESULTS)/5_4_eco_clock.sdc \
+	    $(RESULTS)/5_4_eco_tx.odb $(RESULTS)/5_4_eco_tx.sdc \
 	    $(RESULTS)/5_4_eco_repaired.odb $(RESULTS)/5_4_eco_repaired.sdc
 	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
 	test -s $(RESULTS)/5_4_eco.spef
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_2_route.sdc
+	$(ORFS_SLOW) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_clock KSCH_ECO_STEP=clock \
+	    KSCH_ECO_IN=5_2_route KSCH_ECO_SPEF=5_4_eco.spef KSCH_ECO_OUT=5_4_eco_clock
+	test -s $(RESULTS)/5_4_eco_clock.odb
 	$(ORFS_SLOW) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_tx KSCH_ECO_STEP=lanes \
-	    KSCH_ECO_IN=5_2_route KSCH_ECO_SPEF=5_4_eco.spef KSCH_ECO_OUT=5_4_eco_tx
+	    KSCH_ECO_IN=5_4_eco_clock KSCH_ECO_SPEF=5_4_eco.spef KSCH_ECO_OUT=5_4_eco_tx
 	test -s $(RESULTS)/5_4_eco_tx.odb
 	$(ORFS_CORNERS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco KSCH_ECO_STEP=repair \
 	    KSCH_ECO_IN=5_4_eco_tx KSCH_ECO_SPEF=5_4_eco.spef KSCH_ECO_OUT=5_4_eco_repaired

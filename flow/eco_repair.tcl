@@ -15,10 +15,11 @@
 # without the nets that have no wires.
 #
 # The forwarded clocks must be timed with the slow corner alone, so the
-# script runs twice: KSCH_ECO_STEP=lanes with the slow corner trims the
-# write-lane pins, and KSCH_ECO_STEP=repair with both corners repairs
-# slew, setup and hold on its result. Each reads KSCH_ECO_IN with the
-# SPEF KSCH_ECO_SPEF and writes KSCH_ECO_OUT for flow/eco_route_round.tcl.
+# script runs three times: KSCH_ECO_STEP=clock with the slow corner trims
+# the core_clk insertion, KSCH_ECO_STEP=lanes with the slow corner trims
+# the write-lane pins, and KSCH_ECO_STEP=repair with both corners repairs
+# slew, setup and hold. Each reads KSCH_ECO_IN with the SPEF KSCH_ECO_SPEF
+# and writes KSCH_ECO_OUT, the last for flow/eco_route_round.tcl.
 
 foreach name {KSCH_ECO_IN KSCH_ECO_SPEF KSCH_ECO_OUT KSCH_ECO_STEP} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -26,8 +27,8 @@ foreach name {KSCH_ECO_IN KSCH_ECO_SPEF KSCH_ECO_OUT KSCH_ECO_STEP} {
     }
 }
 set step $::env(KSCH_ECO_STEP)
-if {$step ni {lanes repair}} {
-    error "eco repair: KSCH_ECO_STEP is '$step', expected lanes or repair"
+if {$step ni {clock lanes repair}} {
+    error "eco repair: KSCH_ECO_STEP is '$step', expected clock, lanes or repair"
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -46,8 +47,8 @@ set ::clock_tree_built 1
 source $::env(KSCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-if {$step eq "lanes" && [sta::multi_scene]} {
-    error "eco repair: the lanes step expects the slow corner alone"
+if {$step in {clock lanes} && [sta::multi_scene]} {
+    error "eco repair: the $step step expects the slow corner alone"
 }
 if {$step eq "repair" && ![sta::multi_scene]} {
     error "eco repair: the repair step expects both corners"
@@ -315,12 +316,15 @@ if {$step eq "repair"} {
 # Core clock insertion, slow corner alone
 # ----------------------------------------------------------------------------
 
-if {$step eq "lanes"} {
+# The step edits the tree through the database, and the resizer then
+# refused the write-lane step's first insertion in the same session on nets
+# still waiting for new parasitics (EST-0104, run 022). So the step has a
+# session of its own, and the write-lane step starts from its database.
+if {$step eq "clock"} {
     set placed [eco_placed_masters]
     set before [eco_signatures]
     source flow/eco_clock.tcl
     eco_settle clock $placed $before
-    global_route -start_incremental
     eco_clock_figures settled
 }
 
@@ -398,11 +402,6 @@ if {$step eq "lanes"} {
             set net   [$input getNet]
             lassign [$output getLocation] x y
             $net setDoNotTouch 0
-
-            # After the core_clk step's edits the resizer refused this
-            # insertion on nets still waiting for new parasitics (EST-0104,
-            # run 022), so they are estimated and the extraction read again.
-            eco_parasitics lanes_insert
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$output getName]/A"] \
                 -buffer_name tx_hold_3_$inserted -net_name tx_hold_net_3_$inserted \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
