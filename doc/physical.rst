@@ -323,13 +323,20 @@ starts again from the repaired database. ``make eco`` extracts the routed wires 
 layer given the platform's via resistance (``flow/via_rc.tcl``) in a session that writes only the
 SPEF (``flow/eco_spef.tcl``), since extraction rewrites every wire of its session's database and
 the router then reads them as broken (runs/012_full_pass.rst, section 7). ``flow/eco_repair.tcl``
-then repairs in two sessions:
+then repairs in three sessions:
 
-5. With the slow corner alone, as the clock stage aims the forwarded clocks, each write-lane pin
+5. With the slow corner alone, ``flow/eco_clock.tcl`` trims the core_clk insertion on the routed
+   tree. It takes off the delay buffers at the register tree's root while the earliest ungated
+   register stays at 268 ps or later, then, while the latest sink is later than 340 ps, feeds the
+   cells on its clock path one stage higher, one trial at a time, each timed on placement
+   parasitics of the whole tree with each sink's difference from the extraction added back. The
+   step edits the tree through the database, and in the same session the resizer refused the
+   next step's first insertion (EST-0104), so it writes a database of its own.
+6. With the slow corner alone, as the clock stage aims the forwarded clocks, each write-lane pin
    under a 10 ps margin on either side of its window gets the threshold voltage of its delay
    buffer that leaves the larger of its two slacks, or a delay buffer where hold is short and
    setup has room.
-6. With both corners, slew, setup and hold are repaired as in steps 1 to 3, and every net over
+7. With both corners, slew, setup and hold are repaired as in steps 1 to 3, and every net over
    40 loads with setup slack under the margin is split by location first. After each step the
    changed nets lose their wires and are routed again incrementally, every net is estimated from
    its global route, and the extraction is read again, one SPEF a corner, without the changed
