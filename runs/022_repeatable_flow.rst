@@ -120,22 +120,92 @@ Setup / hold after the global-route repair   +19.2 / +14.1 ps     +13.6 / +10.1 
 
 The global-route repair's setup rounds took setup to +3.4 ps and then +20.1 ps. The hold repair
 inserted 1,082 buffers at 1,022 endpoints, and setup ended at +13.6 ps, over the gate, so the
-setup recovery rounds did not run. Detailed routing started at 22:50 UTC and was still in its
-first passes when this record was written (32,011 violations at the end of the first pass), so
-run 022 has no routed database, no ECO stages, no final database and no sign-off yet.
+setup recovery rounds did not run. Sections 5 and 6 give the later stages.
 
 A second clean clone of the same commit, started 50 minutes later, gave databases identical byte
 for byte with run 022's through synthesis, floorplan, placement and the clock stage with its
-repair (``4_2_repair.odb``). Its global routing had not ended when this record was written, and
-no later stage was compared.
+repair (``4_2_repair.odb``). Its global routing was stopped unfinished, and no later stage was
+compared.
 
-5. Open
+5. Detailed routing
+===================
+
+Detailed routing ran at commit ``4d30c2d``, whose stage inputs are those of ``f97d1fe``, in the
+same clone and build folder. The first attempt, started at 22:50 UTC, was stopped at the
+repository's landing in its second pass, and the stage ran again from its start at 01:42 UTC on
+2026-12-29. Its first pass read 32,011 violations as it completed, as the stopped attempt's had.
+The passes then left
+46,275, 7,449, 6,514, 237, 13 and 3 violations, then 1 or 2 until the last, and the stage ended
+at 04:42 UTC with none:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 30:30:18, elapsed time = 02:46:27, memory = 34144.26 (MB), peak = 41191.61 (MB)
+   Total wire length = 1065127 um.
+   Total number of vias = 1445069.
+   [INFO ANT-0002] Found 0 net violations.
+
+On the ECO's extraction of the routed database setup read -38.2 ps at SS (TNS -0.80 ns), with
+hold at +5.4 ps and four slew or capacitance violations at SS (run 020: -41.8 ps and +5.1 ps).
+
+6. ECO repair
+=============
+
+The core_clk step read 360.8 ps of insertion on placement parasitics with the extraction's
+differences added back (``u_wdata.u_wdb_lane0_2`` read clock), 64.9 ps of skew, and the
+ungated registers from 317.0 to 360.8 ps. It took the root delay buffer ``delaybuf_150`` off
+(30.9 ps) and moved seven loads one stage higher in 24 trials. With the 14 changed nets on their
+global routes the insertion read 19.7 ps later than on the trials, and the skew over the 80 ps
+target:
+
+.. code-block:: text
+
+   eco clock moved: core_clk insertion 342.5 ps (u_cfg.t_rfc\[0\]$_SDFF_PN1_/CLK), skew 63.9 ps over 14484 sinks, SS
+   eco clock settled: core_clk insertion 362.2 ps (u_cfg.t_rfc\[0\]$_SDFF_PN1_/CLK), skew 85.1 ps over 14484 sinks, SS
+
+Run 021's settled figure, 352.0 ps, read 340.9 ps once the ECO routing had routed every net
+(runs/021_clock_insertion.rst, sections 3 and 6). Whether this one comes down as far is open
+until the ECO routing ends.
+
+The write-lane step then stopped at its first delay-buffer insertion:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco_repair.tcl, 449 EST-0104
+
+In run 021 the write-lane step inserted nothing, so the sequence had not run since the core_clk
+step came into the same session. The step edits the tree through the database, and the nets
+that it leaves waiting for new parasitics stay so. A full estimate with a new reading of the
+extraction right before the insertion (``d15362f``) stopped the same way. From ``5a54eea`` the
+core_clk step runs in a session of its own and writes ``5_4_eco_clock.odb``, which the
+write-lane step reads in a fresh session, as the repair step reads the write-lane step's
+database.
+
+With ``5a54eea`` the ECO stage ran again from its extraction. The core_clk step gave the same
+figures as above. The write-lane step then found 114 of lane 1's 161 pins under its 10 ps margin
+on the hold side (5.4 to 10.0 ps) and none of lane 0's, inserted a delay buffer at each and
+changed its flavour to SL, and left the
+worst write-lane setup at +10.0 ps and output hold at +10.1 ps at SS:
+
+.. code-block:: text
+
+   eco repair lanes: 114 delay buffers inserted, 114 changed flavour
+   eco repair lanes: worst write-lane setup 10.0 ps, output hold 10.1 ps, SS
+
+The repair step was running when this record was written.
+
+7. Open
 =======
 
-- Detailed routing, the ECO stages, the final stage, ``signoff run --record`` and the own checks
-  of run 022.
+- The ECO repair step, the ECO routing, the flavour stage, the final stage, ``signoff run
+  --record`` and the own checks of run 022.
+- The core_clk insertion on the routed tree, 362.2 ps with 85.1 ps of skew on the ECO's
+  estimates (section 6).
 - Whether global routing, detailed routing and the ECO stages repeat from run to run.
-- The setup recovery of the global-route repair and the ECO repair's second reading of the
-  constraints have not yet run on a layout; the flavour stage's hold step ran once on a clock-stage
-  database only (section 3).
-
+- The setup recovery of the global-route repair did not run, and the ECO repair's second reading
+  of the constraints and the flavour stage's two readings have not yet run on a routed layout.
+- The clock stage and the global-route repair read the constraints before their parasitic
+  estimates, so their hold repair at the ports counts from a register picked without wire
+  parasitics. Their results are judged again by the ECO stages on the extraction. A change there
+  would change every later stage of run 022.

@@ -19,9 +19,10 @@ doc/ksch_placed.png, is run 020's placement, which run 021 keeps, with the cells
 **Sign-off.** This commit's RTL is rtl10, which mends the turnaround limit of rtl9 (design review
 DT-5). Its flow repeats from a clean checkout: synthesis writes the same netlist on every run, and
 every stage runs at a fixed 12 threads (runs/022_repeatable_flow.rst). Run 022 is this flow from
-an empty build folder; it had passed the global-route gate (+13.6 ps) and was in detailed routing
-when this commit was made, so this commit's layout has no final database, no GDS and no sign-off
-yet. The layout figures below are run 021's, whose
+an empty build folder. Its detailed routing ended with 0 violations, and its ECO stage stopped
+twice on a resizer error after the core_clk step, which now runs in a session of its own. The
+ECO stage was running again when this commit was made, so this commit's layout has no final
+database, no GDS and no sign-off yet. The layout figures below are run 021's, whose
 netlist came from the earlier synthesis (commit `8c314d4`), so a clean checkout of this commit
 builds another layout. `signoff run` on run 021 was stopped unfinished after two checks had
 failed: `slack`, by 0.7 ps of hold at FF at six client inputs of port 4, and `electrical`, only
@@ -93,15 +94,22 @@ per-lane report pass.
 
 Open, each listed in signoff/pending or in the records with its figure:
 
-- Layout and sign-off of this commit: run 022 had passed the global-route gate at +13.6 ps and was in detailed
-  routing (runs/022_repeatable_flow.rst, section 4). The ECO stages, the final stage, `signoff run --record` and the own checks are still
-  to run on it. Whole runs were not compared: synthesis and global placement are shown to repeat,
-  and a second clean run gave databases identical byte for byte with run 022's through the clock
-  stage; global routing and the later stages were not compared.
+- Layout and sign-off of this commit: run 022 passed the global-route gate at +13.6 ps and
+  detailed routing with 0 violations (runs/022_repeatable_flow.rst, sections 4 and 5). The ECO
+  repair, the ECO routing, the flavour stage, the final stage, `signoff run --record` and the own
+  checks are still to run on it. Whole runs were not compared: synthesis and global placement are
+  shown to repeat, and a second clean run gave databases identical byte for byte with run 022's
+  through the clock stage; global routing and the later stages were not compared.
+- core_clk insertion on run 022: the ECO's core_clk step read 342.5 ps on its trials and 362.2 ps,
+  with 85.1 ps of skew, once its 14 changed nets were on their global routes. Run 021's figure
+  fell by 11.1 ps from that point to the routed tree (runs/022_repeatable_flow.rst, section 6).
+  The routed figure is open until the ECO routing ends.
 - Hold at FF on run 021: -0.7 ps at six client inputs of port 4. The ECO repair and flavour
   stages counted the input delays from another register than sign-off's, since they read the
-  constraints before the extraction. Both now read them after it, and the flavour stage has a hold
-  step (runs/022_repeatable_flow.rst, section 3), which has not yet run on a routed layout.
+  constraints before the extraction. Both now read them after it, and the flavour stage reads
+  them again after its clock steps and has a hold step after each reading
+  (runs/022_repeatable_flow.rst, section 3), not yet run on a routed layout. The clock stage and
+  the global-route repair still read the constraints before their parasitic estimates.
 - Starting utilization: 52.66% at floorplan in runs 020 and 021 against the specification's 52%.
   The mends of rtl9 and rtl10 add about 316 um2 of cells to the outline frozen at RTL freeze, and
   the locked die area leaves 25.5 um2 beyond that outline (runs/019_rtl9_layout.rst, section 4).
@@ -111,10 +119,10 @@ Open, each listed in signoff/pending or in the records with its figure:
   (runs/021_clock_insertion.rst, sections 5 and 6).
 - Mutant survivors: five (9, 19, 22, 92, 94) change only register values that no output depends
   on (runs/012_mutant_survivors.rst, runs/019_rtl9_layout.rst).
-- CI time: CI passed in 1,399 s on the commit landed before this work, `5a2b92c`, against an aim
-  of 20 minutes (runs/016_ci_time.rst, sections 8 and 9). `.ci/run` on a clean clone of `f97d1fe`
-  with an empty HOME passed in 1,931 s at `nice -n 10`, beside the flow's placement and clock tree
-  stages and two other placements. Synthesis now runs Yosys with one thread (8 min 40 s alone).
+- CI time: CI passed in 1,627 s on the commit landed before this work, `4d30c2d`, against an aim
+  of 20 minutes (runs/016_ci_time.rst, sections 8 and 9). `.ci/run` on a clean clone of `8975a27`
+  with an empty HOME passed in 1,725 s at `nice -n 10`, beside the ECO stage of run 022. Synthesis
+  runs Yosys with one thread.
 
 ## Own checks
 
