@@ -193,18 +193,31 @@ worst write-lane setup at +10.0 ps and output hold at +10.1 ps at SS:
    eco repair lanes: 114 delay buffers inserted, 114 changed flavour
    eco repair lanes: worst write-lane setup 10.0 ps, output hold 10.1 ps, SS
 
-The repair step was running when this record was written.
+The repair step read hold -9.5 ps with both corners, on constraints read again after the
+extraction. Its slew step placed 25 buffers on four nets over 0.299 ns, and the resizer 19 more.
+The setup step placed 28 buffers on seven nets of 44 to 60 loads, resized 93 cells and swapped
+the pins of 48, and the hold step inserted 87 buffers. The stage ended at 06:43 UTC with 2,659
+nets on estimates for the ECO routing:
+
+.. code-block:: text
+
+   eco repair repaired: 0 slew or capacitance violations at fast
+   worst slack max 15.2
+   tns max 0.0
+   worst slack min 9.8
+
+The ECO routing started at 06:43 UTC and was running when this record was written.
 
 7. Open
 =======
 
-- The ECO repair step, the ECO routing, the flavour stage, the final stage, ``signoff run
-  --record`` and the own checks of run 022.
+- The ECO routing, the flavour stage, the final stage, ``signoff run --record`` and the own
+  checks of run 022.
 - The core_clk insertion on the routed tree, 362.2 ps with 85.1 ps of skew on the ECO's
   estimates (section 6).
 - Whether global routing, detailed routing and the ECO stages repeat from run to run.
-- The setup recovery of the global-route repair did not run, and the ECO repair's second reading
-  of the constraints and the flavour stage's two readings have not yet run on a routed layout.
+- The setup recovery of the global-route repair did not run, and the flavour stage's two
+  readings of the constraints have not yet run on a routed layout.
 - The clock stage and the global-route repair read the constraints before their parasitic
   estimates, so their hold repair at the ports counts from a register picked without wire
   parasitics. Their results are judged again by the ECO stages on the extraction. A change there

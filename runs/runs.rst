@@ -80,7 +80,8 @@ that failed on one pin's slew. Run 021 runs the ECO stages again on run 020's ro
 with the core_clk insertion step (runs/021_clock_insertion.rst), read as run 020's rows; its ECO
 repair row is the stage's last figures on estimates. Run 022 lays out rtl10 with the flow that
 repeats, from an empty build folder at 12 threads throughout (runs/022_repeatable_flow.rst), read
-as run 020's; it was in its ECO stage when its record was written.
+as run 020's; its ECO repair row is the stage's last figures on estimates, and it was in its
+ECO routing when its record was written.
 
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   Cell area um2 Record
@@ -174,6 +175,7 @@ Run    Commit   Stage reached       WNS (ps)  TNS (ns)   Hold   Overflow DRC   C
 022    f97d1fe  global routing      -175.9    -24.69     -26.7  0        -     -             022_repeatable_flow.rst
 022    f97d1fe  global-route repair 13.6      0          10.1   0        -     -             022_repeatable_flow.rst
 022    4d30c2d  detailed routing    -38.2     -0.80      5.4    0        0     -             022_repeatable_flow.rst
+022    5a54eea  ECO repair          15.2      0          9.8    -        -     -             022_repeatable_flow.rst
 ====== ======== =================== ========= ========== ====== ======== ===== ============= ==========================
 
 Records that ran no flow stage are listed in the table below.

@@ -21,8 +21,9 @@ DT-5). Its flow repeats from a clean checkout: synthesis writes the same netlist
 every stage runs at a fixed 12 threads (runs/022_repeatable_flow.rst). Run 022 is this flow from
 an empty build folder. Its detailed routing ended with 0 violations, and its ECO stage stopped
 twice on a resizer error after the core_clk step, which now runs in a session of its own. The
-ECO stage was running again when this commit was made, so this commit's layout has no final
-database, no GDS and no sign-off yet. The layout figures below are run 021's, whose
+ECO repair then ended at +15.2 ps of setup and +9.8 ps of hold on its estimates, and the ECO
+routing was running when this commit was made, so this commit's layout has no final database, no
+GDS and no sign-off yet. The layout figures below are run 021's, whose
 netlist came from the earlier synthesis (commit `8c314d4`), so a clean checkout of this commit
 builds another layout. `signoff run` on run 021 was stopped unfinished after two checks had
 failed: `slack`, by 0.7 ps of hold at FF at six client inputs of port 4, and `electrical`, only
@@ -95,9 +96,10 @@ per-lane report pass.
 Open, each listed in signoff/pending or in the records with its figure:
 
 - Layout and sign-off of this commit: run 022 passed the global-route gate at +13.6 ps and
-  detailed routing with 0 violations (runs/022_repeatable_flow.rst, sections 4 and 5). The ECO
-  repair, the ECO routing, the flavour stage, the final stage, `signoff run --record` and the own
-  checks are still to run on it. Whole runs were not compared: synthesis and global placement are
+  detailed routing with 0 violations, and its ECO repair ended at +15.2 ps of setup and +9.8 ps
+  of hold on estimates (runs/022_repeatable_flow.rst, sections 4 to 6). The ECO routing, the
+  flavour stage, the final stage, `signoff run --record` and the own checks are still to run on
+  it. Whole runs were not compared: synthesis and global placement are
   shown to repeat, and a second clean run gave databases identical byte for byte with run 022's
   through the clock stage; global routing and the later stages were not compared.
 - core_clk insertion on run 022: the ECO's core_clk step read 342.5 ps on its trials and 362.2 ps,
@@ -108,7 +110,8 @@ Open, each listed in signoff/pending or in the records with its figure:
   stages counted the input delays from another register than sign-off's, since they read the
   constraints before the extraction. Both now read them after it, and the flavour stage reads
   them again after its clock steps and has a hold step after each reading
-  (runs/022_repeatable_flow.rst, section 3), not yet run on a routed layout. The clock stage and
+  (runs/022_repeatable_flow.rst, section 3). The ECO repair's reading ran on run 022; the flavour
+  stage's have not yet run on a routed layout. The clock stage and
   the global-route repair still read the constraints before their parasitic estimates.
 - Starting utilization: 52.66% at floorplan in runs 020 and 021 against the specification's 52%.
   The mends of rtl9 and rtl10 add about 316 um2 of cells to the outline frozen at RTL freeze, and
